@@ -223,8 +223,10 @@ offset and code. A write of index i is handled as follows.
      - Write ignored, ``STATUS.ORDER_ERROR`` set
 
 Writing the same index with the same code twice in a row therefore leaves the
-table unchanged. Rewriting an earlier index restarts the sequence there, and
-the entries after it keep their old offsets until they are written again.
+table unchanged. Writing index 0 again restarts the sequence, and the entries
+after it keep their old codes and offsets until they are written again. A
+tile that has not been written since the last core reset counts as code 0,
+whatever its SRAM word holds.
 The largest offset is 63 x 255 = 16065, which fits the 14-bit physical
 coordinate of a record.
 
@@ -344,7 +346,8 @@ ignores writes, and is acknowledged like any other.
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 ``ACCEPT``: ``prim_ready`` can rise only while it is 1. Other bits read 0.
+     - Bit 0 ``ACCEPT``: ``prim_ready`` can rise only while it is 1. Other bits
+       read 0 and are ignored on write.
    * - 0x0008
      - ``STATUS``
      - RO, W1C
@@ -368,7 +371,9 @@ ignores writes, and is acknowledged like any other.
      - 0
      - Write: bits 7:0 code, 13:8 tile index, 17:16 view. Read: the last
        entry written to a column table, bits 7:0 code, 13:8 tile, 17:16 view,
-       31:18 its offset.
+       31:18 its offset. Bits 15:14 and 31:18 are ignored on write. There is
+       one such value for all four views, an ignored write leaves it
+       unchanged, and a core reset clears it.
    * - 0x0024
      - ``ROW_ENTRY``
      - RW
@@ -388,7 +393,8 @@ SRAM contents survive both resets.
 While ``core_rst_n`` is low, ``prim_ready`` and ``stamp_valid`` are low, from
 the moment the pin falls and not from the next edge, so no primitive or
 record is transferred. The core reset clears every held primitive and record,
-``CTRL``, ``STATUS``, both counters and the loader's last indices, and marks
+``CTRL``, ``STATUS``, both counters, the loader's last indices and the values
+that ``COL_ENTRY`` and ``ROW_ENTRY`` read, and marks
 every tile as code 0. After a core reset the driver must therefore load the
 tables again from index 0 and set ``CTRL.ACCEPT``. A register access does not
 complete while the core is in reset. The request is held and is performed
@@ -434,6 +440,9 @@ Where requests meet
      - Held, then performed after the reset (see Resets).
    * - Request held through a configuration reset
      - Performed once or twice. Writes are idempotent.
+   * - Core reset while ``cfg_ack`` is high
+     - The access is complete and is not performed again. ``cfg_ack`` stays
+       high until the master lowers ``cfg_req``.
    * - Core reset during a pending table write
      - The write is performed after the reset, on the cleared loader, so any
        index but 0 sets ``ORDER_ERROR``.

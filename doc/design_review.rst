@@ -1,0 +1,129 @@
+Design review of rrm
+====================
+
+The plan was reviewed twice, each time by reviewers who had only the
+requirements and the plan and worked concrete cases through it.
+Every finding below was confirmed and the plan was changed for it. Rows R1
+to R7 come from the first review and rows S1 to S3 from the second. The
+runs named in the last column are runs of the testbench unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Empty stamps were dropped. A triangle with vertices (48, 40), (56, 56)
+       and (40, 56) at code 32 gave its first record from stamp 19, at cycle
+       32 against a bound of 18. The latency figure counted only primitives
+       whose first stamp was covered and could not see it. Each tile of code 0
+       at the start of a bounding box also cost a walker cycle.
+     - high
+     - Every stamp tested gives a record, empty masks included. The walker
+       starts at the first column and row of nonzero code, from flags that
+       the loader keeps.
+     - latency, over isolated primitives with an uncovered first stamp, with
+       no coverage, and with tiles of code 0 at the start of their bounding
+       box
+   * - R2
+     - An 8-entry coefficient queue had an 8-cycle credit loop. One travel
+       register on the table broadcast gave 8 pairs in 9 cycles on
+       single-stamp tiles, 15.6 Gsamples/s against 17.6.
+     - high
+     - No queue. The walker, table read and re-derivation stages advance
+       together on one enable driven from registers. A queue as deep as the
+       round trip replaces it if the enable ever needs a register.
+     - workload, on tiles of code 4 (one stamp each)
+   * - R3
+     - With one prefetch register and a bypass only into an empty buffer,
+       every single-tile primitive took one write and one read of the
+       single-port buffer, and the walker got a primitive every other cycle
+       (8.8 Gsamples/s).
+     - medium
+     - The input register and two prefetch registers take primitives
+       directly. The banks are written only when all three are full and read
+       ahead as a register frees.
+     - workload, with back-to-back single-tile primitives, and fill, which
+       fills the buffer to 128 and drains it
+   * - R4
+     - With one output register, a record that met a one-cycle stall went
+       through the FIFO and its read latency cost a cycle. A ``stamp_ready``
+       pattern of 1, 1, 1, 0 moved 2 records in 4 cycles instead of 3.
+     - medium
+     - Output register plus a skid register. The banks are written only when
+       both are full and read ahead into a free register.
+     - backpressure, with random and periodic ``stamp_ready`` patterns,
+       checking records per ready cycle and their order
+   * - R5
+     - Flops with a synchronous reset behind a closed clock gate missed the
+       reset. An ``out_fifo`` held by a dispatch stall kept ``stamp_valid``
+       high through a core reset.
+     - high
+     - ``rrm_clock_gate`` opens while its domain's reset is asserted.
+     - reset_core, with a core reset in mid-traffic while dispatch stalls and
+       an access in the first cycle after it, on the RTL and on the netlist
+       from random starting states
+   * - R6
+     - ``prim_ready``, ``stamp_valid`` and ``cfg_ack`` came from flops with a
+       synchronous reset. A reset falling 0.3 ns after an edge let setup
+       complete a transfer at the next edge, which the input register then
+       discarded.
+     - high
+     - Both synchronizer stages are asynchronous-reset flops outside the
+       chains, and the three outputs are gated by the synchronized reset
+       after their registers.
+     - reset_core and reset_cfg, each asserting one reset in mid-transfer,
+       checking that no transfer completes while it is low, with an access in
+       the first cycle after it ends
+   * - R7
+     - A configuration reset in mid-handshake made the held request be
+       performed twice, and the loader then put tiles 6 to 63 of the view
+       16 pixels too far along. A stale request in the core could also
+       answer a later read with a write's data.
+     - high
+     - The core drops an access not yet performed if its synchronized
+       request falls first. The bridge raises a request only when its
+       synchronized acknowledge is low. Every register write is safe to
+       repeat, and the loader keeps the last index, offset and code for each
+       view and axis.
+     - reset_cfg, during a table write and during a read with dispatch
+       stalled, then a read in the first cycle after the reset, and tables,
+       which repeats and reorders table writes
+   * - S1
+     - A table write waits in the core for primitives in flight. A
+       configuration reset then clears or reloads the bridge's held address
+       and data while the core's synchronizer still shows the request, and
+       the core performs a write to the wrong register or with the wrong
+       data.
+     - high
+     - The held address, write data and write flag have no reset and are
+       loaded only when the bridge starts a new request, never during a
+       configuration reset.
+     - reset_cfg, resetting the register port while a table write waits for
+       primitives in flight
+   * - S2
+     - The core performs a read and raises its acknowledge, and a core reset
+       follows before the bridge has seen it. The reset clears the read data
+       in the core, and the access completes with the cleared value.
+     - high
+     - ``core_rst_n`` also has a reset synchronizer on ``cfg_clk``. While it
+       is asserted, the bridge accepts no acknowledge and keeps its request
+       raised, so the access is performed again after the reset.
+     - reset_core, with a core reset right after the core performs a read
+   * - S3
+     - The rule that chose ``STAMP_SAMPLES`` by the cell count nearer 50,000
+       could select 8 samples, which halves the fill rate to
+       8.8 Gsamples/s.
+     - medium
+     - ``STAMP_SAMPLES`` is fixed at 16. The trial synthesis corrects only
+       the planned cell count and outline.
+     - workload, by its ``gsamples_per_s`` figure, and the trial synthesis
+       cell count in the run records
+
+The reviews left three questions to measurement, and the runs answer them:
+the cell count and die size, the timing of the stage enable across the
+three columns, and the static IR drop of the planned grid.

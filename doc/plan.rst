@@ -1,0 +1,639 @@
+Design plan of rrm
+==================
+
+The ``rrm`` macro sits in each raster engine of the GPU, between primitive
+setup and pixel dispatch. Screen space is cut into 32-pixel tiles, and each
+tile has its own rate, which makes it cover more or fewer physical pixels than
+screen pixels. For every primitive we rescale its three edge equations into the
+physical space of each tile that its bounding box touches, and then test the
+physical pixel centres one 4x4 stamp at a time. Every stamp tested leaves the
+block as one 64-bit record. What is seen at the ports and registers is
+specified in *Interface of rrm*, and this plan explains how the block is built
+to meet it.
+
+Data flows from north to south. A primitive enters on the ``prim_`` link
+along the north edge and is registered under its pins. It then waits in the
+primitive buffer, or passes it by when the buffer is empty, until the tile
+walker takes it. The walker visits the primitive's tiles in raster order and
+reads each tile's code, origin and physical offset from the column and row
+tables. For each primitive and tile, three copies of the re-derivation unit
+(one per edge) rescale the edges, three copies of the stamp evaluator test
+the samples, and the merge unit combines the three edges into a record. The
+record leaves through the output register at the south edge, or through the
+output FIFO when dispatch stalls. The driver loads the tables through the
+register port at the west end.
+
+Formats and arithmetic
+----------------------
+
+Setup sends positions in S12.4, which is 17 bits with 4 fraction bits. A
+screen coordinate therefore lies between -4096 and just under 4096 pixels. The
+primitive record is laid out in *Interface of rrm*, section Primitive record.
+Its edge fields are the integers a = 16 A, b = 16 B and c = 256 C of the edge
+function E = A x + B y + C.
+
+A and B are differences of two positions. The difference of two 17-bit
+numbers needs 18 bits, which gives a and b 18 bits with 4 fraction bits. C
+is a cross product. Each product of two positions needs 34 bits with 8
+fraction bits, and the difference of two such products needs 35, which is
+the width of c.
+
+A rate code k is 8 bits, read as an unsigned 3.5 scale s = k/32 physical
+pixels per screen pixel. A tile is therefore exactly 32 s = k physical
+pixels wide, which is why the format was chosen. Codes run from 0 to 255.
+The 14-bit physical offsets are sized in *Interface of rrm*, section Rate
+tables. A record's physical coordinate adds at most 252 for the stamp within
+the tile, which still fits (16317 at most).
+
+Rescaling
+~~~~~~~~~
+
+The centre of physical pixel u of a column tile with origin ox and code kx lies
+at screen x = ox + (u + 1/2) / s_x. Multiplying the edge function by s_x s_y,
+which is positive, removes the division and keeps every sign and every zero::
+
+    E'(u, v) = A' (u + 1/2) + B' (v + 1/2) + C'
+    A' = A s_y    B' = B s_x    C' = s_x s_y T    T = A ox + B oy + C
+
+In the integers that the hardware holds, A' is a ky with 9 fraction bits
+(4 from a and 5 from the code), and every sum is kept in units of 2^-18.
+This is the exact integer E_int of *Interface of rrm*, section Rasterization,
+which equals 2^18 E'. Because scaling by a positive number changes no sign,
+the top-left rule is still decided from the signs of a and b.
+
+Each width below holds the worst case. In magnitude, a and b are below
+2^17 and c below 2^34, codes are below 2^8, and tile origins are at most 2016
+(below 2^11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits, signed
+     - Fraction bits
+     - Why it fits
+   * - A' = a ky, B' = b kx
+     - 26
+     - 9
+     - 2^17 x 2^8 = 2^25
+   * - kx ky
+     - 16, unsigned
+     - 10
+     - 255 x 255 = 65025, below 2^16
+   * - T = 16 a ox + 16 b oy + c
+     - 36
+     - 8
+     - Each product term is below 2^4 x 2^17 x 2^11 = 2^32, and T is below
+       2^32 + 2^32 + 2^34, which is less than 2^35
+   * - C' = T kx ky
+     - 52
+     - 18
+     - Below 2^35 x 2^16 = 2^51
+   * - Sample sum E_int
+     - 53
+     - 18
+     - With u and v at most 255, each term 256 (2u + 1) A' is below
+       2^8 x 2^9 x 2^25 = 2^42, and the sum is below 2^51 + 2^43, less than
+       2^52
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take edge 0 of the triangle with vertices (48, 40), (56, 56) and (40, 56),
+in a tile with column index 1 (ox = 32, kx = 20) and row index 1 (oy = 32,
+ky = 40). Setup sends A = -16, B = 8 and C = 448, which are a = -256,
+b = 128 and c = 114688. We test sample u = 9, v = 13, which is lane i = 1,
+j = 1 of stamp su = 2, sv = 3, mask bit 5::
+
+    T   = 16 (-256) 32 + 16 (128) 32 + 114688     =      49152
+    A'  = -256 x 40                                =     -10240
+    B'  =  128 x 20                                =       2560
+    C'  = 49152 x 800                              =   39321600
+    stamp origin  C' + 256 (17) A' + 256 (25) B'   =   11141120
+    lane offset   512 (1) A' + 512 (1) B'          =   -3932160
+    E_int                                          =    7208960
+
+The sample lies at screen (47.2, 42.8), where E = 35.2, and
+35.2 x 256 x 800 = 7208960, which shows the sum is exact. It is positive,
+and edge 0 covers the sample. Because a is negative this edge does not own its
+boundary, which matters only where the sum is zero.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``cfg_bridge``
+     - cfg_clk
+     - Captures an access at the west pins and carries the four-phase
+       handshake into the core and back
+   * - ``cfg_regs``
+     - core_clk
+     - Control and status registers, counters, and the table write request
+   * - ``table_loader``
+     - core_clk
+     - Running offset for each view and axis, table writes, and the flops
+       that mark each tile's code as nonzero for the walker
+   * - ``prim_input``
+     - core_clk
+     - Input register under the north pins and the registered ``prim_ready``
+   * - ``prim_buffer``
+     - core_clk
+     - 128-entry FIFO over the four 128x64 banks
+   * - ``tile_walker``
+     - core_clk
+     - Two prefetch registers, raster walk of the bounding box from the first
+       column and row of nonzero code, table addresses
+   * - ``rederive`` (three)
+     - core_clk
+     - A', B', T and C' for one edge
+   * - ``stamp_eval`` (three)
+     - core_clk
+     - Steps the stamp origin and forms the 16 sample sums of one edge
+   * - ``stamp_merge``
+     - core_clk
+     - Combines the three edges with the top-left rule, masks samples outside
+       the tile and builds the record
+   * - ``out_fifo``
+     - core_clk
+     - Output register, skid register and the 256-record FIFO over the two
+       256x32 banks
+
+Cycle budget
+~~~~~~~~~~~~
+
+Latency is counted and bounded as in *Interface of rrm*, section Throughput
+and latency. The bound is fixed by the size of setup's ordering scoreboard,
+and the plan uses 12 of its cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 1
+     - Input register under the pins
+   * - 2
+     - Bypass into the walker's first prefetch register
+   * - 3
+     - Walker sends the first pair and the table addresses
+   * - 4
+     - Table read, registered at the SRAM output
+   * - 5 to 8
+     - Re-derivation, with the products a ky, b kx, a ox, b oy and kx ky in
+       the first cycle, the sum T in the second, and T times kx ky over the
+       last two
+   * - 9, 10
+     - Lane offsets 512 i A' + 512 j B' with the stamp origin, then the 16
+       sums and their signs
+   * - 11
+     - Merge and record
+   * - 12
+     - Output register, bypassing the FIFO
+
+The 6 spare cycles are for travel registers that the floorplan may need,
+and never for a new multiplier stage. We expect to spend up to three of
+them: one on the table data broadcast from the middle column to the edge
+columns, one on the re-derived coefficients where they fan out to the 16
+sample lanes of a column, and one on the 32 sign and zero bits that each
+column returns to the merge. The other three are held back until the first
+placement shows where the long wires are.
+
+Stage enable
+~~~~~~~~~~~~
+
+The walker, the table read and the re-derivation stages have no queue
+between them and the evaluator. They advance together, through their clock
+gates, on one enable that is true when the evaluator will take the next
+pair at the coming edge. The evaluator knows a cycle ahead that its next
+stamp is the last of its tile. The enable is therefore driven from
+registers and has almost the whole cycle to reach the gates in all three
+columns. A tile of many stamps holds the stages still, and a tile of one
+stamp lets them move every cycle, with no credit loop to limit single-stamp
+tiles.
+
+A queue in that place would need a credit loop, and the first plan's queue
+lost rate on single-stamp tiles as soon as its loop gained one travel
+register (finding R2 in *Design review of rrm*). If the floorplan ever needs
+a register on the enable itself, a queue at least as deep as the new round
+trip must replace it. The walker's next-tile step is a single-cycle loop,
+and it is kept inside the middle column for that reason.
+
+Primitive buffer and output FIFO
+--------------------------------
+
+The four 128x64 banks hold one 256-bit primitive per address, 64 bits in
+each bank, and behave as one single-port memory that can read or write once
+a cycle. The input register and the walker's two prefetch registers take
+primitives directly. The banks are written only when all three registers
+are full, and they read ahead into a prefetch register as soon as it frees.
+Back-to-back single-tile primitives therefore flow at one a cycle without
+touching the banks. When the banks hold primitives, a read into a free
+prefetch register takes priority over a write, and ``prim_ready`` is low in
+that cycle, so the walker still gets one primitive a cycle. The first plan's single prefetch register sent every
+single-tile primitive through the banks and halved the rate (finding R3).
+
+The output side works the same way. The two 256x32 banks hold one 64-bit
+record per address and act as one single-port FIFO of 256 records. The
+output register and one skid register take records straight from the merge.
+The banks are written only when both registers are full, which happens only
+while dispatch stalls, and they read ahead into whichever register is free.
+While the banks drain, the merge waits. The link still moves one record a
+cycle, and a short stall never touches the SRAM. A single output register
+lost a link cycle to the FIFO's read latency whenever a record met a
+one-cycle stall (finding R4).
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` clocks everything except the bridge at the west end, which runs
+on ``cfg_clk``. The two clocks are asynchronous, and their periods are given
+in *Interface of rrm*, section Clocks and ports. Three signals cross between
+them. The bridge's request level enters the core and the core's acknowledge
+level returns, each through an ``rrm_sync`` of two flops, and the core reset
+reaches the bridge through a reset synchronizer of its own (see below). The
+address, write data, write flag and read data are held stable by the
+handshake. Every crossing path has a maximum delay of 0.9 ns, shorter than a
+``core_clk`` period, so held fields settle before the level that travels
+with them is seen. Timing targets apply at the kit's SS corner with 5% OCV,
+and hold also at FF. The setup uncertainty is 27 ps and the hold uncertainty
+8 ps on both clocks.
+
+Resets
+~~~~~~
+
+Each reset pin is asserted asynchronously and released through an
+``rrm_reset_sync`` clocked in its own domain. Its two stages are
+asynchronous-reset flops (DFFASRHQNx1) outside the scan chains. Every other
+flop has a synchronous reset or none, because ASAP7 has no scan flop with an
+asynchronous reset. ``rrm_clock_gate`` opens while its domain's reset is
+asserted, because otherwise a flop behind a closed gate never sees its
+reset (finding R5).
+
+``prim_ready``, ``stamp_valid`` and ``cfg_ack`` are registered and then
+ANDed with their domain's synchronized reset. They fall when the reset pin
+falls, and not at the next edge. ``stamp_data`` and ``cfg_rdata`` are
+masked in the same way, since they must be zero whenever their valid or
+acknowledge is low. Outputs with only a synchronous reset let a transfer
+complete after the reset pin had fallen (finding R6). The outcome of each
+reset at the ports is given in *Interface of rrm*, section Resets.
+
+Register access across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake must survive a reset on either side. The bridge raises a new
+request only when its synchronized acknowledge is low, and the core drops an
+access that it has not yet performed if the synchronized request falls
+first. A request that the master holds through a configuration reset is
+then performed again, and every register write must be safe to repeat. For
+table writes, the loader keeps the last index written for each view and
+axis, with its offset and code, so that writing the same index again gives
+the same entry. The first plan's loader was not safe to repeat, and a
+repeated write shifted the rest of the view (finding R7).
+
+Two further rules close the remaining cases.
+
+The bridge's captured address, write data and write flag have no reset.
+They are loaded only at the ``cfg_clk`` edge at which the bridge starts a
+new request, and never while the configuration reset is asserted. A
+configuration reset lowers the bridge's request, but the core's synchronizer
+still shows it for up to two more ``core_clk`` edges, and a table write that
+has been waiting for primitives in flight may be performed in that window.
+Because the held fields cannot change during the reset, the write performed
+is always the one that the master asked for.
+
+``core_rst_n`` also passes through a second ``rrm_reset_sync``, clocked by
+``cfg_clk``. While its output is asserted, the bridge's acknowledge
+synchronizer is held clear and no acknowledge from the core is accepted. The
+bridge keeps its request raised meanwhile. Once the core leaves reset, it sees
+the request as a new one and performs it. An access is therefore performed
+again after a core reset, and it is never completed with read data that the
+reset changed.
+
+Table writes wait for primitives in flight as *Interface of rrm*, section
+Rate tables, requires. The loader writes an entry only in a cycle where the
+pipe reports that no primitive still has a table read to make and the input
+register and buffer are empty.
+
+Clock gating and modes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates (``rrm_clock_gate`` around ICGx1) sit on every register group
+with a natural enable: pipeline valids, the stage enable, the buffer and
+output registers, and the register file. Their test enable is ``scan_en``.
+
+There are two modes, ``func`` and ``shift``, and the test inputs select
+them as *Interface of rrm*, section Test ports, describes. Our own script
+stitches the chains after placement, each within its clock domain and
+balanced by length. The reset synchronizers are not scanned.
+
+Floorplan
+---------
+
+The outline is a 4:1 rectangle with its long edges north and south, fixed at
+RTL freeze. Its core is sized for 54% utilization, counted as synthesized
+standard-cell area with scan flops plus macro area, over core area.
+
+The first estimate is 50,000 placed cells at about 0.2 um2 each, which is
+10,000 um2, plus 2,897 um2 of macros (the macro table below). That needs a
+core of (10,000 + 2,897) / 0.54 = 23,883 um2, which at 4:1 is 309.1 by
+77.3 um. Rounded to whole rows of 0.27 um, 286 rows give a core of 308.88
+by 77.22 um (5,720 sites of 0.054 um), or 23,852 um2 at 54.1%. A margin of
+1.08 um at north and south and 4.32 um at east and west keeps the die at
+exactly 4:1, 317.52 by 79.38 um. The trial synthesis replaces the cell
+estimate and sets the final outline by the same arithmetic.
+
+.. note::
+
+   The measured cell count, area and outline are in the results table of
+   the README and in the run records under ``runs/``.
+
+Each edge keeps its wide values in its own column, and only narrow signals
+cross between columns: the table data (two 34-bit entries), the stage
+enable, and 32 sign and zero bits from each column to the merge. From west
+to east on the estimated core, the regions are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - About (um from the west core edge)
+     - Contents
+   * - West end
+     - 0 to 20
+     - ``cfg_bridge``, ``cfg_regs``
+   * - Edge 0 column
+     - 20 to 85
+     - Input registers and prefetch registers of edge 0, ``rederive`` and
+       ``stamp_eval`` of edge 0
+   * - Middle column
+     - 85 to 150
+     - Primitive bank 1 with a table on either side of it, the walker and
+       ``table_loader`` below them, ``stamp_merge`` in the south half
+   * - Edge 1 column
+     - 150 to 230
+     - As edge 0, for edge 1, and the output FIFO banks at the south edge
+   * - Edge 2 column
+     - 230 to 309
+     - As edge 0, for edge 2
+
+Pin plan
+~~~~~~~~
+
+Pins on the north and south edges are on M5 and those on the west and east
+edges on M4, both at the kit's track pitch of 0.048 um. We keep at least
+one free track between pins, which is 0.096 um a pin. The bit layout of
+``prim_data`` places the walker's fields between edge 0 and edge 1, which
+puts each field above the column that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placed
+   * - North
+     - ``prim_data[70:0]`` (edge 0)
+     - 71
+     - Over the edge 0 column
+   * - North
+     - ``prim_data[113:71]`` (walker's fields), ``prim_valid``,
+       ``prim_ready``, ``core_clk``, ``core_rst_n``
+     - 47
+     - Over the middle column
+   * - North
+     - ``prim_data[184:114]`` (edge 1)
+     - 71
+     - Over the edge 1 column
+   * - North
+     - ``prim_data[255:185]`` (edge 2)
+     - 71
+     - Over the edge 2 column
+   * - South
+     - ``stamp_valid``, ``stamp_ready``, ``stamp_data``
+     - 66
+     - Centred on the output registers
+   * - West
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
+     - 85
+     - Along the whole edge
+   * - East
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - Along the whole edge
+
+The room on each edge of the estimated die is ample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length (um)
+     - Pins that fit at 0.096 um
+     - Pins
+     - Used
+   * - North
+     - 317.5
+     - 3,307
+     - 260
+     - 8%
+   * - South
+     - 317.5
+     - 3,307
+     - 66
+     - 2%
+   * - West
+     - 79.4
+     - 826
+     - 85
+     - 10%
+   * - East
+     - 79.4
+     - 826
+     - 34
+     - 4%
+
+Each 71-bit edge group needs only about 7 um of its column. Its pins are
+spread across the column, above the input registers that take them. The wire
+of chain 0 runs from the west end to the east pins, which is harmless at the
+10 ns shift period.
+
+Macro plan
+~~~~~~~~~~
+
+The sizes come from the kit's LEF views. Every macro has its pins on the
+left edge on M4 and obstructs M1 to M4 only. M5 straps can therefore cross
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Place
+   * - fakeram7_128x64
+     - Primitive buffer, one 64-bit slice of ``prim_data`` each
+     - 4
+     - 16.72 x 21.6
+     - 1,444.6
+     - Flush with the north edge below its own slice, pins turned toward
+       the walker
+   * - fakeram7_256x34
+     - Column and row tables
+     - 2
+     - 8.93 x 42.0
+     - 750.1
+     - Flush with the north edge on either side of bank 1, whose slice
+       holds the walker's fields, each with its pins facing away from the
+       bank
+   * - fakeram7_256x32
+     - Output FIFO, 32 bits of each record
+     - 2
+     - 8.36 x 42.0
+     - 702.2
+     - Flush with the south edge just east of the tables, pins facing each
+       other across the output and skid registers under the ``stamp_`` pins
+   * - Total
+     -
+     - 8
+     -
+     - 2,897.0
+     -
+
+A macro is mirrored where that turns its pin edge toward its logic. The
+tables and the output banks are both 42 um tall, and 42 + 42 is more than
+the 77.2 um core height, so they must not share an x range. The output
+banks therefore start east of the row table. A 128x64 bank at the north
+(21.6 um) and an output bank at the south can share an x range and still
+leave a channel of about 11 um with halos.
+
+Every macro has a 1 um halo. The SRAM inputs need about 50 ps of hold at
+every corner, so each pin edge also gets room for about five hold buffers an
+input. For a 128x64 bank that is 73 inputs and about 365 BUFx2 cells, some
+21 um2, which needs a strip of 2 um along its 21.6 um pin edge at half
+density. The channel on every pin side is at least 6 um wide, because it
+also holds the registers next to the pins.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid is planned as
+follows:
+
+* M1 and M2 rails along every row, 0.018 um wide
+* M5 straps 0.12 um wide, a VDD and VSS pair every 5.4 um, running over the
+  macros as well, where they land on the macros' horizontal M4 supply pins
+* M8 straps 1.6 um wide, eight horizontal pairs about 10 um apart, with the
+  outer pairs within about 3 um of the north and south core edges
+* M9 straps 1.6 um wide, a vertical pair every 19.2 um, which are the
+  block's VDD and VSS pins over their whole length
+
+M5 joins M8 through via stacks in M6 and M7. The M5 straps take about 5% of
+the M5 tracks.
+
+The limit is 3% static drop on each rail at the workload's power, with
+1.5 mW added for each SRAM macro. The drop is judged at the typical corner,
+so the budget is 21 mV of 0.7 V on each of VDD and VSS. We assume 30 mW for
+the standard cells, above a rough count of clock and data switching, plus
+8 x 1.5 = 12 mW for the macros. That is 42 mW, or 60 mA in each rail. Spread
+over the 20,950 um2 of core outside the macros, the cells draw about
+2 uA/um2, and we take twice that for the dense multiplier columns. A macro
+draws 2.1 mA.
+
+The estimates below use sheet resistances of about 0.46 ohm a square on M5
+and 0.34 on M8, 6 to 17 ohm for a single via cut, and about ten cuts a level
+in the stacks from M5 to M8. Each figure is the worst point of its part of
+the path from an M9 pin down to a cell or to a macro's M4 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget (mV)
+     - Estimate, cells (mV)
+     - Estimate, over a macro (mV)
+   * - M8 straps and V8 below the M9 pins
+     - 5
+     - 0.4
+     - 1.5
+   * - Stacks from M8 down to M5
+     - 5
+     - 0.6
+     - 1.0
+   * - Along the M5 straps
+     - 6
+     - 1.0
+     - 1.6
+   * - M1 and M2 rails with their stacks to M5, or the V4 cuts to the macro
+       pins
+     - 5
+     - 0.8
+     - 0.3
+   * - Total
+     - 21 (3%)
+     - 2.8 (0.4%)
+     - 4.4 (0.6%)
+
+The M5 straps between M8 straps take the largest share, and the M8 spacing
+sets it. With pairs 19.44 um apart, the band along the north edge above the
+last M8 strap would be fed from one end over about 17 um and drop about
+12 mV there, and a 128x64 bank flush with that edge would sit in the same
+band. This is why the outer M8 pairs stand close to the core edges. The
+estimate leaves room for about five times the assumed power. The real
+figure comes from the sign-off analysis on the routed block.
+
+Clock plan
+----------
+
+``core_clk`` enters at the middle of the north edge. Its tree covers the
+whole core and is built by the tree builder over the register clock pins and
+the gates. The SRAM clock pins are taken off the net before the tree is
+built and joined to the register tree afterwards, next to the registers that
+feed and read each macro. Otherwise the builder gives the macros a tree of
+their own with a different arrival, which costs hold buffers on every SRAM
+input.
+
+The budgets at the ports count from the mean clock arrival at the port
+registers. The input registers along the north edge and the output
+registers at the south therefore hang on branches balanced to within a few
+tens of picoseconds, even though they are spread over the whole width. We
+expect an insertion delay of about 300 ps, which does not enter the port
+budgets.
+
+``cfg_clk`` enters at the west edge and stays at the west end. It clocks
+only the bridge (its captured fields, its request and acknowledge flops, its
+synchronizers and the read data), and chain 0 in ``shift``. All of these lie
+within about 20 um of the pin, and the tree is a few buffers.
+
+Vt plan
+-------
+
+The first closure may use any Vt, and we expect it to use SLVT on the
+multiplier columns, the table read into re-derivation, the walker's
+next-tile loop and the stage enable. A recovery stage, run as a script on the
+routed block, then swaps cells by slack until SLVT is at most 28% and RVT at
+least 30% of cells, with LVT for the rest. The RVT share comes from cells
+with large slack: the register port, the counters, buffer and FIFO control,
+scan logic, and the hold buffers, which are RVT from the start. Leakage at
+TT is recorded before and after the recovery, and sign-off runs at the final
+mix.
+
+Stamp size parameter
+--------------------
+
+``STAMP_SAMPLES`` is fixed at 16. The evaluator then tests one 4x4 stamp a
+cycle and the link carries its record, which gives 16 x 1.1 GHz =
+17.6 Gsamples/s. With 8 samples a stamp would take two cycles and the fill
+rate would halve to 8.8 Gsamples/s. With 32 the evaluator would make two
+records a cycle, which the one-record link cannot carry, and the rate would
+not rise. The trial synthesis therefore corrects only the planned cell count
+and the outline, and the design is neither padded nor cut to reach a size.

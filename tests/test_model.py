@@ -1,0 +1,311 @@
+"""Hand-worked checks of the reference model against the interface specification."""
+
+import random
+import sys
+from fractions import Fraction
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import make_cases  # noqa: E402
+import rrm_model as rrm  # noqa: E402
+from rrm_model import COLUMN, ROW, Loader, Primitive, Record, triangle, vertex  # noqa: E402
+
+
+def table_word(view, tile, code):
+    return view << 16 | tile << 8 | code
+
+
+def load(loader, axis, view, codes):
+    for tile, code in enumerate(codes):
+        assert loader.write(axis, table_word(view, tile, code))
+
+
+def uniform_tables(view, code):
+    loader = Loader()
+    load(loader, COLUMN, view, [code] * 64)
+    load(loader, ROW, view, [code] * 64)
+    return loader
+
+
+def corners(*points):
+    return [vertex(x, y) for x, y in points]
+
+
+# field packing
+
+def test_record_bit_positions():
+    record = Record(mask=0x8001, x=1, y=2, view=3, prim_id=0x1FFFF)
+    assert record.pack() == 0x7FFFF00080018001
+    assert Record.unpack(0x7FFFF00080018001) == record
+
+
+def test_primitive_bit_positions():
+    zero = ((0, 0, 0), (0, 0, 0), (0, 0, 0))
+    assert Primitive(((-1, 0, 0), (0, 0, 0), (0, 0, 0)), 0, 0, 0, 0, 0, 0).pack() == 0x3FFFF
+    assert Primitive(zero, 1, 0, 0, 0, 0, 0).pack() == 1 << 71
+    assert Primitive(zero, 0, 0, 0, 63, 0, 0).pack() == 0x3F << 89
+    assert Primitive(zero, 0, 0, 0, 0, 2, 1).pack() == 0x2 << 95 | 1 << 97
+    assert Primitive(((0, 0, 0), (0, 1, 0), (0, 0, 0)), 0, 0, 0, 0, 0, 0).pack() == 1 << 132
+    assert Primitive(((0, 0, 0), (0, 0, 0), (0, 0, -1)), 0, 0, 0, 0, 0, 0).pack() == 0x7FFFFFFFF << 221
+
+
+def test_primitive_round_trip():
+    generator = random.Random(7)
+    for _ in range(500):
+        edges = tuple(
+            (generator.randint(-(1 << 17), (1 << 17) - 1),
+             generator.randint(-(1 << 17), (1 << 17) - 1),
+             generator.randint(-(1 << 34), (1 << 34) - 1))
+            for _ in range(3)
+        )
+        box = [generator.randint(0, 63) for _ in range(4)]
+        primitive = Primitive(edges, *box, generator.randint(0, 3), generator.randint(0, (1 << 17) - 1))
+        word = primitive.pack()
+        assert word < 1 << 256
+        assert Primitive.unpack(word) == primitive
+
+
+def test_out_of_range_field_is_refused():
+    with pytest.raises(ValueError):
+        Primitive(((1 << 17, 0, 0), (0, 0, 0), (0, 0, 0)), 0, 0, 0, 0, 0, 0).pack()
+    with pytest.raises(ValueError):
+        Record(0, 1 << 14, 0, 0, 0).pack()
+
+
+# table loader
+
+def test_prefix_sums_and_rewrite_of_last_index():
+    loader = Loader()
+    writes = [(0, 10), (1, 20), (1, 5), (2, 7), (2, 7), (3, 1), (4, 255)]
+    for tile, code in writes:
+        assert loader.write(COLUMN, table_word(1, tile, code))
+
+    assert [loader.entry(COLUMN, 1, tile) for tile in range(5)] == [(10, 0), (5, 10), (7, 15), (1, 22), (255, 23)]
+    assert loader.readback[COLUMN] == 23 << 18 | 1 << 16 | 4 << 8 | 255
+    assert loader.entry(ROW, 1, 1) == (0, 0)
+    assert loader.entry(COLUMN, 0, 1) == (0, 0)
+    assert not loader.order_error
+
+
+def test_ignored_writes_set_order_error():
+    loader = Loader()
+    load(loader, COLUMN, 2, [10, 20, 30, 40])
+    before = [loader.entry(COLUMN, 2, tile) for tile in range(64)]
+
+    assert not loader.write(COLUMN, table_word(2, 5, 99))
+    assert loader.order_error
+    assert not loader.write(COLUMN, table_word(2, 1, 99))
+    assert not loader.write(ROW, table_word(2, 1, 99))
+    assert [loader.entry(COLUMN, 2, tile) for tile in range(64)] == before
+    assert loader.entry(ROW, 2, 1) == (0, 0)
+    assert loader.readback[COLUMN] == 60 << 18 | 2 << 16 | 3 << 8 | 40
+
+    loader.write_status(1)
+    assert loader.order_error
+    loader.write_status(2)
+    assert not loader.order_error
+
+    # the last index survives an ignored write
+    assert loader.write(COLUMN, table_word(2, 4, 50))
+    assert loader.entry(COLUMN, 2, 4) == (50, 100)
+
+
+def test_restart_at_index_zero_keeps_later_entries():
+    loader = Loader()
+    load(loader, ROW, 3, [10, 20, 30, 40])
+    assert loader.write(ROW, table_word(3, 0, 3))
+    assert loader.write(ROW, table_word(3, 1, 1))
+
+    assert [loader.entry(ROW, 3, tile) for tile in range(4)] == [(3, 0), (1, 3), (30, 30), (40, 60)]
+    assert not loader.write(ROW, table_word(3, 3, 0))
+    assert loader.write(ROW, table_word(3, 2, 0))
+    assert loader.entry(ROW, 3, 2) == (0, 4)
+    assert not loader.nonzero(ROW, 3, 2)
+
+
+def test_views_and_axes_keep_their_own_last_index():
+    loader = Loader()
+    assert loader.write(COLUMN, table_word(0, 0, 8))
+    assert loader.write(ROW, table_word(0, 0, 16))
+    assert loader.write(COLUMN, table_word(3, 0, 4))
+    assert loader.write(COLUMN, table_word(0, 1, 8))
+    assert loader.write(ROW, table_word(0, 1, 16))
+    assert not loader.write(ROW, table_word(3, 1, 4))
+    assert loader.entry(COLUMN, 0, 1) == (8, 8)
+    assert loader.entry(ROW, 0, 1) == (16, 16)
+
+
+def test_repeated_write_is_idempotent():
+    once = Loader()
+    twice = Loader()
+    for tile, code in enumerate([32, 17, 0, 4, 255, 1]):
+        once.write(COLUMN, table_word(0, tile, code))
+        twice.write(COLUMN, table_word(0, tile, code))
+        twice.write(COLUMN, table_word(0, tile, code))
+    assert once.code == twice.code and once.offset == twice.offset
+    assert not twice.order_error
+
+
+def test_reset_clears_loader_and_flags():
+    loader = uniform_tables(0, 32)
+    loader.write(COLUMN, table_word(0, 9, 1))
+    assert loader.order_error and loader.nonzero(COLUMN, 0, 5)
+
+    loader.reset()
+    assert not loader.order_error
+    assert loader.readback == [0, 0]
+    assert not any(loader.nonzero(axis, 0, tile) for axis in (COLUMN, ROW) for tile in range(64))
+    assert not loader.write(COLUMN, table_word(0, 1, 32))
+    assert loader.order_error
+    assert loader.write(COLUMN, table_word(0, 0, 32))
+
+    primitive = triangle(*corners((0, 0), (60, 0), (0, 60)), box=(0, 1, 0, 0))
+    assert rrm.rasterize(primitive, loader) == []
+
+
+# top-left rule, one code-4 tile whose samples sit at screen 4, 12, 20 and 28
+
+TIE_CASES = [
+    ("left edge, a > 0, owns", [(12, -100), (12, 200), (300, 50)], (1, 0), 0xEEEE),
+    ("top edge, a = 0 and b > 0, owns", [(-100, 12), (200, 12), (50, 300)], (0, 1), 0xFFF0),
+    ("diagonal with a > 0 owns", [(-100, -100), (200, 200), (200, -100)], (2, 2), 0x8CEF),
+    ("right edge, a < 0, does not own", [(20, -100), (20, 200), (-300, 50)], (2, 0), 0x3333),
+    ("bottom edge, a = 0 and b < 0, does not own", [(-100, 20), (200, 20), (50, -300)], (0, 2), 0x00FF),
+    ("diagonal with a < 0 does not own", [(-100, -100), (200, 200), (-100, 200)], (2, 2), 0x7310),
+]
+
+
+@pytest.mark.parametrize("name, points, sample, mask", TIE_CASES, ids=[case[0] for case in TIE_CASES])
+def test_pixel_centre_on_edge(name, points, sample, mask):
+    loader = uniform_tables(0, 4)
+    primitive = triangle(*corners(*points), box=(0, 0, 0, 0))
+    values = [rrm.edge_value(edge, 0, 0, 4, 4, *sample) for edge in primitive.edges]
+    assert 0 in values
+
+    assert rrm.rasterize(primitive, loader) == [Record(mask, 0, 0, 0, 0)]
+
+
+# tiles and stamps
+
+def full_cover(box, view, prim_id):
+    return triangle(*corners((-100, -100), (1900, -100), (-100, 1900)), view=view, prim_id=prim_id, box=box)
+
+
+def test_code_4_tile_gives_one_record():
+    loader = Loader()
+    load(loader, COLUMN, 2, [32, 0, 17] + [4] * 61)
+    load(loader, ROW, 2, [4, 255] + [4] * 62)
+
+    records = rrm.rasterize(full_cover((3, 3, 2, 2), 2, 777), loader)
+    assert records == [Record(0xFFFF, 49, 259, 2, 777)]
+
+
+def test_code_17_masks_last_stamp_column_and_row():
+    loader = uniform_tables(0, 17)
+    records = rrm.rasterize(full_cover((1, 1, 1, 1), 0, 5), loader)
+
+    assert len(records) == 25
+    for index, record in enumerate(records):
+        su, sv = index % 5, index // 5
+        assert (record.x, record.y) == (17 + 4 * su, 17 + 4 * sv)
+    assert records[0].mask == 0xFFFF
+    assert records[4].mask == 0x1111
+    assert records[20].mask == 0x000F
+    assert records[24].mask == 0x0001
+
+
+def test_code_0_tiles_are_skipped():
+    loader = Loader()
+    load(loader, COLUMN, 3, [0, 8, 0, 4, 0] + [4] * 59)
+    load(loader, ROW, 3, [4, 0] + [4] * 62)
+
+    records = rrm.rasterize(full_cover((0, 4, 0, 1), 3, 9), loader)
+    assert records == [Record(0xFFFF, 0, 0, 3, 9), Record(0xFFFF, 4, 0, 3, 9), Record(0xFFFF, 8, 0, 3, 9)]
+
+    assert rrm.rasterize(full_cover((2, 2, 0, 1), 3, 9), loader) == []
+    assert rrm.rasterize(full_cover((0, 4, 1, 1), 3, 9), loader) == []
+
+
+def test_empty_box_gives_no_record():
+    loader = uniform_tables(0, 32)
+    assert rrm.rasterize(full_cover((5, 4, 0, 0), 0, 1), loader) == []
+    assert rrm.rasterize(full_cover((0, 0, 3, 2), 0, 1), loader) == []
+
+
+def test_zero_area_covers_nothing():
+    loader = uniform_tables(0, 4)
+    collinear = triangle(*corners((4, -100), (4, 200), (4, 50)), box=(0, 0, 0, 0))
+    point = triangle(*corners((12, 12), (12, 12), (12, 12)), box=(0, 0, 0, 0))
+    assert rrm.rasterize(collinear, loader) == [Record(0, 0, 0, 0, 0)]
+    assert rrm.rasterize(point, loader) == [Record(0, 0, 0, 0, 0)]
+
+
+def test_review_r1_empty_stamps_give_records():
+    loader = uniform_tables(0, 32)
+    primitive = triangle(*corners((48, 40), (56, 56), (40, 56)), prim_id=3)
+    assert (primitive.tx0, primitive.tx1, primitive.ty0, primitive.ty1) == (1, 1, 1, 1)
+
+    records = rrm.rasterize(primitive, loader)
+    assert len(records) == 64
+    for index, record in enumerate(records):
+        assert (record.x, record.y) == (32 + 4 * (index % 8), 32 + 4 * (index // 8))
+    assert all(record.mask == 0 for record in records[:19])
+    assert records[19].mask == 0xC880
+
+
+# scaling identity
+
+def test_edge_value_is_scaled_edge_function():
+    generator = random.Random(11)
+    for _ in range(3000):
+        a = generator.randint(-(1 << 17) + 1, (1 << 17) - 1)
+        b = generator.randint(-(1 << 17) + 1, (1 << 17) - 1)
+        c = generator.randint(-(1 << 33), 1 << 33)
+        kx = generator.randint(1, 255)
+        ky = generator.randint(1, 255)
+        ox = 32 * generator.randint(0, 63)
+        oy = 32 * generator.randint(0, 63)
+        u = generator.randrange(kx)
+        v = generator.randrange(ky)
+
+        x = ox + Fraction(2 * u + 1, 2) * Fraction(32, kx)
+        y = oy + Fraction(2 * v + 1, 2) * Fraction(32, ky)
+        exact = Fraction(a, 16) * x + Fraction(b, 16) * y + Fraction(c, 256)
+        assert rrm.edge_value((a, b, c), ox, oy, kx, ky, u, v) == 256 * kx * ky * exact
+
+
+# generated cases
+
+def read_hex(path):
+    lines = path.read_text().splitlines()
+    assert lines[0] == make_cases.HEADER.strip()
+    return [int(line, 16) for line in lines[1:]]
+
+
+@pytest.mark.parametrize("name", make_cases.CASES)
+def test_case_files_replay_through_the_model(name):
+    folder = ROOT / "tests" / "cases" / name
+    counts = read_hex(folder / "counts.hex")
+    tables = read_hex(folder / "tables.hex")
+    primitives = read_hex(folder / "prims.hex")
+    records = read_hex(folder / "records.hex")
+    assert counts == [len(tables), len(primitives), len(records)]
+
+    loader = Loader()
+    for word in tables:
+        assert word >> 18 in (0, 4)
+        loader.write(word >> 20, word & 0x3FFFF)
+    replayed = [record.pack() for word in primitives for record in rrm.rasterize(Primitive.unpack(word), loader)]
+    assert replayed == records
+
+
+def test_case_files_are_current(tmp_path):
+    make_cases.write_cases(tmp_path)
+    for name in make_cases.CASES:
+        for file in ("counts.hex", "tables.hex", "prims.hex", "records.hex"):
+            generated = (tmp_path / name / file).read_bytes()
+            assert (ROOT / "tests" / "cases" / name / file).read_bytes() == generated, f"{name}/{file}"
