@@ -13,8 +13,13 @@
     "rtl/table_loader.sv",
     "rtl/prim_input.sv",
     "rtl/prim_buffer.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/booth_digits.sv",
+    "rtl/booth_product.sv",
     "rtl/tile_walker.sv",
     "rtl/rederive.sv",
+    "rtl/pair_track.sv",
+    "rtl/stamp_step.sv",
     "rtl/stamp_eval.sv",
     "rtl/stamp_merge.sv",
     "rtl/out_fifo.sv",
@@ -23,25 +28,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rrm_tb",
-    "files": ["tb/rrm_tb.sv"],
+    "files": [
+      "tb/rrm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rrm_model.py",
-  "macros": ["fakeram7_256x34", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "gsamples_per_s", "claimed": 17.6},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "gsamples_per_s",
+    "claimed": 17.6
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
