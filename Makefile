@@ -1,0 +1,71 @@
+# rrm: synthesis, floorplan and placement; later stages come from flow/*.mk
+
+NUM_THREADS ?= 8
+BUILD_DIR ?= build/flow
+LOG_DIR := $(BUILD_DIR)/logs
+export NUM_THREADS BUILD_DIR
+export TMPDIR ?= /tmp
+export QT_QPA_PLATFORM ?= offscreen
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+SETTINGS := flow/settings.tcl
+
+# Each stage logs its output and its run time in seconds
+define timed
+	@mkdir -p $(LOG_DIR)
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(1).time; \
+	if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
+endef
+
+.PHONY: synth floorplan global place ci-flow check-floorplan check-floorplan-case early clean-flow
+
+synth: $(BUILD_DIR)/1_synth.odb
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+global: $(BUILD_DIR)/3_1_global.odb
+place: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(SETTINGS)
+	$(call timed,1_synth,yosys -c flow/synth.tcl)
+
+$(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/1_synth.v flow/synth_odb.tcl $(SETTINGS)
+	$(call timed,1_synth_odb,$(OPENROAD) flow/synth_odb.tcl)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(SETTINGS)
+	$(call timed,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+	$(call timed,3_1_global,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb
+	$(call timed,3_place,PLACE_STEP=repair $(OPENROAD) flow/place.tcl)
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(BUILD_DIR)/3_1_global.odb scripts/check_floorplan.tcl constraints/func.sdc $(SETTINGS)
+	$(call timed,check_floorplan,CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl)
+
+# The same check on a placement spoiled by tests/cases/floorplan_spoiled.tcl
+# must fail, and must name each fault that the case plants.
+check-floorplan-case: $(BUILD_DIR)/3_1_global.odb scripts/check_floorplan.tcl tests/cases/floorplan_spoiled.tcl
+	@mkdir -p $(LOG_DIR)
+	@if CHECK_ODB=$< CHECK_SPOIL=tests/cases/floorplan_spoiled.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOG_DIR)/check_floorplan_case.log 2>&1; then \
+		echo "check_floorplan passed a spoiled placement"; exit 1; fi
+	@for fault in $$(sed -n 's/^# fault: //p' tests/cases/floorplan_spoiled.tcl); do \
+		grep -q "FAIL $$fault" $(LOG_DIR)/check_floorplan_case.log || { echo "check_floorplan missed $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan failed the spoiled placement as expected"
+
+early: $(BUILD_DIR)/3_1_global.odb
+	signoff run signoff/rrm.toml --early $<
+
+ci-flow: check-floorplan check-floorplan-case early
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+-include flow/*.mk

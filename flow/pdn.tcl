@@ -1,0 +1,32 @@
+# Power grid: rails on M1 and M2, straps on M5 across the macros' M4 pins, mesh on M8 and M9
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid, with the block's supply pins on the M9 straps
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.44 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The kit's default via arrays break the V6 and V8 spacing rules between
+# wide straps, so the cuts are spread to the pitches that the deck accepts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM grid
+# The macros' supply pins are M4 stripes, which the M5 straps above them
+# join.
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+require_supplies
