@@ -29,8 +29,6 @@ module cfg_bridge (
   logic        start;
   logic        accept;
   logic        ack_held;
-  logic        ack_fresh;
-  logic        withdraw;
   logic        capture_clk;
   logic        rdata_clk;
   logic [31:0] rdata_held;
@@ -50,29 +48,24 @@ module cfg_bridge (
   assign start = rst_n & cfg_req & ~core_req & ~ack_held & ~ack_synced;
   assign accept = rst_n & core_rst_n & core_req & ack_synced;
 
-  // The master samples cfg_ack at the edge after it rises. A core reset that
-  // falls before that edge hides the acknowledge and withdraws it, and the
-  // request is raised again, so the access is performed after the reset.
-  assign withdraw = ack_fresh & ~core_rst_n;
-
   // handshake state
+  // An acknowledge taken before a core reset completes the access, and
+  // cfg_ack then stays high until the master drops cfg_req.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_req <= 1'b0;
       ack_held <= 1'b0;
-      ack_fresh <= 1'b0;
     end else begin
-      if (start || withdraw) begin
+      if (start) begin
         core_req <= 1'b1;
       end else if (accept) begin
         core_req <= 1'b0;
       end
       if (accept) begin
         ack_held <= 1'b1;
-      end else if (withdraw || !cfg_req) begin
+      end else if (!cfg_req) begin
         ack_held <= 1'b0;
       end
-      ack_fresh <= accept;
     end
   end
 
@@ -105,7 +98,7 @@ module cfg_bridge (
   end
 
   // outputs fall with the reset pin
-  assign cfg_ack = ack_held & rst_n & (core_rst_n | ~ack_fresh);
+  assign cfg_ack = ack_held & rst_n;
   assign cfg_rdata = rdata_held & {32{cfg_ack}};
 
 endmodule
