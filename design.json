@@ -54,6 +54,7 @@
   "bench": {
     "top": "rrm_tb",
     "files": [
+      "tb/rrm_tb_pkg.sv",
       "tb/rrm_tb.sv"
     ],
     "inc": [],
@@ -63,7 +64,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=backpressure",
+      "+test=fill",
+      "+test=tables",
+      "+test=extreme",
+      "+test=random",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,164 @@
+Verification of rrm
+===================
+
+The top-level testbench ``rrm_tb`` (``tb/rrm_tb.sv``, with its reference in
+``tb/rrm_tb_pkg.sv``) drives the block only at its ports and was written from
+*Interface of rrm*, without reference to the RTL. It keeps its own model of
+the rate tables, built by the loader's rules from the table writes it makes,
+and rasterizes every primitive that the block accepts against the tables as
+they stood at that edge, in exact 64-bit integer arithmetic with the top-left
+rule, the tile mask and the walk order of the specification. Every record
+that leaves the block is compared bit for bit and in order with that
+prediction.
+
+For the vector sets of the reference model in ``tests/cases`` the model's
+records are the expectation. Before any traffic is sent, the bench also
+rasterizes the case's primitives itself and compares its records with the
+model's, so the two independent readings of the specification are checked
+against each other on every case.
+
+Stimulus
+--------
+
+``core_clk`` runs at the period given by ``+period_ns`` (0.909 ns) and
+``cfg_clk`` at 5 ns, started 1.373 ns late so that the two clocks drift
+through every phase. The register-port master makes the four-phase handshake
+of the specification, holds the request fields until it sees ``cfg_ack`` and
+then drives random values on them. Across a configuration reset it either
+withdraws its request or keeps holding it, as each test asks. The primitive
+source offers a primitive whenever it has one and ``CTRL.ACCEPT`` is set, and
+drives random data while ``prim_valid`` is low. While a table write is in
+flight it holds back primitives of the written view, so that every accepted
+primitive has one defined set of entries. The stamp sink drives
+``stamp_ready`` high, low, in a periodic pattern of up to 32 cycles, or at
+random with a given probability.
+
+Checks in every run
+-------------------
+
+- Every record equals the next expected record, and none arrives unexpected.
+- No transfer completes on either link while ``core_rst_n`` is low, and
+  ``prim_ready`` and ``stamp_valid`` are low 1 ps after the pin falls.
+- Once ``stamp_valid`` is high it stays high with ``stamp_data`` unchanged
+  until a transfer, and ``stamp_data`` is zero while ``stamp_valid`` is low.
+- ``cfg_rdata`` is zero whenever ``cfg_ack`` is low (at both clock edges) and
+  after a write. ``cfg_ack`` is low 1 ps after ``cfg_rst_n`` falls, never
+  rises without a request or while ``core_rst_n`` is low, and never falls
+  while ``cfg_req`` is still high outside a configuration reset.
+- At the end, with the block idle, ``STATUS``, ``PRIM_COUNT`` and
+  ``STAMP_COUNT`` match the bench's counts since the last core reset.
+
+A run prints ``BENCH PASS`` as its last line only when nothing failed and it
+compared at least one record. Each failure prints ``BENCH FAIL`` with its
+time and reason, and the run ends in ``$fatal``. A watchdog ends a run after
+400 µs of simulated time. The random generator is seeded from ``+seed``
+(default 1) and the test name, so every run repeats exactly.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 35 15
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - workload
+     - The model's ``fullrate`` case, then after a core reset its ``single``
+       case (tiles of code 4, one stamp each, one primitive a cycle), with
+       ``stamp_ready`` high
+     - Records against the model. Prints each case's rate over its first to
+       last record and ``FIGURE gsamples_per_s`` as the lower of the two
+     - R2, R3, S3
+   * - latency
+     - Isolated primitives into an idle block: first stamp covered, first
+       stamp empty, no coverage, leading code-0 columns, rows and both (20
+       columns and 10 rows), the R1 triangle (48, 40), (56, 56), (40, 56) at
+       code 32, codes 255 and 1, single stamps, extreme coefficients, and
+       primitives with no record
+     - Cycles from the accepting edge to the edge at which the first record
+       transfers, at most 18 each. Prints ``FIGURE latency_cycles`` as the
+       worst
+     - R1
+   * - reset_core
+     - Core reset 0.3 ns after an edge while primitives are taken, and again
+       with dispatch stalled and the output full, ``stamp_ready`` raised
+       during the reset. An access and ``prim_valid`` in the first cycle
+       after each. A write held through a core reset, table writes pending
+       through one, and reads and writes swept across the core's perform
+       point
+     - No transfer during the reset. Registers at their reset values, no
+       record and ``prim_ready`` low until ``ACCEPT`` is set again. A pending
+       table write is performed on the cleared loader. Each swept access
+       returns the value before the reset only if ``cfg_ack`` rose before it
+     - R5, R6, S2
+   * - reset_cfg
+     - Configuration reset while a table write waits with dispatch stalled,
+       reads cut by a reset at 15 points with dispatch stalled, a reset while
+       ``cfg_ack`` is high, table writes held through resets during traffic,
+       a waiting write withdrawn or held, then a different write, and a
+       waiting write cut at 40 points around the cycle at which the
+       primitives ahead of it have read their tables, followed at once by a
+       write to the other table
+     - A read in the first cycle after each reset returns exact values. A
+       withdrawn waiting write is never performed, a held write takes effect
+       once, and the tables never take a mix of the two writes. Traffic over
+       the written entries checks every offset
+     - R6, R7, S1
+   * - backpressure
+     - ``stamp_ready`` patterns 1,1,1,0 (with single-stamp and with larger
+       primitives), 1,0, 0,1,1,0,1, 0,0,1,0 then 1 seven times, 0, 1 eight
+       times, random at 50%, 90% and 95%, and a stall that fills the output
+       FIFO. Primitives are offered every cycle
+     - Every cycle with ``stamp_ready`` high and a record due carries a
+       record, that is 3 records in 4 cycles for 1,1,1,0. A record is due
+       once setup has offered primitives for 20 cycles without a break, or
+       its primitive has been in for 20 cycles
+     - R4
+   * - fill
+     - Dispatch stalled with 16-record primitives, then with single-record
+       primitives, then drained. Back-to-back single-stamp primitives at one
+       a cycle, and single-tile primitives of four stamps
+     - At least 128 primitives taken before ``prim_ready`` first falls, at
+       least 256 + 128 single-record primitives taken, ``STATUS.IDLE`` clear
+       while they are held, nothing lost or reordered, no refused offer and
+       no idle ready cycle at one primitive a cycle
+     - R3
+   * - tables
+     - The register map at reset, writes to read-only and unmapped addresses
+       (including unaligned ones), the loader's order rules, offsets up to
+       16065, table writes during traffic with dispatch stalled, a write
+       behind only two primitives, and clearing ``ACCEPT`` in traffic
+     - Every register value and readback offset. ``ORDER_ERROR`` set by
+       ignored writes and cleared only by writing 1. ``prim_ready`` low while
+       a table write waits, earlier primitives on the old entries and later
+       ones on the new. ``prim_ready`` low once ``ACCEPT`` is clear, with
+       every accepted primitive finished
+     - R7
+   * - extreme
+     - The model's ``extreme`` case with ``stamp_ready`` high
+     - Records against the model
+     -
+   * - random
+     - The model's ``random`` case with ``stamp_ready`` high 85% of cycles
+       and gaps in ``prim_valid``
+     - Records against the model
+     -
+   * - mixed
+     - Random tables for four views, random triangles and coefficients,
+       every ``stamp_ready`` mode, table rewrites and ``ACCEPT`` changes in
+       traffic. Run with seeds 1 and 2
+     - Records against the bench's reference
+     -
+
+Running the bench
+-----------------
+
+``signoff run signoff/rrm.toml --only design,bench`` builds the bench with
+Verilator and runs all eleven runs (about 4 s of simulation together). Its
+log folder keeps the Verilator command line and one command file per run,
+from which a single run can be repeated. A run is chosen with
+``+test=NAME``, and ``+seed=N`` and ``+watchdog_ns=T`` change the seed and
+the watchdog.
