@@ -22,7 +22,7 @@ define timed
 	if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan global place ci-flow check-floorplan check-floorplan-case early clean-flow
+.PHONY: synth floorplan global place ci-flow check-floorplan check-floorplan-case early clean-flow ci model-test bench
 
 synth: $(BUILD_DIR)/1_synth.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -64,6 +64,17 @@ early: $(BUILD_DIR)/3_1_global.odb
 	signoff run signoff/rrm.toml --early $<
 
 ci-flow: check-floorplan check-floorplan-case early
+
+# Checks that run on every landing
+PYTHON ?= /usr/bin/python3
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+bench:
+	signoff run signoff/rrm.toml --only lock,design,bench,mutants
+
+ci: model-test bench ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
