@@ -153,11 +153,19 @@ proc place_edge_pins {side ports start end} {
                 set location [list $::die_width [track_position $along $layer]]
             }
         }
+
+        # A pin runs along its track into the die. Laid across an M4 track,
+        # the short edges' pins had no access point for the router.
+        if {$side in {north south}} {
+            set size {0.024 0.24}
+        } else {
+            set size {0.24 0.024}
+        }
         if {[$::block findBTerm $port] eq "NULL"} {
             utl::error FLW 3 "port $port is not in the netlist"
         }
         place_pin -pin_name $port -layer $layer -location $location \
-            -pin_size {0.024 0.24} -force_to_die_boundary -placed_status
+            -pin_size $size -force_to_die_boundary -placed_status
         incr index
     }
 }
