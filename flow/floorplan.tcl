@@ -276,24 +276,28 @@ foreach bank $banks {
 }
 
 # Column and row tables, flush with the north edge, the row table next to
-# the middle bank and the column table beyond it. Both face the middle
-# bank, each across a channel of its own.
+# the middle bank and the column table beyond it. The two face each other
+# across the channel between them, where the placer puts the logic of both
+# tables' read and write ports. With both facing the middle bank, most of
+# the row table's logic still landed on its back side.
 lassign [macros_of fakeram7_256x34] column_table row_table
 lassign [macro_size $column_table] table_width table_height
 set table_step [expr {$table_width + [pin_channel $row_table] + 2 * $macro_halo}]
 if {$tables_west} {
     set row_x [snap [expr {$middle_x0 - $table_step}] $site_width]
     set column_x [snap [expr {$row_x - $table_step}] $site_width]
-    set table_orientation MY
+    set column_orientation MY
+    set row_orientation R0
     set tables_edge [expr {$row_x + $table_width + $macro_halo}]
 } else {
     set row_x [snap [expr {$middle_x1 + $table_step - $table_width}] $site_width]
     set column_x [snap [expr {$row_x + $table_step}] $site_width]
-    set table_orientation R0
+    set column_orientation R0
+    set row_orientation MY
     set tables_edge [expr {$row_x - $macro_halo}]
 }
-put_macro $row_table $row_x [expr {$core_y1 - $table_height}] $table_orientation
-put_macro $column_table $column_x [expr {$core_y1 - $table_height}] $table_orientation
+put_macro $row_table $row_x [expr {$core_y1 - $table_height}] $row_orientation
+put_macro $column_table $column_x [expr {$core_y1 - $table_height}] $column_orientation
 
 # Output banks, flush with the south edge in the middle, facing each other
 # across the channel that holds the output registers under the stamp_
