@@ -25,8 +25,10 @@ module prim_buffer
   output logic [PRIM_WIDTH-1:0] buf_data,
   input  logic                  buf_take,
 
-  // dispatch was not ready at the last edge
+  // a record has waited at the stamp pins for several edges
   input  logic                  dispatch_stalled,
+  // the pipe's stage enable stays low at this edge and the next
+  input  logic                  tile_busy,
 
   output logic                  empty
 );
@@ -79,6 +81,8 @@ module prim_buffer
   step_t                 step_kept;
   step_t                 step;
   logic                  read_next;
+  logic                  walker_fed;
+  logic                  write_first;
   logic                  write_room_next;
   logic                  write_next;
 
@@ -89,11 +93,7 @@ module prim_buffer
   assign empty = ~head_valid & bank_empty;
 
   // Next state for one value of buf_take. Both are formed from registers and
-  // the late buf_take only selects between them. Reads ahead win the single
-  // port over writes of the input register, so that the walker is fed at one
-  // primitive a cycle. While dispatch is stalled, records cannot leave anyway,
-  // and writes win instead, so that setup is not held up until the banks are
-  // full.
+  // the late buf_take only selects between them.
   function automatic step_t next_state(input queue_t now, input logic take);
     step_t next;
     logic  count_zero;
@@ -168,8 +168,18 @@ module prim_buffer
 
   assign held_free = step.held_free;
 
-  // port of the coming cycle
-  assign read_next = step.read_wanted & ~(dispatch_stalled & held_valid_next & step.write_room);
+  // Port of the coming cycle
+  // Reads ahead win the single port over writes of the input register, so
+  // that the walker is fed at one primitive a cycle even while the output
+  // FIFO rides out a short stall. A write goes first when the read can wait a
+  // cycle, which holds while the stage enable stays low for two edges and the
+  // walker has a primitive it has not started with the next one in the head
+  // chain. A write also goes first once dispatch has stalled for long, so
+  // that setup is not held up until the banks are full, even if the walker
+  // then runs dry.
+  assign walker_fed = tile_busy & buf_valid & (step.head_valid | step.out_valid);
+  assign write_first = walker_fed | dispatch_stalled;
+  assign read_next = step.read_wanted & ~(write_first & held_valid_next & step.write_room);
   assign write_room_next = step.write_room & ~read_next;
   assign write_next = held_valid_next & write_room_next;
   assign held_drain_next = step.bypass | write_room_next;

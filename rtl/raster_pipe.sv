@@ -27,6 +27,7 @@ module raster_pipe
 
   output logic                   tables_free,
   output logic                   empty,
+  output logic                   tile_busy,
 
   output logic                   stamp_valid,
   input  logic                   stamp_ready,
@@ -161,7 +162,8 @@ module raster_pipe
     .stamp_y(stamp_y),
     .sample_view(sample_view),
     .sample_prim_id(sample_prim_id),
-    .held(step_held)
+    .held(step_held),
+    .tile_busy(tile_busy)
   );
 
   // Edge columns

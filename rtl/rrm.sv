@@ -41,6 +41,7 @@ module rrm
   logic                   idle;
   logic                   prim_accepted;
   logic                   stamp_sent;
+  logic [3:0]             stall_cycles;
   logic                   dispatch_stalled;
 
   logic                   table_req;
@@ -79,6 +80,7 @@ module rrm
   logic [ENTRY_WIDTH-1:0] tbl_row_q;
   logic                   tables_free;
   logic                   pipe_empty;
+  logic                   tile_busy;
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
@@ -161,14 +163,24 @@ module rrm
 
   assign idle = ~held_valid & buffer_empty & pipe_empty & ~stamp_sent;
 
-  // dispatch backpressure for the buffer
+  // Dispatch counts as stalled for the buffer once a record has waited at the
+  // pins for 12 edges. Through a shorter stall the pipe keeps running into the
+  // output FIFO, so the buffer must go on reading ahead for the walker. After
+  // that the buffer takes primitives first and the walker may run dry, which
+  // can cost a few link cycles when dispatch resumes.
+  localparam logic [3:0] STALL_CYCLES = 4'd12;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      dispatch_stalled <= 1'b0;
-    end else begin
-      dispatch_stalled <= ~stamp_ready;
+      stall_cycles <= 4'd0;
+    end else if (~stamp_valid | stamp_ready) begin
+      stall_cycles <= 4'd0;
+    end else if (~dispatch_stalled) begin
+      stall_cycles <= stall_cycles + 4'd1;
     end
   end
+
+  assign dispatch_stalled = (stall_cycles == STALL_CYCLES);
 
   // A table entry is written only in a cycle where no primitive is held before
   // the walker's table reads and none can be accepted at the same edge.
@@ -248,6 +260,7 @@ module rrm
     .buf_data(buf_data),
     .buf_take(buf_take),
     .dispatch_stalled(dispatch_stalled),
+    .tile_busy(tile_busy),
     .empty(buffer_empty)
   );
 
@@ -268,6 +281,7 @@ module rrm
     .tbl_row_q(tbl_row_q),
     .tables_free(tables_free),
     .empty(pipe_empty),
+    .tile_busy(tile_busy),
     .stamp_valid(stamp_valid),
     .stamp_ready(stamp_ready),
     .stamp_data(stamp_data)

@@ -34,7 +34,8 @@ module stamp_step
   output logic [13:0]               stamp_y,
   output logic [1:0]                sample_view,
   output logic [PRIM_ID_WIDTH-1:0]  sample_prim_id,
-  output logic                      held
+  output logic                      held,
+  output logic                      tile_busy
 );
 
   // Stamp in the first evaluator stage
@@ -93,6 +94,20 @@ module stamp_step
   assign row_end_next = column_next == last_column_next;
   assign last_next = !valid_next || (row_end_next && row_next == last_row_next);
 
+  // Tile held for two more edges
+  // Set after a stamp with at least three more of its tile behind it, so that
+  // the stage enable stays low at the next two edges. The primitive buffer
+  // reads it to let a write go ahead of a read. The test uses the stamp
+  // registers alone to stay shallow, and it misses a few stamps of tiles two
+  // columns wide, which only costs the buffer a read.
+  logic [5:0] column_gap;
+  logic [5:0] row_gap;
+  logic       three_left;
+
+  assign column_gap = last_column - stamp_column;
+  assign row_gap = last_row - stamp_row;
+  assign three_left = column_gap >= 6'd3 || row_gap >= 6'd3 || (row_gap != 6'd0 && last_column >= 6'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       advance <= 1'b0;
@@ -100,12 +115,14 @@ module stamp_step
       step_column <= 1'b0;
       step_row <= 1'b0;
       current_valid <= 1'b0;
+      tile_busy <= 1'b0;
     end else begin
       advance <= accept_next && last_next;
       load_tile <= accept_next && last_next && level_valid_next;
       step_column <= accept_next && !last_next && !row_end_next;
       step_row <= accept_next && !last_next && row_end_next;
       current_valid <= valid_next;
+      tile_busy <= current_valid && three_left;
     end
   end
 
