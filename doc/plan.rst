@@ -234,8 +234,14 @@ are full, and they read ahead into a prefetch register as soon as it frees.
 Back-to-back single-tile primitives therefore flow at one a cycle without
 touching the banks. When the banks hold primitives, a read into a free
 prefetch register takes priority over a write, and ``prim_ready`` is low in
-that cycle, so the walker still gets one primitive a cycle. The first plan's single prefetch register sent every
-single-tile primitive through the banks and halved the rate (finding R3).
+that cycle, so the walker still gets one primitive a cycle. A write wins
+instead in two cases. The first is when the walker cannot run dry before a
+later read lands, because the evaluator's tile has three or more stamps left
+and the walker and the buffer's head hold primitives. The second is when a
+record has waited at the south pins for 12 cycles, so that a long dispatch
+stall fills the buffer to 128 rather than refusing setup. The first plan's
+single prefetch register sent every single-tile primitive through the banks
+and halved the rate (finding R3).
 
 The output side works the same way. The two 256x32 banks hold one 64-bit
 record per address and act as one single-port FIFO of 256 records. The

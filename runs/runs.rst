@@ -1,0 +1,60 @@
+Runs of rrm
+===========
+
+Each row is one flow run. WNS and TNS are setup at SS, hold is the worst hold
+slack at FF, and area is the standard-cell and macro area reported by the
+stage. A record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - before 232ff3c
+     - global placement
+     - about -1300
+     -
+     -
+     -
+     -
+     -
+     - Synthesis recipe for 909 ps
+   * - place-1
+     - 232ff3c, older rtl/rrm.sv
+     - detailed placement
+     - -9.86
+     - -124.5
+     - +13.28
+     - 0
+     -
+     - 11,100
+     - Placement of the trial netlist
+   * - place-2
+     - d54434e
+     - detailed placement
+     - -5.56
+     - -125.7
+     - +14.42
+     - 0
+     -
+     - 11,112
+     - Placement of the trial netlist
+   * - place-3
+     - 298ef64
+     - detailed placement
+     - -5.71
+     - -91.9
+     - +14.16
+     - 0
+     -
+     - 11,080
+     - Placement of the trial netlist
