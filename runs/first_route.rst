@@ -53,10 +53,11 @@ The first global route stopped on pins of the west and east edges.
     [ERROR DRT-0074] No access point for PIN/scan_in[13].
     [ERROR DRT-0074] No access point for PIN/cfg_addr[0].
 
-The ``cfg_`` and ``scan_`` pins of the short edges had been laid on a layer
-whose tracks the router could not reach from them. They were moved onto the
-tracks of the edge's pin layer, after which every pin had access and global
-routing found no overflow.
+The ``cfg_`` and ``scan_`` pins of the short edges were drawn 0.024 um wide
+and 0.24 um tall on M4, across their horizontal tracks. For this pass a
+one-off script in the build folder redrew them 0.24 um long along the track,
+after which every pin had access and global routing found no overflow. The
+floorplan script now draws them that way (commit 3e61267).
 
 Vt recovery swapped cells with more than 40 ps of setup slack one flavour
 slower, in rounds that were undone if the worst slack moved. Leakage of the

@@ -58,3 +58,13 @@ stage. A record of each run that decided something is beside this table.
      -
      - 11,080
      - Placement of the trial netlist
+   * - route-1
+     - 232ff3c, older rtl/rrm.sv and bridge
+     - ECO after detailed route
+     - +42.2
+     - 0
+     - -49.8
+     - 0
+     - 0
+     - 11,900
+     - First routed pass

@@ -1,0 +1,136 @@
+# ECO round on the routed design for the violations that remain after
+# Vt recovery, timed on extracted parasitics
+source [file join [file dirname [info script]] settings.tcl]
+source $root_dir/flow/back.tcl
+file mkdir $report_dir
+
+open_stage 5_3_vt.odb
+read_built_constraints
+
+read_extracted 5_3_vt.odb
+set block [ord::get_db_block]
+report_stage_timing 5_4_eco_before
+
+proc violations {} {
+    set count 0
+    foreach name [sta::scenes] {
+        if {[sta::worst_slack -max -scene $name] < 0 || [sta::worst_slack -min -scene $name] < 0} {
+            incr count
+        }
+    }
+    incr count [sta::max_slew_violation_count]
+    incr count [sta::max_capacitance_violation_count]
+    incr count [sta::max_fanout_violation_count]
+    return $count
+}
+
+if {![violations]} {
+    utl::info FLW 501 "no violations on extracted parasitics, the routed design stands"
+    write_db $build_dir/5_4_eco.odb
+    exit
+}
+
+# Each net's pins and each cell's master and place, to find what the
+# repair touches
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# Repair
+# The extracted parasitics stand for every net that the repair leaves
+# alone, and nets that it changes fall back to placement estimates.
+# Incremental global routing follows every change from here on.
+remove_fillers
+set_route_layers
+global_route -start_incremental
+estimate_parasitics -placement
+read_extracted 5_3_vt.odb
+repair_design
+
+# Setup is mended in place, by size, Vt and pin order. The resizer's
+# rebuffering builds its trees from the global routes, and those read back
+# from a routed design are incomplete (RSZ-0074), so it stays off, with
+# cloning and buffer removal.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Placement of what changed
+# Cells that the repair left alone are locked, so that only new and
+# resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed, moved or were resized go, and
+# incremental global routing and the detailed router put them back.
+set changed_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {![dict exists $cells_before $inst_name] || \
+                    [dict get $cells_before $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        lappend changed_nets $net
+    }
+}
+utl::info FLW 502 "rerouting [llength $changed_nets] nets"
+
+foreach net $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+
+detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 503 "some nets are left unrouted after the ECO"
+}
+global_connect
+
+# The figures here keep the extracted parasitics and the placement
+# estimates of the changed nets. The final extraction in the views gives
+# the figures that count.
+report_stage_timing 5_4_eco
+write_db $build_dir/5_4_eco.odb

@@ -1,0 +1,58 @@
+# Four-state simulation of the RTL through reset in Icarus: tclsh scripts/reset_states.tcl
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] cell_models.tcl]
+package require json
+
+set work_dir $build_dir/checks/reset_states
+file mkdir $work_dir
+
+proc fail {message} {
+    puts "RESET FAIL: $message"
+    exit 1
+}
+
+# RTL as the design lists it
+set handle [open $root_dir/design.json]
+set design [json::json2dict [read $handle]]
+close $handle
+set rtl {}
+foreach file [dict get $design files] {
+    lappend rtl $root_dir/$file
+}
+
+# Models of the cells and SRAMs that the wrappers instantiate
+# The project's own model of the 128x64 SRAM takes its sizes as
+# parameters, so the other two SRAMs are that model at their sizes.
+if {[catch {write_cell_models $work_dir 0} cell_models]} {
+    fail "no cell models: $cell_models"
+}
+set sram_model $root_dir/tb/models/fakeram7_128x64.v
+set sizes $work_dir/srams.v
+set handle [open $sizes w]
+foreach {name bits depth address} {fakeram7_256x34 34 256 8 fakeram7_256x32 32 256 8} {
+    puts $handle "module $name (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+  output \[[expr {$bits - 1}]:0\] rd_out;
+  input \[[expr {$address - 1}]:0\] addr_in;
+  input we_in;
+  input \[[expr {$bits - 1}]:0\] wd_in;
+  input clk;
+  input ce_in;
+  fakeram7_128x64 #(.BITS($bits), .WORD_DEPTH($depth), .ADDR_WIDTH($address)) u_model (
+    .rd_out(rd_out), .addr_in(addr_in), .we_in(we_in), .wd_in(wd_in), .clk(clk), .ce_in(ce_in));
+endmodule"
+}
+close $handle
+
+set bench [file join [file dirname [info script]] reset_states_tb.sv]
+if {[catch {exec iverilog -g2012 -o $work_dir/reset_states.vvp -s reset_states_tb \
+        $cell_models $sram_model $sizes {*}$rtl $bench 2>@ stderr} message]} {
+    fail "iverilog: $message"
+}
+if {[catch {exec vvp -n $work_dir/reset_states.vvp} output]} {
+    puts $output
+    fail "vvp: $output"
+}
+puts $output
+if {![regexp {RESET PASS} $output] || [regexp {RESET FAIL} $output]} {
+    exit 1
+}
