@@ -72,17 +72,35 @@ set core_flops {}
 foreach inst [scan_flops_of core_clk] {
     lappend core_flops [list [lindex [$inst getLocation] 0] $inst]
 }
-set core_flops [lsort -integer -index 0 $core_flops]
-set core_count [llength $core_flops]
-set core_chains [expr {$scan_chains - 1}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $core_count / $core_chains}]
-    set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
-    set strip {}
-    foreach item [lrange $core_flops $first $last] {
-        lappend strip [lindex $item 1]
+set core_order {}
+foreach item [lsort -integer -index 0 $core_flops] {
+    lappend core_order [lindex $item 1]
+}
+
+# Each follower goes into its first stage's strip before the strips are cut,
+# so that keeping the pair together later moves no flop between chains.
+foreach {stage follower} $first_stages {
+    if {$follower eq "" || [lsearch -exact $core_order $follower] < 0 || [lsearch -exact $core_order $stage] < 0} continue
+    set core_order [lsearch -all -inline -not -exact $core_order $follower]
+    set core_order [linsert $core_order [expr {[lsearch -exact $core_order $stage] + 1}] $follower]
+}
+set pair_starts {}
+foreach {stage follower} $first_stages {
+    if {$follower ne ""} {
+        lappend pair_starts $stage
     }
-    lappend chains [serpentine $strip]
+}
+
+set core_count [llength $core_order]
+set core_chains [expr {$scan_chains - 1}]
+set first 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
+    if {$chain < $core_chains - 1 && [lindex $core_order $last] in $pair_starts} {
+        incr last
+    }
+    lappend chains [serpentine [lrange $core_order $first $last]]
+    set first [expr {$last + 1}]
 }
 
 foreach {stage follower} $first_stages {
