@@ -53,11 +53,13 @@ Closed:
   within 0.6% of the period at SS with hold met at FF.
 
 Open:
-- The placement figures come from commit 298ef64. Commit b820a87 changed the
-  primitive buffer's port priority after it, and that RTL has not been placed
-  and timed yet. A placement of the buffer change alone, outside the project's
-  flow, reported -46 ps at SS on a path inside `stamp_eval`, which was not
-  investigated.
+- The placement figures come from commit 298ef64. Later commits changed the
+  primitive buffer's port priority (b820a87), the row table's orientation,
+  the shape of the short edges' pins and the cut of the scan strips, and that
+  state has been checked through global placement only (floorplan and scan
+  check and the early sign-off run pass), not repaired and timed. A
+  placement of the buffer change alone, outside the project's flow, reported
+  -46 ps at SS on a path inside `stamp_eval`, which was not investigated.
 - Four mutants survive the bench (two in `out_fifo`, one in `stamp_step` that
   is likely equivalent, one in `cfg_regs`). Each needs a better test.
 - Under a dispatch stall longer than 12 cycles with single-stamp primitives,
