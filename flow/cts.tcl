@@ -42,10 +42,11 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
 
 # Gated branches balanced
 # The builder gives each clock gate a subtree of its own and balances them
-# only coarsely, which left the mean arrivals of the gated groups 80 ps
-# apart at the slow corner. Each group whose mean arrival lies more than
-# 10 ps before the latest group's gets one more buffer after its gate per
-# round, and each buffer adds about 17 ps.
+# only coarsely, which left the mean arrivals of the gated groups 80 to
+# 100 ps apart at the slow corner. Each group whose mean arrival lies more
+# than 10 ps before the latest group's gets one more buffer after its gate
+# per round, and each buffer adds about 17 ps. The ungated registers take
+# no buffer and stay where the builder put them.
 proc gate_of {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 32} {incr depth} {

@@ -40,11 +40,11 @@ to run every back-end stage on the real layout, however dirty.
      - -20.0 ps
      - +1.5 ps
      - 3,050 swaps
-   * - ECO
-     - +42.2 ps
+   * - ECO, extracted
+     - +1.6 ps
      - 0
-     - -49.8 ps
-     - hold misses at the column table's inputs
+     - +13.2 ps
+     - 448 nets rerouted, 0 router violations
 
 The first global route stopped on pins of the west and east edges.
 
@@ -71,9 +71,22 @@ standard cells at TT fell from 57.6 uW to 54.1 uW.
     after leakage_tt_uw 54.136
 
 Both mixes are inside the specification's shares (SLVT at most 28%, RVT at
-least 30%). The ECO round then closed setup at SS but opened hold misses of
-up to 50 ps at the column table's address and write-data pins, which need
-the 50 ps hold of the SRAM's Liberty. That is the next work of the back end.
-This pass was not taken to GDS or sign-off within this record, and its
-netlist predates the committed RTL, so gate-level simulation and the
-equivalence checks against the RTL are not meaningful on it.
+least 30%). After the ECO round the extracted timing met setup and hold at
+every corner (SS +1.6 ps setup, FF +13.2 ps hold, TT +174.4 ps setup and
++21.8 ps hold). A first report of the ECO stage had shown +42.2 ps of setup
+and -49.8 ps of hold, but those figures came from global-route estimates on
+the routed design, and that report was taken out of the stage.
+
+Our own checks on this pass: the scan shift through all 16 chains (6,960
+flops), the four-state reset simulation, the Vt mix (SLVT 4.9%, RVT 85.6%),
+leakage (54.2 uW of standard cells, the eight SRAMs add 1,031 uW by their
+Liberty) and utilization (62.4% final) passed. The clock tree check failed:
+register skew was 106.6, 91.7 and 86.9 ps at SS, TT and FF against 45.5 ps,
+with 386.7 ps of insertion at SS. A later tree with the clock-gated groups
+balanced and the SRAM clocks padded to the registers' mean arrival reached
+48.6 ps at SS on another placement, but used 5,247 hold buffers, which needs
+a look.
+
+The finished GDS of this pass was not taken through sign-off, and its netlist
+predates the committed RTL, so gate-level simulation and the equivalence
+checks against the RTL are not meaningful on it.

@@ -60,10 +60,10 @@ stage. A record of each run that decided something is beside this table.
      - Placement of the trial netlist
    * - route-1
      - 232ff3c, older rtl/rrm.sv and bridge
-     - ECO after detailed route
-     - +42.2
+     - finish after ECO
+     - +1.6
      - 0
-     - -49.8
+     - +13.2
      - 0
      - 0
      - 11,900

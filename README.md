@@ -26,7 +26,7 @@ off**: no whole `signoff run` has been made yet (see Status).
 | Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles, worst over every kind of isolated primitive | bench `latency`, b820a87 |
 | Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass, 28 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,mutants`, b820a87 |
 | core_clk at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack not negative | -5.71 ps WNS after placement (ideal clocks) | place-3, 298ef64 |
-| core_clk after routing, extracted | 909 ps | -15.3 ps WNS at SS, +1.5 ps hold at FF | first routed pass, older RTL (runs/) |
+| core_clk after routing and ECO, extracted | 909 ps | +1.6 ps WNS at SS, +13.2 ps hold at FF | first routed pass, older RTL (runs/) |
 | Hold at FF | not negative | +14.16 ps after placement | place-3, 298ef64 |
 | Cells | about 50,000 (limit 100,000) | 50,951 after synthesis, 59,141 placed | place-3, 298ef64 |
 | Starting utilization | 54% | 54.0% (core 275.454 x 69.120 um, die 279.774 x 73.440 um) | place-3, 298ef64 |
@@ -68,9 +68,10 @@ Open:
   specification does not yet say which of the two requirements wins there.
 - The back end. Clock tree, routing, Vt recovery and an ECO round have run
   once, on a netlist older than the committed RTL (runs/, First routed pass).
-  The ECO left hold misses of up to 50 ps at the column table's inputs. GDS,
-  the hand-off views, power, IR drop, DRC, LVS and a whole sign-off run have
-  not been made, and the RTL is not frozen.
+  That pass routed clean and met setup and hold at SS, TT and FF after the
+  ECO, but its register clock skew (about 107 ps at SS) fails our 45.5 ps
+  check. The hand-off views, power, IR drop, DRC, LVS and a whole sign-off
+  run have not been made on the real design, and the RTL is not frozen.
 - Coverage is not yet run in CI, since it starts at RTL freeze.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
