@@ -309,6 +309,15 @@ With dispatch stalled, the block keeps accepting primitives until at least
 before it stops rasterizing. When dispatch takes records again, no record is
 lost, repeated or reordered.
 
+The buffer's memories have one port, so accepting a primitive and reading one
+ahead for the walker can meet in one cycle. Through a stall of fewer than 12
+cycles (counted from the edge at which a record starts to wait on the link)
+reading wins, so short stalls never cost the walker a cycle. From the 12th
+cycle on, accepting wins, so that setup can fill the buffer to 128. The walker
+can then run dry, and once dispatch resumes the link can idle for a few
+cycles while the buffer reads ahead again. The full-rate rule above holds
+from the first cycle at which the walker is fed again.
+
 Register port
 -------------
 
