@@ -13,11 +13,10 @@ if {$step eq "global"} {
 read_constraints $root_dir/constraints/func.sdc
 
 # Scan enable is left free in the flow, unlike in either sign-off mode, so
-# that the shift paths into SI get hold repair. It is a constant in both
-# sign-off modes, so its own paths are false here, as in the later stages:
-# timed, they held the clock gates' SE pins to the functional port budget.
+# that the shift paths into SI get hold repair. It is static in both modes,
+# so its paths into the configuration domain need no timing here.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # Parasitics and layers
 source $rc_tcl
