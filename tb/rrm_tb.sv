@@ -137,6 +137,8 @@ module rrm_tb;
   real first_record_ns = 0.0;
   real last_record_ns = 0.0;
   int window_records = 0;
+  bit log_record_cycles = 0;
+  longint record_cycles [$];
   int accept_gaps = 0;
   bit count_accept_gaps = 0;
   bit watch_refusal = 0;
@@ -177,6 +179,7 @@ module rrm_tb;
     if (window_records == 0) first_record_ns = $realtime;
     last_record_ns = $realtime;
     window_records++;
+    if (log_record_cycles) record_cycles.push_back(cycle);
     if (expected.size() == 0) begin
       fail($sformatf("record %s arrived with none expected", record_text(record)));
       return;
@@ -1344,6 +1347,102 @@ module rrm_tb;
       ctrl_accept = 1;
     endtask
 
+    // A write held through a core reset and cut by a configuration reset just
+    // as the core leaves its reset, so that the core may see the request for
+    // a single cycle. A held write must be performed once the configuration
+    // reset ends, and a withdrawn one is either performed or dropped.
+    task automatic access_cut_as_core_leaves_reset();
+      int performed;
+      int dropped;
+      logic [31:0] data;
+      performed = 0;
+      dropped = 0;
+      for (int step = 0; step < 48; step++) begin
+        bit hold;
+        hold = (step % 2 == 1);
+        core_edge();
+        #0.3;
+        core_reset_fall_ns = $realtime;
+        core_rst_n = 0;
+        on_core_reset();
+        master_holds = hold;
+        start_access(1, ADDR_CTRL, 32'h1, 400);
+        repeat (4) cfg_edge();
+        #(0.11 * step);
+        core_rst_n = 1;
+        #0.05;
+        cfg_reset_now(2.3);
+        wait_finished("write cut as the core leaves its reset");
+        master_holds = 0;
+        reg_read(ADDR_CTRL, data);
+        if (hold) begin
+          expect_true(bg_done, "write held through a configuration reset did not complete");
+          expect_value("CTRL after a held write cut as the core leaves its reset", data, 32'h1);
+        end else begin
+          expect_true(!bg_done, "withdrawn write reported done");
+          expect_true(data == 32'h0 || data == 32'h1,
+                      $sformatf("CTRL read 0x%08h after a withdrawn write of 1", data));
+          if (data == 32'h1) performed++;
+          else dropped++;
+        end
+        ctrl_accept = data[0];
+        reg_check(ADDR_STATUS, 32'h1, "STATUS after a write cut as the core leaves its reset");
+      end
+      $display("reset_core: withdrawn writes cut as the core leaves its reset, %0d performed, %0d dropped", performed,
+               dropped);
+      expect_true(performed > 0 && dropped > 0, "the sweep did not reach the core's perform point");
+    endtask
+
+    // A core reset that cuts a tile of many stamps, then a stream with
+    // stamp_ready high. A few primitives of several single-stamp tiles build a
+    // backlog, and single-tile ones follow at one a cycle, so every cycle from
+    // the first record to the last must carry one.
+    task automatic stream_after_cut_tile(input int lead, input int lead_tiles);
+      int idle;
+      table_entry(COL, 0, 0, 255);
+      table_entry(ROW, 0, 0, 255);
+      set_accept(1);
+      ready_mode = READY_OFF;
+      feed.push_back(pixel_triangle(1, 1, 30, 2, 2, 30, 0, 0, 0, 0, 0));
+      feed_on = 1;
+      wait_cycles(400);
+      expect_true(last_valid, "stalled output holds no record before the reset");
+      feed_on = 0;
+      core_reset(9.1, 0.3);
+      hold_reason = "after a core reset, before ACCEPT is set";
+      hold_prim_ready_low = 1;
+      for (int tile = 0; tile < 4; tile++) table_entry(COL, 1, tile, 4);
+      for (int tile = 0; tile < 2; tile++) table_entry(ROW, 1, tile, 4);
+      start_access(1, ADDR_CTRL, 32'h1, 400);
+      hold_prim_ready_low = 0;
+      wait_finished("setting ACCEPT");
+      expect_true(bg_done, "setting ACCEPT did not complete");
+      ctrl_accept = 1;
+
+      ready_mode = READY_ON;
+      for (int n = 0; n < 40; n++) begin
+        int tiles;
+        int tx0;
+        tiles = (n < lead) ? lead_tiles : 1;
+        tx0 = int'($urandom_range(4 - tiles));
+        feed.push_back(pixel_triangle(1, 1, 250, 2, 2, 250, tx0, tx0 + tiles - 1, n % 2, n % 2, 1));
+      end
+      record_cycles.delete();
+      log_record_cycles = 1;
+      start_ready_check();
+      feed_on = 1;
+      wait_drained(4000, "stream after a cut tile");
+      end_ready_check("stream after a cut tile");
+      log_record_cycles = 0;
+      idle = 0;
+      for (int i = 1; i < record_cycles.size(); i++) idle += int'(record_cycles[i] - record_cycles[i - 1]) - 1;
+      checks++;
+      if (record_cycles.size() != 40 + lead * (lead_tiles - 1) || idle > 0) begin
+        fail($sformatf("stream after a cut tile, %0d primitives of %0d records first: %0d records with %0d idle cycles",
+                       lead, lead_tiles, record_cycles.size(), idle));
+      end
+    endtask
+
     task automatic test_reset_core();
       int completed_before;
       int completed_after;
@@ -1401,6 +1500,7 @@ module rrm_tb;
       expect_true(bg_done, "write held through a core reset did not complete");
       ctrl_accept = 1;
       reg_check(ADDR_CTRL, 32'h1, "CTRL written during a core reset");
+      access_cut_as_core_leaves_reset();
 
       // pending table writes through a core reset
       for (int round = 0; round < 2; round++) begin
@@ -1472,6 +1572,11 @@ module rrm_tb;
       $display("reset_core: %0d accesses acknowledged before the reset, %0d after it", completed_before,
                completed_after);
       expect_true(completed_after > 0 && completed_before > 0, "the reset sweep missed the access");
+
+      // streams after a core reset that cuts a tile
+      for (int lead = 1; lead <= 4; lead++) begin
+        for (int lead_tiles = 2; lead_tiles <= 4; lead_tiles++) stream_after_cut_tile(lead, lead_tiles);
+      end
 
       reload_after_reset();
       ready_mode = READY_ON;
