@@ -72,7 +72,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench:
-	signoff run signoff/rrm.toml --only lock,design,bench,mutants
+	signoff run signoff/rrm.toml --only lock,design,bench,mutants,coverage
 
 ci: model-test bench ci-flow
 

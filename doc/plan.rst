@@ -353,6 +353,15 @@ by 77.22 um (5,720 sites of 0.054 um), or 23,852 um2 at 54.1%. A margin of
 exactly 4:1, 317.52 by 79.38 um. The trial synthesis replaces the cell
 estimate and sets the final outline by the same arithmetic.
 
+The RTL is frozen at commit b820a87. Its synthesis gives 50,951 cells, with
+7,385.1 um2 of cells (scan flops counted) and 2,897.0 um2 of macros. At 54%
+that needs 19,041 um2, and the core is 275.454 by 69.120 um (256 rows, a
+height of 32 steps of 2.16 um so that macros flush with either edge keep
+their pins on the M4 tracks). A margin of 2.16 um on every side makes the die
+279.774 by 73.440 um. That outline is fixed in the flow's settings. A later
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
+
 .. note::
 
    The measured cell count, area and outline are in the results table of
@@ -538,13 +547,18 @@ follows:
 * M1 and M2 rails along every row, 0.018 um wide
 * M5 straps 0.12 um wide, a VDD and VSS pair every 5.4 um, running over the
   macros as well, where they land on the macros' horizontal M4 supply pins
-* M8 straps 1.6 um wide, eight horizontal pairs about 10 um apart, with the
-  outer pairs within about 3 um of the north and south core edges
+* M6 straps 0.288 um wide, a horizontal pair every 5.4 um
+* M7 straps 0.544 um wide, a vertical pair every 9.6 um
+* M8 straps 1.6 um wide, a horizontal pair every 19.44 um, the first about
+  2 um above the south core edge
 * M9 straps 1.6 um wide, a vertical pair every 19.2 um, which are the
   block's VDD and VSS pins over their whole length
 
-M5 joins M8 through via stacks in M6 and M7. The M5 straps take about 5% of
-the M5 tracks.
+Each via joins two adjacent strap layers. The first grid went from M5 to M8
+through stacked vias, and on a trial block those left M6 pads wider than the
+deck allows and V7 cuts too close to the ends of their M7 pads. The M5
+straps take about 5% of the M5 tracks, the M6 straps about 11% of M6 and the
+M7 straps about 11% of M7.
 
 The limit is 3% static drop on each rail at the workload's power, with
 1.5 mW added for each SRAM macro. The drop is judged at the typical corner,
@@ -589,13 +603,12 @@ the path from an M9 pin down to a cell or to a macro's M4 pins.
      - 2.8 (0.4%)
      - 4.4 (0.6%)
 
-The M5 straps between M8 straps take the largest share, and the M8 spacing
-sets it. With pairs 19.44 um apart, the band along the north edge above the
-last M8 strap would be fed from one end over about 17 um and drop about
-12 mV there, and a 128x64 bank flush with that edge would sit in the same
-band. This is why the outer M8 pairs stand close to the core edges. The
-estimate leaves room for about five times the assumed power. The real
-figure comes from the sign-off analysis on the routed block.
+The estimate was made for a grid that fed the M5 straps from M8 alone, and
+there the M5 runs between M8 pairs took the largest share. The M6 straps now
+feed every M5 strap each 5.4 um, which only shortens those runs, so the
+table is an upper bound for the cells. The real figure comes from the
+sign-off analysis on the routed block, with each M9 strap fed only at its
+north and south ends, where the GPU's mesh joins it.
 
 Clock plan
 ----------
