@@ -68,3 +68,23 @@ stage. A record of each run that decided something is beside this table.
      - 0
      - 11,900
      - First routed pass
+   * - grid-trial-1
+     - b113770 back end, trial block
+     - finish and drc
+     -
+     -
+     -
+     - 0
+     - 102
+     - 492
+     - Power grid trial
+   * - grid-trial-2
+     - b92963c grid, trial block
+     - finish and drc
+     -
+     -
+     -
+     - 0
+     - 0
+     - 461
+     - Power grid trial
