@@ -88,11 +88,17 @@ Runs
        during the reset. An access and ``prim_valid`` in the first cycle
        after each. A write held through a core reset, table writes pending
        through one, and reads and writes swept across the core's perform
-       point
+       point. A write held through a core reset and cut by a configuration
+       reset as the core leaves its reset (48 steps). A core reset that cuts
+       a tile of code 255, then streams of single-stamp primitives led by a
+       few of two to four tiles, with ``stamp_ready`` high
      - No transfer during the reset. Registers at their reset values, no
        record and ``prim_ready`` low until ``ACCEPT`` is set again. A pending
        table write is performed on the cleared loader. Each swept access
-       returns the value before the reset only if ``cfg_ack`` rose before it
+       returns the value before the reset only if ``cfg_ack`` rose before it.
+       A held write is performed, and a withdrawn one is performed or
+       dropped, both seen in the sweep. The streams have no idle link cycle
+       from the first record to the last
      - R5, R6, S2
    * - reset_cfg
      - Configuration reset while a table write waits with dispatch stalled,
