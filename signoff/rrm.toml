@@ -60,6 +60,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops, chains and their ports are added by the flow after synthesis"
 
+
+# register port bits that no register stores
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "bits 15:14 and 31:18 of a table entry write are ignored, and every other register uses fewer bits"
+
 # register port crossings
 [[crossing]]
 scheme = "synchroniser"
