@@ -3,7 +3,7 @@
 VIEW_DIR := $(BUILD_DIR)/views
 BACK_DEPS := flow/back.tcl $(SETTINGS) constraints/func.sdc
 
-.PHONY: cts grt route vt-recover eco finish views signoff-scripts signoff
+.PHONY: cts grt route vt-recover eco finish views signoff-scripts signoff picture
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -89,3 +89,8 @@ signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.spef $(VIEWS)
 	@signoff run signoff/rrm.toml || echo signoff >> $(LOG_DIR)/checks_failed
 	$(own_checks)
 	@test ! -s $(LOG_DIR)/checks_failed
+
+# Layout picture of the finished block, full size; the README's copy is
+# scaled down to 1,000 pixels wide
+picture: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	$(call timed,6_picture,$(OPENROAD) flow/picture.tcl)
