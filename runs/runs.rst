@@ -3,7 +3,8 @@ Runs of rrm
 
 Each row is one flow run. WNS and TNS are setup at SS, hold is the worst hold
 slack at FF, and area is the standard-cell and macro area reported by the
-stage. A record of each run that decided something is beside this table.
+stage. For full-1 they are the sign-off run's own figures. A record of each
+run that decided something is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,13 @@ stage. A record of each run that decided something is beside this table.
      - 0
      - 461
      - Power grid trial
+   * - full-1
+     - 5872f93 (RTL b820a87)
+     - sign-off run
+     - -14.1
+     - -71.8
+     - +15.0
+     - 0
+     - 0
+     - 11,846
+     - First full pass

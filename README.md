@@ -9,70 +9,83 @@ cycle and sends one 64-bit coverage record per stamp to pixel dispatch. The
 driver loads the rate tables through a request/acknowledge register port on
 its own clock.
 
-![Placed rrm at commit 298ef64](runs/place_298ef64.png)
+![Finished rrm, built from commit 5872f93](runs/final_5872f93.png)
 
-The picture is the placed design of commit 298ef64: four primitive buffer
-banks along the north edge, the column and row tables west of the second
-bank, and the two output FIFO banks facing each other at the south edge.
+The picture is the finished block built by `make signoff` from commit
+5872f93, without its supply and signal wires: four primitive buffer banks
+along the north edge, the column and row tables west of the second bank,
+the two output FIFO banks facing each other at the south edge, and the
+clock tree's routing.
 
 ## Targets and results
 
-Figures name the commit whose files made them. The design is **not signed
-off**: no whole `signoff run` has been made yet (see Status).
+Figures name the run and commit that made them. The RTL is frozen at
+commit b820a87 (doc/plan.rst, Floorplan). The design is **not signed
+off**: the whole sign-off run of the first full pass failed on setup at SS
+by 14 ps, on clock skew and slew, and on the slew of one constant net (see
+Status and `signoff/pending`).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s on full-rate and on single-stamp tiles | bench `workload`, b820a87 |
-| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles, worst over every kind of isolated primitive | bench `latency`, b820a87 |
-| Bench and mutants | every run passes, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass, 28 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,mutants`, b820a87 |
-| core_clk at SS with 5% OCV, 27 ps uncertainty | 909 ps, slack not negative | -5.71 ps WNS after placement (ideal clocks) | place-3, 298ef64 |
-| core_clk after routing and ECO, extracted | 909 ps | +1.6 ps WNS at SS, +13.2 ps hold at FF | first routed pass, older RTL (runs/) |
-| Hold at FF | not negative | +14.16 ps after placement | place-3, 298ef64 |
-| Cells | about 50,000 (limit 100,000) | 50,951 after synthesis, 59,141 placed | place-3, 298ef64 |
-| Starting utilization | 54% | 54.0% (core 275.454 x 69.120 um, die 279.774 x 73.440 um) | place-3, 298ef64 |
-| Outline | 4:1, long edges north and south | core 3.99:1 | place-3, 298ef64 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | 1.1% SLVT, 13.5% LVT, 85.3% RVT placed; 4.9% SLVT and 85.6% RVT after routing and recovery | place-3, 298ef64; first routed pass |
-| Leakage at TT, before and after recovery | recorded | 57.6 uW to 54.1 uW (standard cells) | first routed pass |
-| Static IR drop per rail | at most 3% | not measured yet | |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations on M2 to M7 | first routed pass |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, first full pass, 5872f93 |
+| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, first full pass, 5872f93 |
+| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught | first full pass, 5872f93 |
+| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | -14.1 ps at SS (12 endpoints), +146.3 ps at TT, +215.6 ps at FF | first full pass, 5872f93 |
+| Hold | not negative | +15.0 ps at FF | first full pass, 5872f93 |
+| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 54.1 ps at SS, 64 of 441 registers over | first full pass, 5872f93 |
+| Clock pin slew at TT | at most 60 ps | 91.5 ps, 28 of 6,969 pins over | first full pass, 5872f93 |
+| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 67,619 placed with scan, tree, repair and taps | first full pass, 5872f93 |
+| Starting utilization | 54% | 54.0% (core 275.454 x 69.120 um, die 279.774 x 73.440 um), 62.7% final | first full pass, 5872f93 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 5.8%, LVT 8.0%, RVT 86.2% | first full pass, 5872f93 |
+| Leakage at TT, before and after recovery | recorded | 66.3 uW to 60.9 uW (standard cells), SRAMs 1,031 uW by Liberty | first full pass, 5872f93 |
+| Power at the workload | recorded | 46.89 mW, of which 36.74 mW SRAMs (estimate) | first full pass, 5872f93 |
+| Static IR drop per rail | at most 3% | 2.03% (14.2 mV) | first full pass, 5872f93 |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, M7 the top signal layer | first full pass, 5872f93 |
+| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | first full pass, 5872f93 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, clocks and electrical fail | first full pass, 5872f93 build, configuration of 9b5f572 |
+
+SRAM timing and power rest on the kit's typical-only views, so figures on
+paths through the SRAMs and the power are estimates. The run inside
+`make signoff` also failed structure (unread write-data bits, since listed in
+the configuration) and record (no runs/signoff.csv yet). The committed
+configuration was then run again on the same build with `--record`, which
+gave the row above and wrote runs/signoff.csv (runs/first_full_pass.rst).
 
 ## Status
 
 Closed:
-- The specification (`doc/interface.rst`), the plan with its floorplan and
-  clocking (`doc/plan.rst`), the review table with every finding of both
-  reviews, the integration notes and the test plan.
+- The specification (`doc/interface.rst`), the plan with its floorplan,
+  power grid and clocking (`doc/plan.rst`), the review table, the
+  integration notes and the test plan.
 - The Python reference model with its tests, and the four vector sets.
-- The full-size RTL, with `STAMP_SAMPLES` fixed at 16 (8 samples would halve
-  the fill rate).
-- The self-checking bench of eleven runs. All pass on the RTL of b820a87,
-  both figures meet their targets, and the mutants check passes.
-- Constraints for `func` and `shift`, and the flow from synthesis through
-  placement with its floorplan and scan check. The placement of 298ef64 came
-  within 0.6% of the period at SS with hold met at FF.
+- The full-size RTL, frozen at b820a87, with `STAMP_SAMPLES` fixed at 16.
+- The self-checking bench of eleven runs, written from the specification.
+  Coverage is 100% of lines and branches, and CI runs it from the freeze on.
+- Constraints for `func` and `shift`, and the whole flow: synthesis, scan
+  (16 chains stitched by location), floorplan, a power grid with straps on
+  M5 to M9, placement, clock tree, routing, Vt recovery, an ECO stage,
+  finish, GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist,
+  SPEF and the shift SDC).
+- `make signoff` has run once to the end from a clean checkout
+  (runs/first_full_pass.rst). Routing, DRC, LVS, IR drop, gate-level
+  simulation, equivalence and crossings pass on the real layout, as do our
+  scan shift, four-state reset, Vt mix, leakage and utilization checks.
 
-Open:
-- The placement figures come from commit 298ef64. Later commits changed the
-  primitive buffer's port priority (b820a87), the row table's orientation,
-  the shape of the short edges' pins and the cut of the scan strips, and that
-  state has been checked through global placement only (floorplan and scan
-  check and the early sign-off run pass), not repaired and timed. A
-  placement of the buffer change alone, outside the project's flow, reported
-  -46 ps at SS on a path inside `stamp_eval`, which was not investigated.
-- Four mutants survive the bench (two in `out_fifo`, one in `stamp_step` that
-  is likely equivalent, one in `cfg_regs`). Each needs a better test.
-- Under a dispatch stall longer than 12 cycles with single-stamp primitives,
-  the buffer lets the walker run dry so that it can keep accepting until 128
-  are held, and the link can lose cycles when dispatch resumes. The
-  specification does not yet say which of the two requirements wins there.
-- The back end. Clock tree, routing, Vt recovery and an ECO round have run
-  once, on a netlist older than the committed RTL (runs/, First routed pass).
-  That pass routed clean and met setup and hold at SS, TT and FF after the
-  ECO, but its register clock skew (about 107 ps at SS) fails our 45.5 ps
-  check. The hand-off views, power, IR drop, DRC, LVS and a whole sign-off
-  run have not been made on the real design, and the RTL is not frozen.
-- Coverage is not yet run in CI, since it starts at RTL freeze.
+Open (each in `signoff/pending` with its figure and cause):
+- Setup at SS misses by 14.1 ps on 12 endpoints of the walker's row search.
+  The ECO stage repairs to a zero margin on its own extraction, which reads
+  9 ps better than sign-off.
+- Port register skew (54.1 ps against 45.45) and clock pin slew at TT (91.5
+  ps against 60). Both come from the tree: gated groups balanced to the
+  latest group, and leaf clusters up to 40 um wide. Our own clock check
+  fails too (register skew 80.6 ps at SS and 54 ps at TT and FF, against
+  45.5 ps).
+- `scan_mode` reaches its four loads unbuffered (0.49 ns slew against
+  0.32 ns), because port buffering and repair skip a constant input.
+- Three mutants survive (two in `out_fifo`, one in `cfg_regs`). Each was
+  traced by reasoning over the RTL to a change that no output can show, and
+  simulation with the invariants checked agreed, but the mutants check did
+  not settle them by proof.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
 
@@ -102,15 +115,16 @@ make, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the model's tests, `signoff run signoff/rrm.toml --only
-lock,design,bench,mutants`, and the flow through global placement with the
-floorplan and scan check (and its failure on a spoiled placement) and
-`signoff run --early` on the placed database. It takes about 20 minutes with
-eight threads.
+lock,design,bench,mutants,coverage`, and the flow through global placement
+with the floorplan and scan check (and its failure on a spoiled placement)
+and `signoff run --early` on the placed database. It takes about 20 minutes
+with eight threads.
 
 Stages can be run alone, each saving a database under `build/flow/`:
 `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`,
-`vt-recover`, `eco`, `finish` and `views`. `NUM_THREADS` (default 8) pins the
-thread count, since runs repeat exactly only at a fixed count, and
-`BUILD_DIR` moves the build. `make signoff` rebuilds everything from a clean
-checkout to GDS and the hand-off views, then runs `signoff run
-signoff/rrm.toml` and our own checks. It takes a few hours.
+`vt-recover`, `eco`, `finish`, `views` and `picture`. `NUM_THREADS`
+(default 8) pins the thread count, since runs repeat exactly only at a fixed
+count, and `BUILD_DIR` moves the build. `make signoff` rebuilds everything
+from a clean checkout to GDS and the hand-off views, then runs `signoff run
+signoff/rrm.toml` and our own checks. It took 2 h 59 min with eight
+threads.
