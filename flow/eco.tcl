@@ -14,7 +14,7 @@ report_stage_timing 5_4_eco_before
 proc violations {} {
     set count 0
     foreach name [sta::scenes] {
-        if {[sta::worst_slack -max -scene $name] < 0 || [sta::worst_slack -min -scene $name] < 0} {
+        if {[sta::worst_slack -max -scene $name] < $::eco_setup_margin || [sta::worst_slack -min -scene $name] < 0} {
             incr count
         }
     }
@@ -65,11 +65,27 @@ estimate_parasitics -placement
 read_extracted 5_3_vt.odb
 repair_design
 
+# scan_mode
+# A constant in both modes, so port buffering and repair pass its net by,
+# but sign-off holds it to the slew limit like any other net. It gets a
+# buffer beside its pin, and the net is repaired with its case analysis
+# lifted.
+set scan_mode_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set scan_mode_x [expr {double(min([$scan_mode_box xMin], [$core_box xMax] - 2 * $dbu)) / $dbu}]
+set scan_mode_y [expr {double([$scan_mode_box yMin]) / $dbu}]
+insert_buffer -net scan_mode -buffer_cell BUFx4f_ASAP7_75t_R -location [list $scan_mode_x $scan_mode_y] \
+    -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 # Setup is mended in place, by size, Vt and pin order. The resizer's
 # rebuffering builds its trees from the global routes, and those read back
 # from a routed design are incomplete (RSZ-0074), so it stays off, with
 # cloning and buffer removal.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -105,6 +105,9 @@ array set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density 0.62
 set setup_margin 0.0
 set hold_margin 15.0
+# On the first full pass sign-off read setup 9 ps worse at SS than the
+# flow's own final extraction, so the ECO stage repairs to a margin.
+set eco_setup_margin 15.0
 
 # Kit and design loading for the OpenROAD stages
 proc read_kit {} {
