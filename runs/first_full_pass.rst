@@ -170,3 +170,74 @@ The limits are 45.5 ps of skew and 409.1 ps of insertion. The whole
 Not run or not judged: the deck covered 45 of the die's 224 windows, SRAM
 timing and power rest on typical-only views and are estimates, and the
 activity for power comes from a run without cell delays.
+
+ECO stage again
+---------------
+
+Two of the misses could be mended on the routed database. Commit c42c0a0
+gave the ECO stage a buffer beside the `scan_mode` pin, with that net
+repaired while its case analysis is lifted, and a setup margin of 15 ps.
+The same build was taken on from the Vt stage's database with `make -o
+build/flow/5_3_vt.odb signoff`, so that the ECO, finish, extraction, views,
+the sign-off run and our checks ran again, in 75 min.
+
+The ECO repaired 108 setup endpoints to +15.1 ps on its own figures by
+sizing and Vt, added 269 hold buffers, four buffers on three nets in the
+first electrical repair, and on `scan_mode` one buffer beside the pin and
+two more along the net. It rerouted 860 nets with no router violation. Its
+own timing then read +6.0 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - ECO stage again
+   * - Sign-off checks passed
+     - 24 (25 with the structure listing)
+     - 26
+   * - electrical
+     - 4 pins over, 0.491 ns
+     - pass
+   * - Setup at SS
+     - -14.1 ps, 12 endpoints
+     - -13.95 ps, 11 endpoints
+   * - Hold at FF
+     - +15.0 ps
+     - +15.0 ps
+   * - Port register skew at SS
+     - 54.1 ps
+     - 54.1 ps
+   * - Clock pin slew at TT
+     - 91.5 ps
+     - 91.5 ps
+   * - Power, IR drop
+     - 46.89 mW, 2.03%
+     - 46.89 mW, 2.03%
+   * - Placed cells
+     - 67,619
+     - 67,622
+   * - Vt mix (SLVT, RVT)
+     - 5.8%, 86.2%
+     - 5.9%, 86.1%
+   * - Leakage at TT, standard cells
+     - 60.9 uW
+     - 61.9 uW
+
+Our own checks gave the same results as before (the clock check read
+53.8 ps of skew at FF where it had read 53.9). The setup miss did not move, because sign-off reads that path about 20 ps
+worse than the flow does. Its launch clock runs through nine delay buffers
+at the root of the register tree and its capture clock through the
+walker's clock gate and two balancing buffers, so the two share only the
+clock port. With 5% early and late derates on 0.3 to 0.4 ns of separate clock
+path on each side, small differences in the clock wires' parasitics weigh
+heavily there. The path itself runs through buffers of fanout 51 and 59 from
+the buffer's head flag. We leave it in the pending list: the next pass
+should rebuild the tree (see Causes) and give the ECO sign-off's own
+parasitics.
+
+A whole run of the configuration of commit c42c0a0 on this build then gave
+26 checks passed, slack and clocks open under their pending rows, and the
+record check passed (19 figures within 2% of runs/signoff.csv). Electrical
+failed only because its pending row for `scan_mode` no longer matched a
+miss, and that row is removed.

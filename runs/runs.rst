@@ -99,3 +99,13 @@ run that decided something is beside this table.
      - 0
      - 11,846
      - First full pass
+   * - full-1-eco
+     - c42c0a0 ECO on the full-1 build
+     - sign-off run
+     - -13.95
+     - -69.3
+     - +15.0
+     - 0
+     - 0
+     - 11,846
+     - First full pass, ECO stage again

@@ -21,8 +21,8 @@ clock tree's routing.
 
 Figures name the run and commit that made them. The RTL is frozen at
 commit b820a87 (doc/plan.rst, Floorplan). The design is **not signed
-off**: the whole sign-off run of the first full pass failed on setup at SS
-by 14 ps, on clock skew and slew, and on the slew of one constant net (see
+off**: the sign-off run of the first full pass, with its ECO stage run
+again, fails on setup at SS by 14 ps and on clock skew and slew (see
 Status and `signoff/pending`).
 
 | Target | Specification | Measured | Run and commit |
@@ -30,26 +30,29 @@ Status and `signoff/pending`).
 | Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, first full pass, 5872f93 |
 | Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, first full pass, 5872f93 |
 | Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught | first full pass, 5872f93 |
-| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | -14.1 ps at SS (12 endpoints), +146.3 ps at TT, +215.6 ps at FF | first full pass, 5872f93 |
-| Hold | not negative | +15.0 ps at FF | first full pass, 5872f93 |
-| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 54.1 ps at SS, 64 of 441 registers over | first full pass, 5872f93 |
-| Clock pin slew at TT | at most 60 ps | 91.5 ps, 28 of 6,969 pins over | first full pass, 5872f93 |
-| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 67,619 placed with scan, tree, repair and taps | first full pass, 5872f93 |
+| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | -13.95 ps at SS (11 endpoints), +146.3 ps at TT, +215.8 ps at FF | first full pass with ECO, c42c0a0 |
+| Hold | not negative | +15.0 ps at FF | first full pass with ECO, c42c0a0 |
+| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 54.1 ps at SS, 64 of 441 registers over | first full pass with ECO, c42c0a0 |
+| Clock pin slew at TT | at most 60 ps | 91.5 ps, 28 of 6,969 pins over | first full pass with ECO, c42c0a0 |
+| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 67,622 placed with scan, tree, repair and taps | first full pass with ECO, c42c0a0 |
 | Starting utilization | 54% | 54.0% (core 275.454 x 69.120 um, die 279.774 x 73.440 um), 62.7% final | first full pass, 5872f93 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 5.8%, LVT 8.0%, RVT 86.2% | first full pass, 5872f93 |
-| Leakage at TT, before and after recovery | recorded | 66.3 uW to 60.9 uW (standard cells), SRAMs 1,031 uW by Liberty | first full pass, 5872f93 |
-| Power at the workload | recorded | 46.89 mW, of which 36.74 mW SRAMs (estimate) | first full pass, 5872f93 |
-| Static IR drop per rail | at most 3% | 2.03% (14.2 mV) | first full pass, 5872f93 |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, M7 the top signal layer | first full pass, 5872f93 |
-| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | first full pass, 5872f93 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, clocks and electrical fail | first full pass, 5872f93 build, configuration of 9b5f572 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 5.9%, LVT 8.0%, RVT 86.1% | first full pass with ECO, c42c0a0 |
+| Leakage at TT, before and after recovery | recorded | 66.3 uW before recovery, 60.9 uW after it and 61.9 uW after the ECO (standard cells); SRAMs 1,031 uW by Liberty | first full pass, 5872f93, and with ECO, c42c0a0 |
+| Power at the workload | recorded | 46.89 mW, of which 36.74 mW SRAMs (estimate) | first full pass with ECO, c42c0a0 |
+| Static IR drop per rail | at most 3% | 2.03% (14.2 mV) | first full pass with ECO, c42c0a0 |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, M7 the top signal layer | first full pass with ECO, c42c0a0 |
+| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | first full pass with ECO, c42c0a0 |
+| Sign-off | SIGNOFF PASS | not signed off: 26 checks pass, record within 2%, slack and clocks open | first full pass with ECO, c42c0a0 |
 
 SRAM timing and power rest on the kit's typical-only views, so figures on
-paths through the SRAMs and the power are estimates. The run inside
-`make signoff` also failed structure (unread write-data bits, since listed in
-the configuration) and record (no runs/signoff.csv yet). The committed
-configuration was then run again on the same build with `--record`, which
-gave the row above and wrote runs/signoff.csv (runs/first_full_pass.rst).
+paths through the SRAMs and the power are estimates. On the first pass the
+run inside `make signoff` also failed structure (unread write-data bits,
+since listed in the configuration) and record (no runs/signoff.csv yet).
+The configuration with the listing was then run with `--record` on that
+build and wrote runs/signoff.csv. After the ECO stage ran again, a whole run
+on the new build found its figures within 2% of that file. It failed
+electrical only on the pending row for `scan_mode`, which the ECO had
+mended and which is removed since (runs/first_full_pass.rst).
 
 ## Status
 
@@ -70,18 +73,19 @@ Closed:
   (runs/first_full_pass.rst). Routing, DRC, LVS, IR drop, gate-level
   simulation, equivalence and crossings pass on the real layout, as do our
   scan shift, four-state reset, Vt mix, leakage and utilization checks.
+- The ECO stage, run again on that build, buffered `scan_mode`, whose slew
+  (0.49 ns against 0.32 ns) had failed the electrical check.
 
 Open (each in `signoff/pending` with its figure and cause):
-- Setup at SS misses by 14.1 ps on 12 endpoints of the walker's row search.
-  The ECO stage repairs to a zero margin on its own extraction, which reads
-  9 ps better than sign-off.
+- Setup at SS misses by 13.95 ps on 11 endpoints of the walker's row
+  search. The ECO stage repaired that path to +15 ps on its own timing, but
+  sign-off reads it about 20 ps worse, since its launch and capture clocks
+  share only the port.
 - Port register skew (54.1 ps against 45.45) and clock pin slew at TT (91.5
   ps against 60). Both come from the tree: gated groups balanced to the
   latest group, and leaf clusters up to 40 um wide. Our own clock check
   fails too (register skew 80.6 ps at SS and 54 ps at TT and FF, against
   45.5 ps).
-- `scan_mode` reaches its four loads unbuffered (0.49 ns slew against
-  0.32 ns), because port buffering and repair skip a constant input.
 - Three mutants survive (two in `out_fifo`, one in `cfg_regs`). Each was
   traced by reasoning over the RTL to a change that no output can show, and
   simulation with the invariants checked agreed, but the mutants check did
