@@ -76,11 +76,12 @@ Closed:
 - The ECO stage, run again on that build, buffered `scan_mode`, whose slew
   (0.49 ns against 0.32 ns) had failed the electrical check.
 
-Open (each in `signoff/pending` with its figure and cause):
+Open (the first two stand in `signoff/pending` with their figures and
+causes):
 - Setup at SS misses by 13.95 ps on 11 endpoints of the walker's row
-  search. The ECO stage repaired that path to +15 ps on its own timing, but
-  sign-off reads it about 20 ps worse, since its launch and capture clocks
-  share only the port.
+  search. The ECO stage repaired it to a 15 ps margin on its own timing
+  (+6.0 ps after rerouting), but sign-off reads it about 20 ps worse, since
+  its launch and capture clocks share only the port.
 - Port register skew (54.1 ps against 45.45) and clock pin slew at TT (91.5
   ps against 60). Both come from the tree: gated groups balanced to the
   latest group, and leaf clusters up to 40 um wide. Our own clock check
