@@ -2,7 +2,7 @@ Placement of the trial netlist
 ==============================
 
 Two placements of the trial netlist decided the floorplan and gave the
-figures of the first milestone. Both ran ``make place`` with eight threads,
+placement figures in the README at the time. Both ran ``make place`` with eight threads,
 ideal clocks, SS with 5% OCV and 27 ps of setup uncertainty, and hold repair
 at FF.
 
