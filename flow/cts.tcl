@@ -27,106 +27,234 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 101 "took [llength $macro_clocks] macro clock pins off the clock nets"
 
-# Tree
-# A tree of 12x buffers in LVT, with the clock routed on M4 and above.
-# Leaves are clustered so that each buffer drives a local group of flops.
-# The tree's nets get no non-default rule, since timing repair after a
-# tree built with one stopped on ODB-0445.
+# Gates at their registers
+# Each clock gate drives registers spread over up to 245 um, which left a
+# deep subtree behind every gate and only the port in common between
+# groups. Instead each gate's registers are cut into clusters of nearly
+# equal count by halving the longer side, as many as it takes to keep
+# every cluster within the size and span below, and each cluster gets its
+# own copy of the gate at its centre. The tree then runs ungated down to
+# the gates, and every register sits one gate below a common trunk.
+set leaf_gate ICGx2_ASAP7_75t_L
+set cluster_size 16
+set cluster_span 40.0
+
+proc split_sinks {sinks parts} {
+    if {$parts <= 1 || [llength $sinks] <= 1} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set low_parts [expr {$parts / 2}]
+    set cut [expr {round(double([llength $sorted]) * $low_parts / $parts)}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+        [split_sinks [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+proc span_of {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+}
+
+proc cluster_sinks {sinks} {
+    set parts [expr {max(1, int(ceil(double([llength $sinks]) / $::cluster_size)))}]
+    while {1} {
+        set clusters [split_sinks $sinks $parts]
+        set widest [tcl::mathfunc::max {*}[lmap cluster $clusters {span_of $cluster}]]
+        if {$widest <= $::cluster_span || $parts >= [llength $sinks]} {
+            return $clusters
+        }
+        incr parts
+    }
+}
+
+proc cluster_centre {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set gate_master [$db findMaster $leaf_gate]
+set clone_count 0
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set clusters [cluster_sinks $sinks]
+    $gate swapMaster $gate_master
+    lassign [cluster_centre [lindex $clusters 0]] x y
+    $gate setLocation $x $y
+    foreach cluster [lrange $clusters 1 end] {
+        set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$clone_count"]
+        set clone_net [odb::dbNet_create $block "[$clone getName]_gclk"]
+        $clone_net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $cluster {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        lassign [cluster_centre $cluster] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr clone_count
+    }
+}
+utl::info FLW 104 "[llength $gates] clock gates, $clone_count copies added at their registers"
+detailed_placement
+check_placement
+
+# Trunk
+# A tree of 12x buffers in LVT from the port to the gates and to the few
+# registers without a gate, with the clock routed on M4 and above and
+# estimated with M5's resistance. Only the ports' nets are built, so each
+# gate drives its own cluster directly. The builder takes the gates for
+# macros, and with its default of 16 to a leaf buffer over 30 um the leaf
+# nets alone spread the gates' arrivals by 50 ps, so a leaf takes 8.
 set tree_buffer BUFx12f_ASAP7_75t_L
 set root_buffer BUFx16f_ASAP7_75t_L
 set_routing_layers -clock [join $clock_layers -] -signal [join $signal_layers -]
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -clk_nets {core_clk cfg_clk} \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+    -macro_clustering_size 8 -macro_clustering_max_diameter 20 \
     -repair_clock_nets -apply_ndr none
 
-# Gated branches balanced
-# The builder gives each clock gate a subtree of its own and balances them
-# only coarsely, which left the mean arrivals of the gated groups 80 to
-# 100 ps apart at the slow corner. Each group whose mean arrival lies more
-# than 10 ps before the latest group's gets one more buffer after its gate
-# per round, and each buffer adds about 17 ps. The ungated registers take
-# no buffer and stay where the builder put them.
-proc gate_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            return $driver
-        }
-        set net ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set net [$iterm getNet]
-            }
-        }
-        if {$net eq ""} {
-            return ""
+# Leaf groups balanced
+# Registers are grouped by the net that clocks them, and every group is
+# brought to within the tolerance of one target, the upper quartile of the
+# group means. Groups later than that are left as they are, so the target
+# trades a few delay buffers against the late tail. A gate's delay follows its cluster's load, so a gated group is
+# first mended by the size of its gate, one step a round for three rounds,
+# after which a few gates only toggled between two sizes. A group that is
+# still early then, or that has no gate, gets a delay buffer in front of
+# its gate or of its registers. Buffers wait for a round without
+# resizing, since the resizer cannot insert into a design whose masters
+# changed after the last estimate (EST-0104).
+proc leaf_groups {} {
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {^(S?DFF|SDF)} [$master getName]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e20} continue
+        set net [[$inst findITerm CLK] getNet]
+        set clock [get_name [lindex [get_property $pin clocks] 0]]
+        dict lappend groups [list $clock [$net getName]] [list $inst $arrival]
+    }
+    return $groups
+}
+
+proc group_mean {members} {
+    set sum 0.0
+    foreach member $members {
+        set sum [expr {$sum + [lindex $member 1]}]
+    }
+    return [expr {$sum / [llength $members]}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
     return ""
 }
 
-proc branch_means {} {
-    set arrivals [dict create]
-    foreach pin [all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![regexp {^(S?DFF|SDF)} [$master getName]]} continue
-        set gate [gate_of $inst]
-        set key [expr {$gate eq "" ? "" : [$gate getName]}]
-        foreach clock [get_property $pin clocks] {
-            dict lappend arrivals [list [get_name $clock] $key] [get_property $pin arrival_max_rise]
-        }
-    }
-    set means [dict create]
-    dict for {key values} $arrivals {
-        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    return $means
-}
-
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set delay_buffer BUFx12f_ASAP7_75t_L
-set balance_tolerance 10.0
+set balance_tolerance 6.0
+set balance_percentile 0.75
+set resize_rounds 3
 set balance_count 0
 set_propagated_clock [all_clocks]
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
-    set means [branch_means]
-    if {$round == 0} {
-        dict for {key mean} $means {
-            set clock [lindex $key 0]
-            if {![info exists latest($clock)] || $mean > $latest($clock)} {
-                set latest($clock) $mean
+    set groups [leaf_groups]
+    set means [dict create]
+    dict for {key members} $groups {
+        dict lappend means [lindex $key 0] [group_mean $members]
+    }
+    dict for {clock values} $means {
+        set sorted [lsort -real $values]
+        set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+        if {$round == 0} {
+            set target($clock) [lindex $sorted [expr {int($balance_percentile * ([llength $sorted] - 1))}]]
+        }
+        utl::info FLW 105 [format "round %d, %s: %d leaf groups, means %.1f to %.1f ps, median %.1f ps, target %.1f ps" \
+            $round $clock [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $median $target($clock)]
+    }
+    set resizes {}
+    set delays {}
+    dict for {key members} $groups {
+        lassign $key clock net_name
+        set offset [expr {[group_mean $members] - $target($clock)}]
+        if {abs($offset) <= $balance_tolerance} continue
+        set driver [net_driver [$block findNet $net_name]]
+        set gated [expr {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]}]
+        if {$gated && $round < $resize_rounds} {
+            set size [lsearch $gate_sizes [[$driver getMaster] getName]]
+            set step [expr {$offset > 0 ? 1 : -1}]
+            if {$size >= 0 && $size + $step >= 0 && $size + $step < [llength $gate_sizes]} {
+                lappend resizes $driver [lindex $gate_sizes [expr {$size + $step}]]
+                continue
             }
         }
+        if {$offset > 0} continue
+        if {$gated} {
+            lappend delays $driver [list "[$driver getName]/CLK"]
+        } else {
+            lappend delays [lindex $members 0 0] [lmap member $members {format "%s/CLK" [[lindex $member 0] getName]}]
+        }
     }
-    set inserted 0
-    set widest 0.0
-    dict for {key mean} $means {
-        lassign $key clock gate_name
-        set widest [expr {max($widest, $latest($clock) - $mean)}]
-        if {$gate_name eq "" || $latest($clock) - $mean <= $balance_tolerance} continue
-        set gate [$block findInst $gate_name]
-        lassign [$gate getLocation] x y
-        insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $delay_buffer \
+    foreach {gate master} $resizes {
+        $gate swapMaster [$db findMaster $master]
+    }
+    if {[llength $resizes]} {
+        set delays {}
+    }
+    foreach {anchor load_pins} $delays {
+        lassign [$anchor getLocation] x y
+        insert_buffer -load_pins $load_pins -buffer_cell $delay_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name clock_balance_$balance_count -net_name clock_balance_${balance_count}_net
-        [[$gate findITerm GCLK] getNet] setSigType CLOCK
         incr balance_count
-        incr inserted
     }
-    utl::info FLW 103 [format "balancing round %d: groups up to %.1f ps before the latest, %d buffers added" \
-        $round $widest $inserted]
-    if {!$inserted} break
+    set resized [expr {[llength $resizes] / 2}]
+    set inserted [expr {[llength $delays] / 2}]
+    utl::info FLW 103 "balancing round $round: $resized gates resized, $inserted delay buffers added"
+    if {!$resized && !$inserted} break
+}
+foreach net [$block getNets] {
+    if {[string match clock_balance_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
 }
 
 # SRAM clock pins back on the register tree
@@ -134,10 +262,9 @@ for {set round 0} {$round < 8} {incr round} {
 # so it gets a buffer of its own beside the pin. That buffer's input joins
 # a net of the register tree below the original clock net, and delay
 # buffers in front of it bring the pin to within 10 ps of the mean arrival
-# at the registers of its clock. Only nets that lead to registers are
-# tried, so the builder's separate tree for clock gates is left out, and
-# only the tree's own buffers are followed, so a pin stays behind the same
-# clock gate as before.
+# at the registers of its clock. Only the trunk's nets that reach gates or
+# registers are tried, and only the tree's own buffers are followed, so a
+# pin stays behind the same clock gate as before.
 #
 # Estimating parasitics takes seconds at this size, so it is not done for
 # every candidate. Each buffer starts on its nearest net, the pin's arrival
@@ -150,7 +277,7 @@ proc register_tree_nets {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(S?DFF|SDF)} $master]} {
+        if {[regexp {^(S?DFF|SDF|ICG)} $master]} {
             set drives_register 1
         }
         if {![string match "BUF*" $master]} continue
@@ -362,7 +489,11 @@ read_built_constraints
 report_stage_timing 4_cts_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+set buffers_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -verbose
+set hold_report [open $report_dir/4_cts_hold_buffers.txt w]
+puts $hold_report "hold repair added [expr {[llength [$block getInsts]] - $buffers_before}] cells"
+close $hold_report
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -43,110 +43,122 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set nets_before [$net getName] [net_pins $net]
+# Rounds
+# Nets that a round changes are timed on placement estimates until they are
+# routed, and the first pass read 20 ps better there than after the final
+# extraction. So every round is routed and extracted before it is judged,
+# and a second round follows when the extracted figures still miss.
+set checkpoint 5_3_vt.odb
+for {set round 0} {$round < $eco_rounds} {incr round} {
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-
-# Repair
-# The extracted parasitics stand for every net that the repair leaves
-# alone, and nets that it changes fall back to placement estimates.
-# Incremental global routing follows every change from here on.
-remove_fillers
-set_route_layers
-global_route -start_incremental
-estimate_parasitics -placement
-read_extracted 5_3_vt.odb
-repair_design
-
-# scan_mode
-# A constant in both modes, so port buffering and repair pass its net by,
-# but sign-off holds it to the slew limit like any other net. It gets a
-# buffer beside its pin, and the net is repaired with its case analysis
-# lifted.
-set scan_mode_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
-set core_box [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set scan_mode_x [expr {double(min([$scan_mode_box xMin], [$core_box xMax] - 2 * $dbu)) / $dbu}]
-set scan_mode_y [expr {double([$scan_mode_box yMin]) / $dbu}]
-insert_buffer -net scan_mode -buffer_cell BUFx4f_ASAP7_75t_R -location [list $scan_mode_x $scan_mode_y] \
-    -buffer_name scan_mode_buffer -net_name scan_mode_buffered
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
-
-# Setup is mended in place, by size, Vt and pin order. The resizer's
-# rebuffering builds its trees from the global routes, and those read back
-# from a routed design are incomplete (RSZ-0074), so it stays off, with
-# cloning and buffer removal.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# Placement of what changed
-# Cells that the repair left alone are locked, so that only new and
-# resized cells move.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net whose pins changed, moved or were resized go, and
-# incremental global routing and the detailed router put them back.
-set changed_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set inst_name [$inst getName]
-            if {![dict exists $cells_before $inst_name] || \
-                    [dict get $cells_before $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-                set changed 1
-                break
-            }
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set nets_before [$net getName] [net_pins $net]
         }
     }
-    if {$changed} {
-        lappend changed_nets $net
+
+    # Repair
+    # The extracted parasitics stand for every net that the repair leaves
+    # alone, and nets that it changes fall back to placement estimates.
+    # Incremental global routing follows every change from here on.
+    remove_fillers
+    set_route_layers
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_extracted $checkpoint
+    repair_design
+
+    # scan_mode
+    # A constant in both modes, so port buffering and repair pass its net by,
+    # but sign-off holds it to the slew limit like any other net. It gets a
+    # buffer beside its pin, and the net is repaired with its case analysis
+    # lifted.
+    if {[$block findInst scan_mode_buffer] eq "NULL"} {
+        set scan_mode_box [[lindex [[$block findBTerm scan_mode] getBPins] 0] getBBox]
+        set core_box [$block getCoreArea]
+        set dbu [$block getDbUnitsPerMicron]
+        set scan_mode_x [expr {double(min([$scan_mode_box xMin], [$core_box xMax] - 2 * $dbu)) / $dbu}]
+        set scan_mode_y [expr {double([$scan_mode_box yMin]) / $dbu}]
+        insert_buffer -net scan_mode -buffer_cell BUFx4f_ASAP7_75t_R -location [list $scan_mode_x $scan_mode_y] \
+            -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+        unset_case_analysis [get_ports scan_mode]
+        repair_design
+        set_case_analysis 0 [get_ports scan_mode]
     }
-}
-utl::info FLW 502 "rerouting [llength $changed_nets] nets"
 
-foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # Setup is mended in place, by size, Vt and pin order. The resizer's
+    # rebuffering builds its trees from the global routes, and those read back
+    # from a routed design are incomplete (RSZ-0074), so it stays off, with
+    # cloning and buffer removal.
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+
+    # Placement of what changed
+    # Cells that the repair left alone are locked, so that only new and
+    # resized cells move.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
-}
-global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-    utl::error FLW 503 "some nets are left unrouted after the ECO"
-}
-global_connect
+    # Wires of every net whose pins changed, moved or were resized go, and
+    # incremental global routing and the detailed router put them back.
+    set changed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+        if {!$changed} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set inst_name [$inst getName]
+                if {![dict exists $cells_before $inst_name] || \
+                        [dict get $cells_before $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                    set changed 1
+                    break
+                }
+            }
+        }
+        if {$changed} {
+            lappend changed_nets $net
+        }
+    }
+    utl::info FLW 502 "rerouting [llength $changed_nets] nets"
 
-# The figures here keep the extracted parasitics and the placement
-# estimates of the changed nets. The final extraction in the views gives
-# the figures that count.
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+
+    detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    if {![design_is_routed]} {
+        utl::error FLW 503 "some nets are left unrouted after the ECO"
+    }
+    global_connect
+
+    # Each round ends on its own extraction
+    write_db $build_dir/5_4_eco.odb
+    read_extracted 5_4_eco.odb
+    report_stage_timing 5_4_eco_round_$round
+    set checkpoint 5_4_eco.odb
+    if {![violations]} break
+}
 report_stage_timing 5_4_eco
-write_db $build_dir/5_4_eco.odb

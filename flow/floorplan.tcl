@@ -81,12 +81,12 @@ if {[info exists core_width] && [info exists core_height]} {
     set core_width [snap [expr {$core_area_wanted / $core_height}] $site_width]
     set outline_source "derived from the netlist"
 }
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_margin + $core_width}]
-set core_y1 [expr {$core_margin + $core_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_margin_x + $core_width}]
+set core_y1 [expr {$core_margin_y + $core_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 source $tracks_tcl

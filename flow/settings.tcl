@@ -76,13 +76,16 @@ set abc_script {&get -n; &st; &dch; &nf {D}; &put; buffer -c; topo; stime -c; up
 # floorplan
 set core_utilization 0.54
 set aspect_ratio 4.0
-# Outline fixed from the trial netlist: 7385.1 um2 of cells with their scan
-# flops and 2897.0 um2 of macros at 54% give 19041 um2, which is 69.12 um
-# (32 steps of 2.16 um) by 275.454 um. Without these two the floorplan
-# derives the outline afresh from the netlist.
-set core_width 275.454
-set core_height 69.12
-set core_margin 2.16
+# Outline fixed at RTL freeze from 7389.4 um2 of cells with their scan
+# flops and 2897.0 um2 of macros. The die must be 4:1, since integration
+# reserves its outline. A core 31 steps of 2.16 um high keeps the macros on
+# the M4 tracks at either edge, margins of 2.16 um north and south and
+# 1.08 um east and west make the die 285.12 by 71.28 um, and the core's
+# 282.96 by 66.96 um then starts at 54.3%.
+set core_width 282.96
+set core_height 66.96
+set core_margin_x 1.08
+set core_margin_y 2.16
 set macro_halo 1.0
 set hold_buffers_per_input 5
 set channel_fill 0.5
@@ -105,9 +108,10 @@ array set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density 0.62
 set setup_margin 0.0
 set hold_margin 15.0
-# On the first full pass sign-off read setup 9 ps worse at SS than the
-# flow's own final extraction, so the ECO stage repairs to a margin.
-set eco_setup_margin 15.0
+# The ECO judges each round on its own extraction, with the sign-off
+# constraints, so its margin only has to cover the router's noise.
+set eco_setup_margin 5.0
+set eco_rounds 2
 
 # Kit and design loading for the OpenROAD stages
 proc read_kit {} {

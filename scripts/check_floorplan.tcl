@@ -95,9 +95,12 @@ close $netlist
 set start_utilization [expr {$synth_area / ($core_width * $core_height)}]
 verdict utilization [expr {abs($start_utilization - $core_utilization) <= 0.01}] \
     [format "starting utilization %.1f%%, planned %.1f%%" [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
-set ratio [expr {$core_width / $core_height}]
-verdict outline [expr {abs($ratio - $aspect_ratio) / $aspect_ratio <= 0.02}] \
-    [format "core %.2f x %.2f um, %.2f:1, long edges north and south" $core_width $core_height $ratio]
+# Integration reserves the die's outline, so the die is held to 4:1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set ratio [expr {$die_width / $die_height}]
+verdict outline [expr {abs($ratio - $aspect_ratio) / $aspect_ratio <= 0.005}] \
+    [format "die %.3f x %.3f um, %.3f:1, long edges north and south" $die_width $die_height $ratio]
 
 # Pin sides
 set sides {}

@@ -90,3 +90,8 @@ min = 17.6
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# outline fixed at RTL freeze: 54% starting utilization on a 4:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 20600

@@ -18,31 +18,31 @@ name = "fakeram7_256x32"
 
 
 # Supply feeds
-# The block's supply pins are its M9 straps (VSS at x = 4.16 + 19.2k um,
-# VDD at x = 7.36 + 19.2k um, k = 0 to 14, from flow/pdn.tcl). The GPU's
+# The block's supply pins are its M9 straps (VSS at x = 3.08 + 19.2k um,
+# VDD at x = 6.28 + 19.2k um, k = 0 to 14, from flow/pdn.tcl). The GPU's
 # M9 mesh joins them past the north and south edges, so each strap is fed
 # only at its two ends, 0.8 um inside the pin. Feeding the whole length of
 # every strap would hide the drop along the M9 straps themselves.
 [power]
 sources.VDD = [
-    ["M9", 7.360, 2.951], ["M9", 7.360, 70.489], ["M9", 26.560, 2.951], ["M9", 26.560, 70.489],
-    ["M9", 45.760, 2.951], ["M9", 45.760, 70.489], ["M9", 64.960, 2.951], ["M9", 64.960, 70.489],
-    ["M9", 84.160, 2.951], ["M9", 84.160, 70.489], ["M9", 103.360, 2.951], ["M9", 103.360, 70.489],
-    ["M9", 122.560, 2.951], ["M9", 122.560, 70.489], ["M9", 141.760, 2.951], ["M9", 141.760, 70.489],
-    ["M9", 160.960, 2.951], ["M9", 160.960, 70.489], ["M9", 180.160, 2.951], ["M9", 180.160, 70.489],
-    ["M9", 199.360, 2.951], ["M9", 199.360, 70.489], ["M9", 218.560, 2.951], ["M9", 218.560, 70.489],
-    ["M9", 237.760, 2.951], ["M9", 237.760, 70.489], ["M9", 256.960, 2.951], ["M9", 256.960, 70.489],
-    ["M9", 276.160, 2.951], ["M9", 276.160, 70.489]
+    ["M9", 6.280, 2.951], ["M9", 6.280, 68.329], ["M9", 25.480, 2.951], ["M9", 25.480, 68.329],
+    ["M9", 44.680, 2.951], ["M9", 44.680, 68.329], ["M9", 63.880, 2.951], ["M9", 63.880, 68.329],
+    ["M9", 83.080, 2.951], ["M9", 83.080, 68.329], ["M9", 102.280, 2.951], ["M9", 102.280, 68.329],
+    ["M9", 121.480, 2.951], ["M9", 121.480, 68.329], ["M9", 140.680, 2.951], ["M9", 140.680, 68.329],
+    ["M9", 159.880, 2.951], ["M9", 159.880, 68.329], ["M9", 179.080, 2.951], ["M9", 179.080, 68.329],
+    ["M9", 198.280, 2.951], ["M9", 198.280, 68.329], ["M9", 217.480, 2.951], ["M9", 217.480, 68.329],
+    ["M9", 236.680, 2.951], ["M9", 236.680, 68.329], ["M9", 255.880, 2.951], ["M9", 255.880, 68.329],
+    ["M9", 275.080, 2.951], ["M9", 275.080, 68.329]
 ]
 sources.VSS = [
-    ["M9", 4.160, 2.951], ["M9", 4.160, 70.489], ["M9", 23.360, 2.951], ["M9", 23.360, 70.489],
-    ["M9", 42.560, 2.951], ["M9", 42.560, 70.489], ["M9", 61.760, 2.951], ["M9", 61.760, 70.489],
-    ["M9", 80.960, 2.951], ["M9", 80.960, 70.489], ["M9", 100.160, 2.951], ["M9", 100.160, 70.489],
-    ["M9", 119.360, 2.951], ["M9", 119.360, 70.489], ["M9", 138.560, 2.951], ["M9", 138.560, 70.489],
-    ["M9", 157.760, 2.951], ["M9", 157.760, 70.489], ["M9", 176.960, 2.951], ["M9", 176.960, 70.489],
-    ["M9", 196.160, 2.951], ["M9", 196.160, 70.489], ["M9", 215.360, 2.951], ["M9", 215.360, 70.489],
-    ["M9", 234.560, 2.951], ["M9", 234.560, 70.489], ["M9", 253.760, 2.951], ["M9", 253.760, 70.489],
-    ["M9", 272.960, 2.951], ["M9", 272.960, 70.489]
+    ["M9", 3.080, 2.951], ["M9", 3.080, 68.329], ["M9", 22.280, 2.951], ["M9", 22.280, 68.329],
+    ["M9", 41.480, 2.951], ["M9", 41.480, 68.329], ["M9", 60.680, 2.951], ["M9", 60.680, 68.329],
+    ["M9", 79.880, 2.951], ["M9", 79.880, 68.329], ["M9", 99.080, 2.951], ["M9", 99.080, 68.329],
+    ["M9", 118.280, 2.951], ["M9", 118.280, 68.329], ["M9", 137.480, 2.951], ["M9", 137.480, 68.329],
+    ["M9", 156.680, 2.951], ["M9", 156.680, 68.329], ["M9", 175.880, 2.951], ["M9", 175.880, 68.329],
+    ["M9", 195.080, 2.951], ["M9", 195.080, 68.329], ["M9", 214.280, 2.951], ["M9", 214.280, 68.329],
+    ["M9", 233.480, 2.951], ["M9", 233.480, 68.329], ["M9", 252.680, 2.951], ["M9", 252.680, 68.329],
+    ["M9", 271.880, 2.951], ["M9", 271.880, 68.329]
 ]
 
 [[mode]]
