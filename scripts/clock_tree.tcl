@@ -17,25 +17,36 @@ set insertion_limit_ps [expr {0.45 * $clock_period_ps}]
 # Parent: one session for each corner
 if {![info exists ::env(CLOCK_CORNER)]} {
     set failures 0
+    file mkdir $report_dir
     set report [open $report_dir/clock_tree.txt w]
     foreach corner {slow typical fast} {
         if {[catch {exec env CLOCK_CORNER=$corner CHECK_ODB=$odb CHECK_SPEF=$spef \
-                openroad -no_init -no_splash -exit [info script] 2>@ stderr} output]} {
+                openroad -no_init -no_splash -exit -threads $num_threads [info script] 2>@ stderr} output]} {
             puts "FAIL clock_tree: the $corner session failed: [lindex [split $output \n] end]"
             exit 1
         }
+        set measured 0
         foreach line [split $output \n] {
             if {[regexp {^(CLOCK|MACRO) } $line]} {
                 puts $line
                 puts $report $line
             }
-            if {[regexp {^CLOCK (\S+) (\S+) skew ([0-9.-]+) ps insertion ([0-9.-]+) ps} $line -> clock name skew insertion]} {
-                if {$clock eq "core_clk" && ($skew > $skew_limit_ps || $insertion > $insertion_limit_ps)} {
-                    puts [format "FAIL clock_tree: %s at %s, skew %.1f ps (limit %.1f), insertion %.1f ps (limit %.1f)" \
-                        $clock $name $skew $skew_limit_ps $insertion $insertion_limit_ps]
+            if {[regexp {^CLOCK core_clk (\S+) skew ([0-9.-]+) ps insertion ([0-9.-]+) ps} $line -> name skew insertion]} {
+                incr measured
+                if {$skew > $skew_limit_ps} {
+                    puts [format "FAIL clock_tree: core_clk at %s, skew %.1f ps (limit %.1f)" $name $skew $skew_limit_ps]
+                    incr failures
+                }
+                if {$insertion > $insertion_limit_ps} {
+                    puts [format "FAIL clock_tree: core_clk at %s, insertion %.1f ps (limit %.1f)" \
+                        $name $insertion $insertion_limit_ps]
                     incr failures
                 }
             }
+        }
+        if {$measured != 1} {
+            puts "FAIL clock_tree: the $corner session gave no clock arrivals of core_clk registers"
+            incr failures
         }
     }
     close $report
@@ -93,7 +104,6 @@ foreach clock [dict keys $arrivals] {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "CLOCK %s %s skew %.1f ps insertion %.1f ps mean %.1f ps registers %d" \
         $clock $corner [expr {$high - $low}] $high $mean [llength $values]]
-    dict set means $clock $mean
 }
 foreach entry $macro_arrivals {
     lassign $entry name arrival

@@ -5,17 +5,31 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/6_final.odb"}]
 set record_file [expr {[info exists ::env(CHECK_RECORD)] ? $::env(CHECK_RECORD) : "$report_dir/vt_recover.txt"}]
 
-# Recorded figure
-set before ""
+# Recorded figures
+set recorded [dict create]
 if {[file exists $record_file]} {
     set handle [open $record_file]
     foreach line [split [read $handle] \n] {
-        regexp {^before leakage_tt_uw ([0-9.eE+-]+)} $line -> before
+        if {[regexp {^(before|after) leakage_tt_uw ([0-9.eE+-]+)$} $line -> stage figure]} {
+            dict set recorded $stage $figure
+        }
     }
     close $handle
 }
-if {$before eq ""} {
-    puts "FAIL leakage: no leakage before recovery in $record_file"
+foreach stage {before after} {
+    if {![dict exists $recorded $stage] || ![string is double -strict [dict get $recorded $stage]]} {
+        puts "FAIL leakage: no leakage $stage recovery in $record_file"
+        exit 1
+    }
+}
+set before [dict get $recorded before]
+set after [dict get $recorded after]
+if {$before <= 0.0} {
+    puts "FAIL leakage: the recorded leakage before recovery is $before uW"
+    exit 1
+}
+if {![file exists $odb]} {
+    puts "FAIL leakage: no database $odb"
     exit 1
 }
 
@@ -33,24 +47,37 @@ foreach lib $macro_libs {
 read_db $odb
 
 # Leakage needs no activity. The design's power splits into groups, and
-# the SRAMs' share (macro) is left out, as in the recovery's figure.
+# the SRAMs' share (macro) is taken apart, as in the recovery's figure.
+# The kit has a typical view only for the SRAMs, so their figure is an
+# estimate.
 set power [sta::design_power [sta::find_scene typical]]
 set total_uw [expr {1e6 * [lindex $power 2]}]
 set macro_uw [expr {1e6 * [lindex $power 18]}]
 set cells_uw [expr {$total_uw - $macro_uw}]
 set saved [expr {100.0 * ($before - $cells_uw) / $before}]
 
+set lines [list "Leakage at TT in uW, final design [file tail $odb]" ""]
+lappend lines [format "%-26s %16s %16s %10s" "" "before recovery" "after recovery" final]
+lappend lines [format "%-26s %16.1f %16.1f %10.1f" "standard cells" $before $after $cells_uw]
+lappend lines [format "%-26s %16s %16s %10.1f" "SRAM macros (estimate)" - - $macro_uw]
+lappend lines [format "%-26s %16s %16s %10.1f" "total (estimate)" - - $total_uw]
+lappend lines ""
+lappend lines "Before and after recovery are the figures that the Vt recovery recorded."
+lappend lines "The SRAM figures come from the kit's typical-only SRAM view."
+lappend lines [format "Final standard cells are %.1f%% %s the figure before recovery." \
+    [expr {abs($saved)}] [expr {$saved >= 0.0 ? "below" : "above"}]]
+
+file mkdir $report_dir
 set report [open $report_dir/leakage_tt.txt w]
-foreach channel [list stdout $report] {
-    puts $channel [format "standard cells before recovery %10.1f uW" $before]
-    puts $channel [format "standard cells final           %10.1f uW  (%.1f%% less)" $cells_uw $saved]
-    puts $channel [format "SRAM macros                    %10.1f uW" $macro_uw]
-    puts $channel [format "total final                    %10.1f uW" $total_uw]
+foreach line $lines {
+    puts $line
+    puts $report $line
 }
 close $report
 
 if {!($cells_uw < $before)} {
-    puts [format "FAIL leakage: %.1f uW final against %.1f uW before recovery" $cells_uw $before]
+    puts [format "FAIL leakage: final not below the recorded figure before recovery, %.1f uW against %.1f uW" \
+        $cells_uw $before]
     exit 1
 }
 puts [format "PASS leakage: %.1f uW at TT, %.1f%% below the %.1f uW before recovery" $cells_uw $saved $before]

@@ -1,8 +1,10 @@
-# Four-state simulation of the RTL through reset in Icarus: tclsh scripts/reset_states.tcl
+# Four-state simulation through reset in Icarus, of the RTL or of a netlist:
+# tclsh scripts/reset_states.tcl [NETLIST]
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] cell_models.tcl]
 package require json
 
+set netlist [expr {$argc > 0 ? [lindex $argv 0] : ""}]
 set work_dir $build_dir/checks/reset_states
 file mkdir $work_dir
 
@@ -11,13 +13,22 @@ proc fail {message} {
     exit 1
 }
 
-# RTL as the design lists it
-set handle [open $root_dir/design.json]
-set design [json::json2dict [read $handle]]
-close $handle
-set rtl {}
-foreach file [dict get $design files] {
-    lappend rtl $root_dir/$file
+# RTL as the design lists it, or the netlist alone
+if {$netlist ne ""} {
+    if {![file exists $netlist]} {
+        fail "no netlist $netlist"
+    }
+    set sources [list $netlist]
+    set image $work_dir/reset_states_netlist.vvp
+} else {
+    set handle [open $root_dir/design.json]
+    set design [json::json2dict [read $handle]]
+    close $handle
+    set sources {}
+    foreach file [dict get $design files] {
+        lappend sources $root_dir/$file
+    }
+    set image $work_dir/reset_states.vvp
 }
 
 # Models of the cells and SRAMs that the wrappers instantiate
@@ -44,11 +55,11 @@ endmodule"
 close $handle
 
 set bench [file join [file dirname [info script]] reset_states_tb.sv]
-if {[catch {exec iverilog -g2012 -o $work_dir/reset_states.vvp -s reset_states_tb \
-        $cell_models $sram_model $sizes {*}$rtl $bench 2>@ stderr} message]} {
+if {[catch {exec iverilog -g2012 -o $image -s reset_states_tb \
+        $cell_models $sram_model $sizes {*}$sources $bench 2>@ stderr} message]} {
     fail "iverilog: $message"
 }
-if {[catch {exec vvp -n $work_dir/reset_states.vvp} output]} {
+if {[catch {exec vvp -n $image} output]} {
     puts $output
     fail "vvp: $output"
 }

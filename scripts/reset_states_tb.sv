@@ -1,4 +1,4 @@
-// Four-state run of the RTL through both resets with its ports idle
+// Four-state run of the design through both resets with its ports idle
 `timescale 1ns / 1ps
 
 module reset_states_tb;

@@ -48,6 +48,7 @@ lassign [areas $final_odb] final_cells final_taps final_macros final_core
 set final [expr {100.0 * ($final_cells + $final_taps + $final_macros) / $final_core}]
 
 set planned [expr {100.0 * $core_utilization}]
+file mkdir $report_dir
 set report [open $report_dir/utilization.txt w]
 foreach channel [list stdout $report] {
     puts $channel [format "core %.1f um2, macros %.1f um2" $core_area $macros]
