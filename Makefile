@@ -29,19 +29,39 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 global: $(BUILD_DIR)/3_1_global.odb
 place: $(BUILD_DIR)/3_place.odb
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl $(SETTINGS)
+# Stage inputs
+# A stage reruns when the content of one of its inputs changes, or of a
+# settings section that it or an earlier stage reads (flow/stamp.tcl
+# assigns the sections), and not for a newer date alone. The stamp under
+# $(STAMP_DIR) holds their hashes and is rewritten only when one changes.
+STAMP_DIR := $(BUILD_DIR)/stamps
+STAMP := tclsh flow/stamp.tcl $(STAMP_DIR) $(SETTINGS)
+
+STAGES := 1_synth 1_synth_odb 2_floorplan 3_1_global 3_place
+
+1_synth_outputs := $(BUILD_DIR)/1_synth.v
+1_synth_inputs := design.json $(RTL_FILES) flow/synth.tcl
+$(1_synth_outputs): $(STAMP_DIR)/1_synth
 	$(call timed,1_synth,yosys -c flow/synth.tcl)
 
-$(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/1_synth.v flow/synth_odb.tcl $(SETTINGS)
+1_synth_odb_outputs := $(BUILD_DIR)/1_synth.odb
+1_synth_odb_inputs := $(BUILD_DIR)/1_synth.v flow/synth_odb.tcl
+$(1_synth_odb_outputs): $(STAMP_DIR)/1_synth_odb
 	$(call timed,1_synth_odb,$(OPENROAD) flow/synth_odb.tcl)
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc $(SETTINGS)
+2_floorplan_outputs := $(BUILD_DIR)/2_floorplan.odb
+2_floorplan_inputs := $(BUILD_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl constraints/func.sdc
+$(2_floorplan_outputs): $(STAMP_DIR)/2_floorplan
 	$(call timed,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD_DIR)/3_1_global.odb: $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS)
+3_1_global_outputs := $(BUILD_DIR)/3_1_global.odb
+3_1_global_inputs := $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
+$(3_1_global_outputs): $(STAMP_DIR)/3_1_global
 	$(call timed,3_1_global,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_global.odb
+3_place_outputs := $(BUILD_DIR)/3_place.odb
+3_place_inputs := $(BUILD_DIR)/3_1_global.odb flow/place.tcl constraints/func.sdc
+$(3_place_outputs): $(STAMP_DIR)/3_place
 	$(call timed,3_place,PLACE_STEP=repair $(OPENROAD) flow/place.tcl)
 
 # Floorplan and scan targets held against the placed design
@@ -80,3 +100,24 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 -include flow/*.mk
+
+# Stamps
+# Every run of make brings the stamps up to date with the inputs before
+# it decides what to rebuild, make -n too, which writes only the stamps.
+# Within a run, a stamp is checked again once a checkpoint that it hashes
+# has been rebuilt, and make re-reads its date after the check, so a
+# checkpoint rebuilt to the same content reruns nothing after it.
+STAMP_SPECS := $(foreach stage,$(STAGES),{$(stage) {$($(stage)_outputs)} $($(stage)_inputs)})
+export STAMP_SPECS
+
+$(STAMP_DIR)/%:
+	@$(STAMP) -only $*
+
+$(foreach stage,$(STAGES),$(eval $(STAMP_DIR)/$(stage): $(filter $(BUILD_DIR)/%,$($(stage)_inputs))))
+
+ifneq ($(filter-out model-test bench clean-flow,$(or $(MAKECMDGOALS),synth)),)
+$(shell $(STAMP))
+ifneq ($(.SHELLSTATUS),0)
+$(error the stage stamps could not be brought up to date)
+endif
+endif

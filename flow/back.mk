@@ -1,9 +1,9 @@
 # rrm back end: clock tree, routing, Vt recovery, ECO, finish, hand-off views and sign-off
 
 VIEW_DIR := $(BUILD_DIR)/views
-BACK_DEPS := flow/back.tcl $(SETTINGS) constraints/func.sdc
+BACK_DEPS := flow/back.tcl constraints/func.sdc
 
-.PHONY: cts grt route vt-recover eco finish views signoff-scripts signoff picture
+.PHONY: cts grt route vt-recover eco finish views views-commit check-views check-views-case signoff-scripts signoff picture
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -12,48 +12,123 @@ vt-recover: $(BUILD_DIR)/5_3_vt.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/cts.tcl $(BACK_DEPS)
+# Stages, stamped as in the Makefile
+STAGES += 4_cts 5_1_grt 5_2_route 5_3_vt 5_4_eco 6_final 6_extract
+
+4_cts_outputs := $(BUILD_DIR)/4_cts.odb
+4_cts_inputs := $(BUILD_DIR)/3_place.odb flow/cts.tcl $(BACK_DEPS)
+$(4_cts_outputs): $(STAMP_DIR)/4_cts
 	$(call timed,4_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACK_DEPS)
+5_1_grt_outputs := $(BUILD_DIR)/5_1_grt.odb
+5_1_grt_inputs := $(BUILD_DIR)/4_cts.odb flow/route.tcl $(BACK_DEPS)
+$(5_1_grt_outputs): $(STAMP_DIR)/5_1_grt
 	$(call timed,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb
+5_2_route_outputs := $(BUILD_DIR)/5_2_route.odb
+5_2_route_inputs := $(BUILD_DIR)/5_1_grt.odb flow/route.tcl $(BACK_DEPS)
+$(5_2_route_outputs): $(STAMP_DIR)/5_2_route
 	$(call timed,5_2_route,ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/5_3_vt.odb: $(BUILD_DIR)/5_2_route.odb flow/vt_recover.tcl flow/extract.tcl
+5_3_vt_outputs := $(BUILD_DIR)/5_3_vt.odb
+5_3_vt_inputs := $(BUILD_DIR)/5_2_route.odb flow/vt_recover.tcl flow/extract.tcl $(BACK_DEPS)
+$(5_3_vt_outputs): $(STAMP_DIR)/5_3_vt
 	$(call timed,5_3_vt,$(OPENROAD) flow/vt_recover.tcl)
 
-$(BUILD_DIR)/5_4_eco.odb: $(BUILD_DIR)/5_3_vt.odb flow/eco.tcl
+5_4_eco_outputs := $(BUILD_DIR)/5_4_eco.odb
+5_4_eco_inputs := $(BUILD_DIR)/5_3_vt.odb flow/eco.tcl flow/extract.tcl $(BACK_DEPS)
+$(5_4_eco_outputs): $(STAMP_DIR)/5_4_eco
 	$(call timed,5_4_eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_4_eco.odb flow/finish.tcl flow/stream.py
+6_final_outputs := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
+6_final_inputs := $(BUILD_DIR)/5_4_eco.odb flow/finish.tcl flow/stream.py $(BACK_DEPS)
+$(6_final_outputs) &: $(STAMP_DIR)/6_final
 	$(call timed,6_final,$(OPENROAD) flow/finish.tcl)
 
-$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
-	$(call timed,6_extract,EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+6_extract_outputs := $(BUILD_DIR)/6_final.spef
+6_extract_inputs := $(BUILD_DIR)/6_final.odb flow/extract.tcl
+$(6_extract_outputs): $(STAMP_DIR)/6_extract
+	$(call timed,6_extract,EXTRACT_ODB=$(BUILD_DIR)/6_final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 # Hand-off views
-# Each Liberty view is written in a session with its own corner alone.
-VIEWS := $(VIEW_DIR)/rrm.lef $(VIEW_DIR)/rrm_shift.sdc \
-	$(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_tt.lib $(VIEW_DIR)/rrm_ff.lib
+# Each corner is written in a session of its own. The GDS stays where
+# finish writes it.
+STAGES += 6_views_abstract 6_views_shift 6_views_slow 6_views_typical 6_views_fast 6_views_vt_mix
+VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl $(BACK_DEPS)
+
+6_views_abstract_outputs := $(VIEW_DIR)/rrm.lef $(VIEW_DIR)/rrm.v $(VIEW_DIR)/rrm_func.sdc
+6_views_abstract_inputs := $(VIEW_INPUTS)
+$(6_views_abstract_outputs) &: $(STAMP_DIR)/6_views_abstract
+	$(call timed,6_views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
+
+6_views_shift_outputs := $(VIEW_DIR)/rrm_shift.sdc
+6_views_shift_inputs := $(VIEW_INPUTS) constraints/shift.sdc
+$(6_views_shift_outputs): $(STAMP_DIR)/6_views_shift
+	$(call timed,6_views_shift,VIEW=shift $(OPENROAD) flow/views.tcl)
+
+6_views_slow_outputs := $(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_slow.spef
+6_views_slow_inputs := $(VIEW_INPUTS)
+$(6_views_slow_outputs) &: $(STAMP_DIR)/6_views_slow
+	$(call timed,6_views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
+
+6_views_typical_outputs := $(VIEW_DIR)/rrm_tt.lib
+6_views_typical_inputs := $(VIEW_INPUTS)
+$(6_views_typical_outputs): $(STAMP_DIR)/6_views_typical
+	$(call timed,6_views_typical,VIEW=typical $(OPENROAD) flow/views.tcl)
+
+6_views_fast_outputs := $(VIEW_DIR)/rrm_ff.lib $(VIEW_DIR)/rrm_fast.spef
+6_views_fast_inputs := $(VIEW_INPUTS)
+$(6_views_fast_outputs) &: $(STAMP_DIR)/6_views_fast
+	$(call timed,6_views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
+
+# The Vt mix report is written where VT_MIX_REPORT says, and its first
+# line says what wrote it.
+6_views_vt_mix_outputs := $(VIEW_DIR)/rrm_vt_mix.txt
+6_views_vt_mix_inputs := $(BUILD_DIR)/6_final.odb scripts/vt_mix.tcl
+$(6_views_vt_mix_outputs): $(STAMP_DIR)/6_views_vt_mix
+	$(call timed,6_views_vt_mix,VT_MIX_REPORT=$@.body $(OPENROAD) scripts/vt_mix.tcl)
+	@{ echo "# Vt mix of rrm from its final layout, written by make views"; cat $@.body; } > $@
+	@rm $@.body
+
+VIEWS := $(foreach stage,$(filter 6_views_%,$(STAGES)),$($(stage)_outputs))
 
 views: $(VIEWS)
 
-$(VIEW_DIR)/rrm.lef: $(BUILD_DIR)/6_final.spef flow/views.tcl $(BACK_DEPS)
-	$(call timed,6_views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
+# Committed views
+# The LEF, the Liberty models and the Vt mix report are kept in views/ as
+# built. The GDS, netlist and SPEF are never committed.
+COMMITTED_VIEWS := rrm.lef rrm_ss.lib rrm_tt.lib rrm_ff.lib rrm_vt_mix.txt
 
-$(VIEW_DIR)/rrm_shift.sdc: $(BUILD_DIR)/6_final.spef flow/views.tcl constraints/shift.sdc
-	$(call timed,6_views_shift,VIEW=shift $(OPENROAD) flow/views.tcl)
+views-commit: $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
 
-$(VIEW_DIR)/rrm_ss.lib: $(BUILD_DIR)/6_final.spef flow/views.tcl $(BACK_DEPS)
-	$(call timed,6_views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
+# View read-back
+# Every RTL port must have its LEF pin on the floorplan's edge and layer,
+# and each corner's model must time the ports as the flat layout does.
+READBACK_DIR := $(BUILD_DIR)/readback
+READBACK := $(VIEW_DIR)/rrm.lef $(VIEW_DIR)/rrm.v $(VIEW_DIR)/rrm_slow.spef $(VIEW_DIR)/rrm_fast.spef \
+	$(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_tt.lib $(VIEW_DIR)/rrm_ff.lib
 
-$(VIEW_DIR)/rrm_tt.lib: $(BUILD_DIR)/6_final.spef flow/views.tcl $(BACK_DEPS)
-	$(call timed,6_views_typical,VIEW=typical $(OPENROAD) flow/views.tcl)
+check-views: $(READBACK) scripts/view_readback.tcl
+	@mkdir -p $(LOG_DIR)
+	@READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_DIR) tclsh scripts/view_readback.tcl \
+		> $(LOG_DIR)/check_views.log 2>&1; status=$$?; grep '^PASS \|^FAIL ' $(LOG_DIR)/check_views.log; exit $$status
 
-$(VIEW_DIR)/rrm_ff.lib: $(BUILD_DIR)/6_final.spef flow/views.tcl $(BACK_DEPS)
-	$(call timed,6_views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
+# The read-back must fail on each case in tests/cases/view_*.tcl, a view
+# with a fault planted, and name the fault that the case states.
+check-views-case: $(READBACK) scripts/view_readback.tcl
+	@mkdir -p $(LOG_DIR)
+	@for case in tests/cases/view_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		if READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_SPOIL=$$case \
+			tclsh scripts/view_readback.tcl > $(LOG_DIR)/$$name.log 2>&1; then \
+			echo "view read-back passed $$name"; exit 1; fi; \
+		sed -n 's/^# fault: //p' $$case | while read fault; do \
+			grep -qF "FAIL $$fault" $(LOG_DIR)/$$name.log || { echo "view read-back missed $$fault in $$name"; exit 1; }; \
+		done || exit 1; \
+		echo "view read-back failed $$name as expected"; \
+	done
 
 # Own checks
 # Each runs even when an earlier one fails, and the target fails if any

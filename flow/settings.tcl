@@ -108,8 +108,10 @@ array set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set place_density 0.62
 set setup_margin 0.0
 set hold_margin 15.0
-# The ECO judges each round on its own extraction, with the sign-off
-# constraints, so its margin only has to cover the router's noise.
+
+# ECO
+# Each round is judged on its own extraction with the sign-off
+# constraints, so the margin only has to cover the router's noise.
 set eco_setup_margin 5.0
 set eco_rounds 2
 
