@@ -90,37 +90,45 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-set gate_master [$db findMaster $leaf_gate]
-set clone_count 0
-foreach gate $gates {
-    set output [[$gate findITerm GCLK] getNet]
+proc copy_gate {gate cluster} {
+    set clone [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_clone_$::clone_count"]
+    set clone_net [odb::dbNet_create $::block "[$clone getName]_gclk"]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    lassign [cluster_centre $cluster] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr ::clone_count
+    return $clone
+}
+
+proc gate_sinks {gate} {
     set sinks {}
-    foreach iterm [$output getITerms] {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $iterm $x $y]
     }
-    set clusters [cluster_sinks $sinks]
+    return $sinks
+}
+
+set gate_master [$db findMaster $leaf_gate]
+set clone_count 0
+foreach gate $gates {
+    set clusters [cluster_sinks [gate_sinks $gate]]
     $gate swapMaster $gate_master
     lassign [cluster_centre [lindex $clusters 0]] x y
     $gate setLocation $x $y
     foreach cluster [lrange $clusters 1 end] {
-        set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$clone_count"]
-        set clone_net [odb::dbNet_create $block "[$clone getName]_gclk"]
-        $clone_net setSigType CLOCK
-        foreach pin {CLK ENA SE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        [$clone findITerm GCLK] connect $clone_net
-        foreach sink $cluster {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        lassign [cluster_centre $cluster] x y
-        $clone setLocation $x $y
-        $clone setPlacementStatus PLACED
-        incr clone_count
+        copy_gate $gate $cluster
     }
 }
 utl::info FLW 104 "[llength $gates] clock gates, $clone_count copies added at their registers"
@@ -150,8 +158,10 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
 # group means. Groups later than that are left as they are, so the target
 # trades a few delay buffers against the late tail. A gate's delay follows its cluster's load, so a gated group is
 # first mended by the size of its gate, one step a round for three rounds,
-# after which a few gates only toggled between two sizes. A group that is
-# still early then, or that has no gate, gets a delay buffer in front of
+# after which a few gates only toggled between two sizes. A group still
+# late then is split in two, each half on its own gate of the starting
+# size, and the halves are resized for two more rounds. A group that is
+# early after that, or that has no gate, gets a delay buffer in front of
 # its gate or of its registers. Buffers wait for a round without
 # resizing, since the resizer cannot insert into a design whose masters
 # changed after the last estimate (EST-0104).
@@ -192,6 +202,7 @@ set delay_buffer BUFx12f_ASAP7_75t_L
 set balance_tolerance 6.0
 set balance_percentile 0.75
 set resize_rounds 3
+set split_gates {}
 set balance_count 0
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 10} {incr round} {
@@ -212,13 +223,18 @@ for {set round 0} {$round < 10} {incr round} {
     }
     set resizes {}
     set delays {}
+    set splits {}
     dict for {key members} $groups {
         lassign $key clock net_name
         set offset [expr {[group_mean $members] - $target($clock)}]
         if {abs($offset) <= $balance_tolerance} continue
         set driver [net_driver [$block findNet $net_name]]
         set gated [expr {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]}]
-        if {$gated && $round < $resize_rounds} {
+        if {$gated && $round == $resize_rounds && $offset > 0 && [llength $members] > 1} {
+            lappend splits $driver
+            continue
+        }
+        if {$gated && ($round < $resize_rounds || ($round <= $resize_rounds + 2 && $driver in $split_gates))} {
             set size [lsearch $gate_sizes [[$driver getMaster] getName]]
             set step [expr {$offset > 0 ? 1 : -1}]
             if {$size >= 0 && $size + $step >= 0 && $size + $step < [llength $gate_sizes]} {
@@ -236,7 +252,15 @@ for {set round 0} {$round < 10} {incr round} {
     foreach {gate master} $resizes {
         $gate swapMaster [$db findMaster $master]
     }
-    if {[llength $resizes]} {
+    foreach gate $splits {
+        set halves [split_sinks [gate_sinks $gate] 2]
+        $gate swapMaster $gate_master
+        lassign [cluster_centre [lindex $halves 0]] x y
+        $gate setLocation $x $y
+        set clone [copy_gate $gate [lindex $halves 1]]
+        lappend split_gates $gate $clone
+    }
+    if {[llength $resizes] || [llength $splits]} {
         set delays {}
     }
     foreach {anchor load_pins} $delays {
@@ -248,8 +272,8 @@ for {set round 0} {$round < 10} {incr round} {
     }
     set resized [expr {[llength $resizes] / 2}]
     set inserted [expr {[llength $delays] / 2}]
-    utl::info FLW 103 "balancing round $round: $resized gates resized, $inserted delay buffers added"
-    if {!$resized && !$inserted} break
+    utl::info FLW 103 "balancing round $round: $resized gates resized, [llength $splits] split, $inserted delay buffers added"
+    if {!$resized && ![llength $splits] && !$inserted && $round > $resize_rounds} break
 }
 foreach net [$block getNets] {
     if {[string match clock_balance_* [$net getName]]} {
