@@ -168,3 +168,124 @@ log folder keeps the Verilator command line and one command file per run,
 from which a single run can be repeated. A run is chosen with
 ``+test=NAME``, and ``+seed=N`` and ``+watchdog_ns=T`` change the seed and
 the watchdog.
+
+Mutants
+-------
+
+The mutants check of sign-off draws 30 mutants over all modules and 20 more
+in control logic, and the bench catches 28 and 19 of them. The three that
+survive change nothing that a port can show, so no test can catch them.
+Each has an unbounded proof of that in ``tests/formal``, which
+``make mutant-proofs`` runs in about four minutes. The sign-off check still
+lists them as survivors, because its own proof on the whole block is
+undecided within its time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 37 25
+
+   * - Mutant
+     - Change
+     - Why no output shows it
+     - Proof and result
+   * - 6
+     - ``out_fifo``, in the case for ``stamp_ready`` high: ``pop`` stuck at
+       1 in ``keep_skid = !pop && skid_valid``
+     - The two differ only while the skid register is full and the output
+       register empty, and the skid register is never full alone.
+     - ``mutant_06.tcl``, sat induction: ``Induction step proven:
+       SUCCESS!`` at length 1
+   * - 27
+     - ``out_fifo``, in the case for ``stamp_ready`` low: ``count_zero``
+       stuck at 1 in ``count_zero || (count_one && take_head)`` of
+       ``take_record``
+     - With records in the banks, a record is admitted only when both
+       registers and the bank head are full. With ``stamp_ready`` low the
+       skid register then stays full, so the record goes to the banks either
+       way.
+     - ``mutant_27.tcl``, sat induction: ``Induction step proven:
+       SUCCESS!`` at length 2
+   * - 99
+     - ``cfg_regs``: ``capture`` inverted, so the access registers load in
+       every cycle except the one that captures a request
+     - The registers then follow the bridge's request fields, which change
+       only as the bridge raises a new request, two ``core_clk`` edges
+       before the core sees it. Both versions therefore hold the same fields whenever the
+       core uses them, unless the bridge withdraws a request and raises
+       another while the core still sees the first, which needs ``cfg_clk``
+       to run faster than ``core_clk``.
+     - ``mutant_99.tcl``, ABC ``pdr``: ``Property proved`` in about 230 s
+
+Both ``out_fifo`` proofs take the module alone against its mutant, with
+``miter -equiv -flatten -make_outputs`` and
+``sat -verify -tempinduct -prove trigger 0 -prove-asserts -set-init-zero
+-maxsteps 20``. The zero state is the state that ``rst_n`` leaves (pointers,
+valid flags and the admission flag clear), and ``rst_n``, ``stamp_ready``,
+``record_valid``, ``record`` and ``scan_en`` are free in every cycle. The
+banks and the two clock gates are cut out. Their pins are compared like
+outputs, and their read data and gated clocks become inputs that both sides
+share, which hides nothing because equal pins give equal read data. The
+output and skid registers are cut the same way, with their data inputs
+compared in every cycle. The control registers are compared as well, and the
+induction proves, alongside the miter, that the skid register is full only
+when the output register is.
+Because every input is free, the result holds for ``out_fifo`` wherever it
+sits in the block.
+
+Mutant 99 is proved on the register path of the block: the three reset
+synchronizers, ``cfg_bridge`` and ``cfg_regs``, wired as in ``rrm``.
+``clk2fflogic`` turns both clocks into inputs sampled on one global clock,
+the reset synchronizer flops take their function from the kit's Liberty, and
+the clock gate cell is modeled as a latch open while ``CLK`` is low, ANDed
+with ``CLK``. The outputs compared are ``cfg_ack``, ``cfg_rdata``,
+``CTRL.ACCEPT``, ``table_req`` and the table request fields while
+``table_req`` is high, because the loader stores those fields only at the
+edge that starts a table write. The inputs from the rest of the core are
+free. Sat's induction step failed at every length from 1 to 21 in 15
+minutes, so the miter is written as AIGER and proved by ABC's ``pdr``, which
+ends with an inductive invariant that it checks.
+
+.. list-table:: What the proof of mutant 99 assumes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Assumption
+     - Why it holds
+   * - ``scan_en`` and ``scan_mode`` are 0
+     - This is the functional mode. In shift mode ``scan_en`` opens the
+       access gate whatever ``capture`` is.
+   * - ``core_clk`` rises at least once between two rising edges of
+       ``cfg_clk``
+     - The clocks are 1.1 GHz and 200 MHz, which gives five or six. Without
+       this, ``pdr`` finds a difference after 14 steps. A configuration reset
+       withdraws a write, and the bridge raises a write to another address
+       before the core has seen the first one fall.
+   * - The proof starts with every register at 0
+     - That is the state with both synchronized resets asserted. The reset
+       pins are free from then on, and the registers without a reset can
+       take any value later from the free inputs.
+
+Nothing is assumed about the ``cfg_`` pins, so the master need not even keep
+to the handshake. Every proof takes ``MUTANT_MODE`` to replace its survivor
+by another change of the same signal, and ``make mutant-proofs-case`` runs
+one such observable change for each and requires the proof to fail. Each of
+these changes, written into a copy of the RTL, also fails the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Proof
+     - Observable change
+     - Proof result, and bench
+   * - ``mutant_06``
+     - ``pop`` stuck at 0 instead of 1
+     - Base case fails at step 4. Seven runs get a wrong record, the first
+       in ``reset_cfg`` at record 3.
+   * - ``mutant_27``
+     - ``count_zero`` inverted instead of stuck
+     - Base case fails at step 2. ``backpressure`` finds 292 of 876 ready
+       cycles without a record.
+   * - ``mutant_99``
+     - ``capture`` stuck at 0 instead of inverted
+     - ``pdr`` finds a difference in frame 12. All eleven runs fail.
