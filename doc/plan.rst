@@ -354,11 +354,14 @@ exactly 4:1, 317.52 by 79.38 um. The trial synthesis replaces the cell
 estimate and sets the final outline by the same arithmetic.
 
 The RTL is frozen at commit b820a87. Its synthesis gives 50,951 cells, with
-7,385.1 um2 of cells (scan flops counted) and 2,897.0 um2 of macros. At 54%
-that needs 19,041 um2, and the core is 275.454 by 69.120 um (256 rows, a
-height of 32 steps of 2.16 um so that macros flush with either edge keep
-their pins on the M4 tracks). A margin of 2.16 um on every side makes the die
-279.774 by 73.440 um. That outline is fixed in the flow's settings. A later
+7,389.4 um2 of cells (scan flops counted) and 2,897.0 um2 of macros.
+Integration reserves the die's outline, so the die itself is 4:1. The core is
+282.960 by 66.960 um (248 rows, a height of 31 steps of 2.16 um so that
+macros flush with either edge keep their pins on the M4 tracks). Margins of
+2.16 um north and south and 1.08 um east and west make the die 285.120 by
+71.280 um, exactly 4:1 and 20,323 um2, and the core starts at 54.3%. A
+core 32 steps high would have needed a die below 4:1 or a starting
+utilization near 52%. That outline is fixed in the flow's settings. A later
 RTL change needs a reason from a report, a review or a failing test, named
 in its commit.
 
@@ -613,25 +616,57 @@ north and south ends, where the GPU's mesh joins it.
 Clock plan
 ----------
 
-``core_clk`` enters at the middle of the north edge. Its tree covers the
-whole core and is built by the tree builder over the register clock pins and
-the gates. The SRAM clock pins are taken off the net before the tree is
-built and joined to the register tree afterwards, next to the registers that
-feed and read each macro. Otherwise the builder gives the macros a tree of
-their own with a different arrival, which costs hold buffers on every SRAM
-input.
+``core_clk`` enters at the middle of the north edge and clocks about 6,900
+registers, of which all but about 100 sit behind one of 59 clock gates. A
+gate of the RTL can drive up to 360 registers spread over 245 um of the
+strip. The first pass put each gate near the root and built a subtree
+behind it, so two registers shared only the port, and the 5% derates then
+weighed on 0.3 to 0.4 ns of separate tree. Its gated groups were then padded
+with buffers until each reached the latest group, which left the port
+registers up to 54 ps from their mean and the clock skew at 81 ps at SS.
+
+The tree is now built the other way round, as a trunk that stays common down
+to the gates:
+
+* Each gate's registers are cut into clusters of nearly equal count by
+  halving the longer side, as often as it takes to hold every cluster to 16
+  registers and a half-perimeter of 40 um. Each cluster gets its own copy of
+  the gate (``ICGx2`` in LVT to start with) at its centre, with the enable
+  and the test enable of the original. That gives about 840 gates, each
+  driving its cluster directly over a few microns.
+* The tree builder builds only the nets of the two clock ports, from the pin
+  to the gates and to the few registers without one, with 12x and 16x LVT
+  buffers, routed on M4 to M7 and estimated with M5's resistance of 19
+  ohm/um (the kit's estimate of 51 ohm/um made the tree deeper than it
+  needed). The builder treats the gates as macros and by default hangs 16
+  of them over 30 um on one leaf buffer, and those leaf nets alone spread
+  the gates' arrivals by 50 ps. A leaf buffer now takes at most 8 gates
+  within 20 um.
+* Every leaf group, a gate's cluster or the registers on one leaf net, is
+  balanced to one target arrival, the upper quartile of the group means. A
+  gate's delay follows its cluster's load (29 ps for a few registers, 68 ps
+  for 24 on ``ICGx2``), so a group is first mended by resizing its gate
+  between ``ICGx1`` and ``ICGx5`` for three rounds. The clock pin of every
+  size loads the trunk with the same 2.1 fF, so resizing never moves a
+  neighbour. A group still early after that, or one without a gate, gets
+  a 12x delay buffer in front of its gate or of its registers per round.
+* The SRAM clock pins are taken off before the tree is built and hung on the
+  trunk afterwards, each through a buffer beside its pin, on the leaf net
+  that brings it within 10 ps of the registers' mean. Otherwise the builder
+  gives the macros a tree of their own with a different arrival, which
+  costs hold buffers on every SRAM input.
 
 The budgets at the ports count from the mean clock arrival at the port
-registers. The input registers along the north edge and the output
-registers at the south therefore hang on branches balanced to within a few
-tens of picoseconds, even though they are spread over the whole width. We
-expect an insertion delay of about 300 ps, which does not enter the port
-budgets.
+registers, and with every register one gate below a common trunk the port
+registers along both long edges stay within the skew limit of that mean.
+On the first pass's placement the trunk and the balancing gave an estimated
+insertion of about 310 ps at SS against the first pass's 421 ps.
 
 ``cfg_clk`` enters at the west edge and stays at the west end. It clocks
 only the bridge (its captured fields, its request and acknowledge flops, its
 synchronizers and the read data), and chain 0 in ``shift``. All of these lie
-within about 20 um of the pin, and the tree is a few buffers.
+within about 20 um of the pin, and its tree is a few buffers, built the same
+way.
 
 Vt plan
 -------

@@ -146,13 +146,15 @@ define own_checks
 	$(call run_check,scan_shift,tclsh scripts/scan_shift.tcl $(BUILD_DIR)/6_final.v)
 	$(call run_check,scan_shift_case,! tclsh scripts/scan_shift.tcl tests/cases/scan_chain_broken.v > $(LOG_DIR)/scan_shift_case.txt 2>&1 && grep "SCAN FAIL" $(LOG_DIR)/scan_shift_case.txt)
 	$(call run_check,reset_states,tclsh scripts/reset_states.tcl)
+	$(call run_check,reset_states_netlist,tclsh scripts/reset_states.tcl $(BUILD_DIR)/6_final.v)
 	$(call run_check,utilization,$(OPENROAD) scripts/utilization.tcl)
 	$(call run_check,vt_mix,$(OPENROAD) scripts/vt_mix.tcl)
 	$(call run_check,leakage,$(OPENROAD) scripts/leakage.tcl)
 	$(call run_check,clock_tree,$(OPENROAD) scripts/clock_tree.tcl)
+	$(call run_check,view_readback,READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_DIR) tclsh scripts/view_readback.tcl)
 endef
 
-signoff-scripts: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef
+signoff-scripts: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(LOG_DIR)/checks_failed
 	$(own_checks)
