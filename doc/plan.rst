@@ -554,8 +554,9 @@ follows:
 * M7 straps 0.544 um wide, a vertical pair every 9.6 um
 * M8 straps 1.6 um wide, a horizontal pair every 19.44 um, the first about
   2 um above the south core edge
-* M9 straps 1.6 um wide, a vertical pair every 19.2 um, which are the
-  block's VDD and VSS pins over their whole length
+* M9 straps 1.6 um wide, a vertical pair every 19.2 um from the south
+  edge of the die to the north edge, which are the block's VDD and VSS pins
+  over their whole length
 
 Each via joins two adjacent strap layers. The first grid went from M5 to M8
 through stacked vias, and on a trial block those left M6 pads wider than the
@@ -611,7 +612,9 @@ there the M5 runs between M8 pairs took the largest share. The M6 straps now
 feed every M5 strap each 5.4 um, which only shortens those runs, so the
 table is an upper bound for the cells. The real figure comes from the
 sign-off analysis on the routed block, with each M9 strap fed only at its
-north and south ends, where the GPU's mesh joins it.
+north and south ends, where the GPU's mesh joins it. The straps reach the
+die's edges because the abstract blocks M9 over the rest of the outline, so
+the mesh can join them only by abutment.
 
 Clock plan
 ----------

@@ -19,30 +19,31 @@ name = "fakeram7_256x32"
 
 # Supply feeds
 # The block's supply pins are its M9 straps (VSS at x = 3.08 + 19.2k um,
-# VDD at x = 6.28 + 19.2k um, k = 0 to 14, from flow/pdn.tcl). The GPU's
-# M9 mesh joins them past the north and south edges, so each strap is fed
-# only at its two ends, 0.8 um inside the pin. Feeding the whole length of
-# every strap would hide the drop along the M9 straps themselves.
+# VDD at x = 6.28 + 19.2k um, k = 0 to 14, from flow/pdn.tcl). They run
+# from the south edge of the die to the north edge, where the GPU's M9 mesh
+# joins them, so each strap is fed only at its two ends, 0.8 um inside the
+# edge. Feeding the whole length of every strap would hide the drop along
+# the M9 straps themselves.
 [power]
 sources.VDD = [
-    ["M9", 6.280, 2.951], ["M9", 6.280, 68.329], ["M9", 25.480, 2.951], ["M9", 25.480, 68.329],
-    ["M9", 44.680, 2.951], ["M9", 44.680, 68.329], ["M9", 63.880, 2.951], ["M9", 63.880, 68.329],
-    ["M9", 83.080, 2.951], ["M9", 83.080, 68.329], ["M9", 102.280, 2.951], ["M9", 102.280, 68.329],
-    ["M9", 121.480, 2.951], ["M9", 121.480, 68.329], ["M9", 140.680, 2.951], ["M9", 140.680, 68.329],
-    ["M9", 159.880, 2.951], ["M9", 159.880, 68.329], ["M9", 179.080, 2.951], ["M9", 179.080, 68.329],
-    ["M9", 198.280, 2.951], ["M9", 198.280, 68.329], ["M9", 217.480, 2.951], ["M9", 217.480, 68.329],
-    ["M9", 236.680, 2.951], ["M9", 236.680, 68.329], ["M9", 255.880, 2.951], ["M9", 255.880, 68.329],
-    ["M9", 275.080, 2.951], ["M9", 275.080, 68.329]
+    ["M9", 6.280, 0.800], ["M9", 6.280, 70.480], ["M9", 25.480, 0.800], ["M9", 25.480, 70.480],
+    ["M9", 44.680, 0.800], ["M9", 44.680, 70.480], ["M9", 63.880, 0.800], ["M9", 63.880, 70.480],
+    ["M9", 83.080, 0.800], ["M9", 83.080, 70.480], ["M9", 102.280, 0.800], ["M9", 102.280, 70.480],
+    ["M9", 121.480, 0.800], ["M9", 121.480, 70.480], ["M9", 140.680, 0.800], ["M9", 140.680, 70.480],
+    ["M9", 159.880, 0.800], ["M9", 159.880, 70.480], ["M9", 179.080, 0.800], ["M9", 179.080, 70.480],
+    ["M9", 198.280, 0.800], ["M9", 198.280, 70.480], ["M9", 217.480, 0.800], ["M9", 217.480, 70.480],
+    ["M9", 236.680, 0.800], ["M9", 236.680, 70.480], ["M9", 255.880, 0.800], ["M9", 255.880, 70.480],
+    ["M9", 275.080, 0.800], ["M9", 275.080, 70.480]
 ]
 sources.VSS = [
-    ["M9", 3.080, 2.951], ["M9", 3.080, 68.329], ["M9", 22.280, 2.951], ["M9", 22.280, 68.329],
-    ["M9", 41.480, 2.951], ["M9", 41.480, 68.329], ["M9", 60.680, 2.951], ["M9", 60.680, 68.329],
-    ["M9", 79.880, 2.951], ["M9", 79.880, 68.329], ["M9", 99.080, 2.951], ["M9", 99.080, 68.329],
-    ["M9", 118.280, 2.951], ["M9", 118.280, 68.329], ["M9", 137.480, 2.951], ["M9", 137.480, 68.329],
-    ["M9", 156.680, 2.951], ["M9", 156.680, 68.329], ["M9", 175.880, 2.951], ["M9", 175.880, 68.329],
-    ["M9", 195.080, 2.951], ["M9", 195.080, 68.329], ["M9", 214.280, 2.951], ["M9", 214.280, 68.329],
-    ["M9", 233.480, 2.951], ["M9", 233.480, 68.329], ["M9", 252.680, 2.951], ["M9", 252.680, 68.329],
-    ["M9", 271.880, 2.951], ["M9", 271.880, 68.329]
+    ["M9", 3.080, 0.800], ["M9", 3.080, 70.480], ["M9", 22.280, 0.800], ["M9", 22.280, 70.480],
+    ["M9", 41.480, 0.800], ["M9", 41.480, 70.480], ["M9", 60.680, 0.800], ["M9", 60.680, 70.480],
+    ["M9", 79.880, 0.800], ["M9", 79.880, 70.480], ["M9", 99.080, 0.800], ["M9", 99.080, 70.480],
+    ["M9", 118.280, 0.800], ["M9", 118.280, 70.480], ["M9", 137.480, 0.800], ["M9", 137.480, 70.480],
+    ["M9", 156.680, 0.800], ["M9", 156.680, 70.480], ["M9", 175.880, 0.800], ["M9", 175.880, 70.480],
+    ["M9", 195.080, 0.800], ["M9", 195.080, 70.480], ["M9", 214.280, 0.800], ["M9", 214.280, 70.480],
+    ["M9", 233.480, 0.800], ["M9", 233.480, 70.480], ["M9", 252.680, 0.800], ["M9", 252.680, 70.480],
+    ["M9", 271.880, 0.800], ["M9", 271.880, 70.480]
 ]
 
 [[mode]]
