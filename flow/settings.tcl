@@ -114,6 +114,9 @@ set hold_margin 15.0
 # constraints, so the margin only has to cover the router's noise.
 set eco_setup_margin 5.0
 set eco_rounds 2
+set eco_clock_slew_ps 80.0
+set eco_clock_tolerance_ps 12.0
+set eco_clock_delay_buffer BUFx4f_ASAP7_75t_L
 
 # Kit and design loading for the OpenROAD stages
 proc read_kit {} {
