@@ -51,9 +51,12 @@ $(6_extract_outputs): $(STAMP_DIR)/6_extract
 	$(call timed,6_extract,EXTRACT_ODB=$(BUILD_DIR)/6_final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
 
 # Hand-off views
-# Each corner is written in a session of its own. The GDS stays where
-# finish writes it.
-STAGES += 6_views_abstract 6_views_shift 6_views_slow 6_views_typical 6_views_fast 6_views_vt_mix
+# Each corner is written in a session of its own, and so is its hold
+# model. Both are written at the input slews that a session of the corner
+# measures first. The GDS stays where finish writes it.
+STAGES += 6_views_abstract 6_views_shift 6_views_slow_slews 6_views_typical_slews 6_views_fast_slews \
+	6_views_slow 6_views_typical 6_views_fast 6_views_slow_min 6_views_typical_min 6_views_fast_min \
+	6_views_vt_mix
 VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl $(BACK_DEPS)
 
 6_views_abstract_outputs := $(VIEW_DIR)/rrm.lef $(VIEW_DIR)/rrm.v $(VIEW_DIR)/rrm_func.sdc
@@ -66,20 +69,54 @@ $(6_views_abstract_outputs) &: $(STAMP_DIR)/6_views_abstract
 $(6_views_shift_outputs): $(STAMP_DIR)/6_views_shift
 	$(call timed,6_views_shift,VIEW=shift $(OPENROAD) flow/views.tcl)
 
+6_views_slow_slews_outputs := $(BUILD_DIR)/6_views_slow_slews.tcl
+6_views_slow_slews_inputs := $(VIEW_INPUTS)
+$(6_views_slow_slews_outputs): $(STAMP_DIR)/6_views_slow_slews
+	$(call timed,6_views_slow_slews,VIEW=slow_slews $(OPENROAD) flow/views.tcl)
+
+6_views_typical_slews_outputs := $(BUILD_DIR)/6_views_typical_slews.tcl
+6_views_typical_slews_inputs := $(VIEW_INPUTS)
+$(6_views_typical_slews_outputs): $(STAMP_DIR)/6_views_typical_slews
+	$(call timed,6_views_typical_slews,VIEW=typical_slews $(OPENROAD) flow/views.tcl)
+
+6_views_fast_slews_outputs := $(BUILD_DIR)/6_views_fast_slews.tcl
+6_views_fast_slews_inputs := $(VIEW_INPUTS)
+$(6_views_fast_slews_outputs): $(STAMP_DIR)/6_views_fast_slews
+	$(call timed,6_views_fast_slews,VIEW=fast_slews $(OPENROAD) flow/views.tcl)
+
 6_views_slow_outputs := $(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_slow.spef
-6_views_slow_inputs := $(VIEW_INPUTS)
+6_views_slow_inputs := $(VIEW_INPUTS) $(6_views_slow_slews_outputs)
 $(6_views_slow_outputs) &: $(STAMP_DIR)/6_views_slow
 	$(call timed,6_views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
 
 6_views_typical_outputs := $(VIEW_DIR)/rrm_tt.lib
-6_views_typical_inputs := $(VIEW_INPUTS)
+6_views_typical_inputs := $(VIEW_INPUTS) $(6_views_typical_slews_outputs)
 $(6_views_typical_outputs): $(STAMP_DIR)/6_views_typical
 	$(call timed,6_views_typical,VIEW=typical $(OPENROAD) flow/views.tcl)
 
 6_views_fast_outputs := $(VIEW_DIR)/rrm_ff.lib $(VIEW_DIR)/rrm_fast.spef
-6_views_fast_inputs := $(VIEW_INPUTS)
+6_views_fast_inputs := $(VIEW_INPUTS) $(6_views_fast_slews_outputs)
 $(6_views_fast_outputs) &: $(STAMP_DIR)/6_views_fast
 	$(call timed,6_views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
+
+# Hold models
+# Each one takes its clock-to-output arcs from the earliest arrival at the
+# outputs, and the top reads it with read_liberty -min after the corner's
+# setup model.
+6_views_slow_min_outputs := $(VIEW_DIR)/rrm_ss_min.lib
+6_views_slow_min_inputs := $(VIEW_INPUTS) $(6_views_slow_slews_outputs)
+$(6_views_slow_min_outputs): $(STAMP_DIR)/6_views_slow_min
+	$(call timed,6_views_slow_min,VIEW=slow_min $(OPENROAD) flow/views.tcl)
+
+6_views_typical_min_outputs := $(VIEW_DIR)/rrm_tt_min.lib
+6_views_typical_min_inputs := $(VIEW_INPUTS) $(6_views_typical_slews_outputs)
+$(6_views_typical_min_outputs): $(STAMP_DIR)/6_views_typical_min
+	$(call timed,6_views_typical_min,VIEW=typical_min $(OPENROAD) flow/views.tcl)
+
+6_views_fast_min_outputs := $(VIEW_DIR)/rrm_ff_min.lib
+6_views_fast_min_inputs := $(VIEW_INPUTS) $(6_views_fast_slews_outputs)
+$(6_views_fast_min_outputs): $(STAMP_DIR)/6_views_fast_min
+	$(call timed,6_views_fast_min,VIEW=fast_min $(OPENROAD) flow/views.tcl)
 
 # The Vt mix report is written where VT_MIX_REPORT says, and its first
 # line says what wrote it.
@@ -97,7 +134,7 @@ views: $(VIEWS)
 # Committed views
 # The LEF, the Liberty models and the Vt mix report are kept in views/ as
 # built. The GDS, netlist and SPEF are never committed.
-COMMITTED_VIEWS := rrm.lef rrm_ss.lib rrm_tt.lib rrm_ff.lib rrm_vt_mix.txt
+COMMITTED_VIEWS := rrm.lef rrm_ss.lib rrm_tt.lib rrm_ff.lib rrm_ss_min.lib rrm_tt_min.lib rrm_ff_min.lib rrm_vt_mix.txt
 
 views-commit: $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
@@ -105,10 +142,12 @@ views-commit: $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
 
 # View read-back
 # Every RTL port must have its LEF pin on the floorplan's edge and layer,
-# and each corner's model must time the ports as the flat layout does.
+# and each corner's pair of models must time the ports as the flat layout
+# does, for setup and for hold.
 READBACK_DIR := $(BUILD_DIR)/readback
 READBACK := $(VIEW_DIR)/rrm.lef $(VIEW_DIR)/rrm.v $(VIEW_DIR)/rrm_slow.spef $(VIEW_DIR)/rrm_fast.spef \
-	$(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_tt.lib $(VIEW_DIR)/rrm_ff.lib
+	$(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_tt.lib $(VIEW_DIR)/rrm_ff.lib \
+	$(VIEW_DIR)/rrm_ss_min.lib $(VIEW_DIR)/rrm_tt_min.lib $(VIEW_DIR)/rrm_ff_min.lib
 
 check-views: $(READBACK) scripts/view_readback.tcl
 	@mkdir -p $(LOG_DIR)

@@ -12,9 +12,9 @@ array set liberty_tag {slow ss typical tt fast ff}
 array set corner_spef {slow slow typical slow fast fast}
 
 # Largest difference between a model's port timing and the flat layout's.
-# A model is written with an ideal edge at its clock pins, where the flat
-# layout has its driver's slew, and with one arc for each output's driver,
-# which moves some arcs by a few picoseconds.
+# A model's arcs hold for one slew at each input, and each output's table
+# follows the first arc of its driver and a lumped load, which moves some
+# arcs by a few picoseconds.
 set agreement_ps 10.0
 
 # Ports of the RTL top, one bit a line: name, direction
@@ -177,33 +177,56 @@ if {$step eq "flat"} {
 }
 
 # Model timing of one corner against the flat layout
+# The top reads the setup model with -max and the hold model with -min,
+# and so does this step. A model read without either takes both analyses,
+# and the one read last wins. Where the hold model lacks a port or an arc
+# of the setup model, the timer says so while it reads it, and the late
+# arc would stand in for the early one.
 if {$step eq "model"} {
     set corner $::env(READBACK_CORNER)
     set tag $liberty_tag($corner)
-    read_liberty $model_dir/${design_name}_$tag.lib
-    read_corner_liberty $corner
-    set cells [get_lib_cells -quiet ${design_name}_$tag/$design_name]
-    if {[llength $cells] != 1} {
-        puts "FAIL ${tag}_ports: no cell $design_name in library ${design_name}_$tag"
+    set faults 0
+    read_liberty -max $model_dir/${design_name}_$tag.lib
+    sta::redirect_string_begin
+    set status [catch {read_liberty -min $model_dir/${design_name}_${tag}_min.lib} message]
+    set pairing [sta::redirect_string_end]
+    if {$status} {
+        puts "FAIL ${tag}_pair: $message"
         exit 1
+    }
+    read_corner_liberty $corner
+    foreach line [split [string trim $pairing] \n] {
+        puts "FAIL ${tag}_pair: $line"
+        incr faults
+    }
+    if {$pairing eq ""} {
+        puts "PASS ${tag}_pair: the hold model has each port and arc of the setup model"
     }
 
     # Model ports
-    set faults 0
     set bits [rtl_bits]
-    foreach bit $bits {
-        lassign $bit name direction
-        set pin [get_lib_pins -quiet ${design_name}_$tag/$design_name/$name]
-        if {[llength $pin] != 1} {
-            puts "FAIL ${tag}_port $name: not in the model"
-            incr faults
-        } elseif {[get_property $pin direction] ne $direction} {
-            puts "FAIL ${tag}_port $name: direction [get_property $pin direction], RTL $direction"
-            incr faults
+    foreach library [list ${design_name}_$tag ${design_name}_${tag}_min] {
+        set label [string range $library [string length ${design_name}_] end]
+        if {[llength [get_lib_cells -quiet $library/$design_name]] != 1} {
+            puts "FAIL ${label}_ports: no cell $design_name in library $library"
+            exit 1
         }
-    }
-    if {$faults == 0} {
-        puts "PASS ${tag}_ports: [llength $bits] ports with their RTL directions"
+        set misses 0
+        foreach bit $bits {
+            lassign $bit name direction
+            set pin [get_lib_pins -quiet $library/$design_name/$name]
+            if {[llength $pin] != 1} {
+                puts "FAIL ${label}_port $name: not in the model"
+                incr misses
+            } elseif {[get_property $pin direction] ne $direction} {
+                puts "FAIL ${label}_port $name: direction [get_property $pin direction], RTL $direction"
+                incr misses
+            }
+        }
+        if {$misses == 0} {
+            puts "PASS ${label}_ports: [llength $bits] ports with their RTL directions"
+        }
+        incr faults $misses
     }
 
     # The model is timed as an instance of a top whose ports carry its own
@@ -227,8 +250,8 @@ if {$step eq "model"} {
     close $handle
 
     # Setup and hold at inputs, latest and earliest change at outputs
-    # A model has one clock-to-output arc for each output, taken from its
-    # latest path, so the earliest change is the one that it can miss.
+    # The earliest change comes from the hold model alone, since each model
+    # has one clock-to-output arc for each output.
     foreach check {setup hold output_max output_min} property {slack_max slack_min slack_max slack_min} {
         set wanted_direction [expr {$check in {setup hold} ? "input" : "output"}]
         set compared 0
@@ -319,7 +342,7 @@ if {[info exists ::env(READBACK_SPOIL)]} {
     set model_dir $work_dir/spoiled
     file delete -force $model_dir
     file mkdir $model_dir
-    foreach view [concat [list $design_name.lef] [lmap tag {ss tt ff} {format %s_%s.lib $design_name $tag}]] {
+    foreach view [concat [list $design_name.lef] [lmap tag {ss tt ff ss_min tt_min ff_min} {format %s_%s.lib $design_name $tag}]] {
         file copy $view_dir/$view $model_dir/$view
     }
     set view_dir_kept $view_dir
