@@ -6,6 +6,37 @@ file mkdir $report_dir
 open_stage 5_4_eco.odb
 set block [ord::get_db_block]
 
+# Last setup misses mended by Vt
+# The ECO repairs on placement estimates for the nets that it changes, and
+# on the first 4:1 pass three endpoints of a carry-save reduction were left
+# 3.7 ps short after its last extraction. A Vt swap keeps the cell's
+# footprint and pins, so the routed wires and their extraction stand. Every
+# RVT cell on a path that misses the ECO's margin moves to LVT, and the
+# paths are timed again, until none misses or no RVT cell is left on them.
+read_built_constraints
+read_extracted 5_4_eco.odb
+set vt_swaps 0
+for {set pass 0} {$pass < 10} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 50 -slack_max $eco_setup_margin -sort_by_slack]
+    set changed 0
+    foreach path_end $ends {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(\w+)_ASAP7_75t_R$} $master -> cell] || [regexp {^(S?DFF|SDF|ICG)} $cell]} continue
+            set faster [[ord::get_db] findMaster ${cell}_ASAP7_75t_L]
+            if {$faster eq "NULL"} continue
+            $inst swapMaster $faster
+            incr changed
+        }
+    }
+    incr vt_swaps $changed
+    if {!$changed} break
+}
+utl::info FLW 601 [format "%d cells moved from RVT to LVT, worst setup %.1f ps at SS" $vt_swaps [sta::worst_slack -max -scene slow]]
+
 # Router's checker
 # A bare check reports some markers at the edges of its own tiles that the
 # router itself does not count, so the check is run before the fill as well,
