@@ -90,3 +90,71 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds both synchronized resets inactive while shifting"
+
+# Hand-off views
+# make views writes them and make views-commit copies them into views/.
+[[rebuilt]]
+committed = "views/rrm.lef"
+built = "build/flow/views/rrm.lef"
+
+[[rebuilt]]
+committed = "views/rrm_*.lib"
+built = "build/flow/views/rrm_*.lib"
+
+[[rebuilt]]
+committed = "views/rrm_vt_mix.txt"
+built = "build/flow/views/rrm_vt_mix.txt"
+
+# Faults of the own sign-off scripts
+# Each build step damages one built file in the copy, from the good build
+# there, and the command is the own check as flow/back.mk runs it. Paths
+# are relative, so that nothing is written outside the copy.
+
+[[fault]]
+name = "vt_mix_slvt"
+build = "env CASE_ODB=build/flow/6_final.odb openroad -no_init -exit -threads 4 tests/cases/vt_mix_slvt.tcl"
+command = "openroad -no_init -exit -threads 4 scripts/vt_mix.tcl"
+says = "FAIL vt_mix: SLVT"
+
+[[fault]]
+name = "leakage_record_low"
+build = "env CASE_RECORD=build/flow/reports/vt_recover.txt tclsh tests/cases/leakage_record_low.tcl"
+command = "openroad -no_init -exit -threads 4 scripts/leakage.tcl"
+says = "FAIL leakage: final not below the recorded figure before recovery"
+
+[[fault]]
+name = "utilization_outline"
+build = "env CASE_ODB=build/flow/2_floorplan.odb openroad -no_init -exit -threads 4 tests/cases/utilization_outline.tcl"
+command = "openroad -no_init -exit -threads 4 scripts/utilization.tcl"
+says = "FAIL utilization: starting utilization"
+needs = ["build/flow/2_floorplan.odb"]
+
+[[fault]]
+name = "reset_ready_unreset"
+patch = "tests/cases/reset_ready_unreset.patch"
+command = "tclsh scripts/reset_states.tcl"
+says = "RESET FAIL: prim_ready unknown"
+
+[[fault]]
+name = "reset_sync_open"
+build = "env CASE_NETLIST=build/flow/6_final.v tclsh tests/cases/reset_sync_open.tcl"
+command = "tclsh scripts/reset_states.tcl build/flow/6_final.v"
+says = "RESET FAIL: prim_ready unknown"
+needs = ["build/flow/6_final.v"]
+
+[[fault]]
+name = "scan_chain_broken"
+build = "cp tests/cases/scan_chain_broken.v build/flow/6_final.v"
+command = "tclsh scripts/scan_shift.tcl"
+says = "SCAN FAIL: chains hold"
+needs = ["build/flow/6_final.v"]
+
+# The clock tree check runs three sessions with parasitics, so its fault
+# is planted only at a release.
+[[fault]]
+name = "clock_tree_weak"
+build = "env CASE_ODB=build/flow/6_final.odb openroad -no_init -exit -threads 4 tests/cases/clock_tree_weak.tcl"
+command = "openroad -no_init -exit -threads 4 scripts/clock_tree.tcl"
+says = "FAIL clock_tree: core_clk at fast, insertion"
+needs = ["build/flow/6_final.spef"]
+release = true
