@@ -109,3 +109,43 @@ run that decided something is beside this table.
      - 0
      - 11,846
      - First full pass, ECO stage again
+   * - cts-trials
+     - e7eff4a to 498d1f5, on the placements of full-1 and full-2
+     - clock tree, before timing repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock tree trials
+   * - full-2
+     - aa0c59b to placement, 498d1f5 from the tree
+     - Vt recovery
+     - 0.0
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 11,049 at placement
+     - Second full pass
+   * - eco-trial
+     - 3eebb39 ECO on full-2's Vt recovery
+     - ECO and our clock check
+     - -3.7
+     - -5.9
+     - +14.6
+     - 0
+     - 0
+     -
+     - Second full pass
+   * - full-3
+     - 9817c96 to detailed route, 3eebb39 ECO, 94ac872 finish, 001521b views and sign-off
+     - sign-off run with --release
+     - +5.07
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 11,514
+     - Second full pass

@@ -3,16 +3,16 @@ rrm,bench_busy_from_ns,18031.4
 rrm,bench_busy_to_ns,22575.5
 rrm,bench_gsamples_per_s,17.602
 rrm,bench_latency_cycles,12
-rrm,cell_area_um2,8948.58
-rrm,core_area_um2,19039.4
-rrm,die_area_um2,20546.6
+rrm,cell_area_um2,8617.01
+rrm,core_area_um2,18947
+rrm,die_area_um2,20323.4
 rrm,excepted_endpoints,292
 rrm,exceptions,24
-rrm,hold_slack_ns,0.015019
+rrm,hold_slack_ns,0.014464
 rrm,max_delays_ns,0.9
 rrm,period_ns,0.909
-rrm,power_mw,46.8901
-rrm,setup_slack_ns,-0.014091
+rrm,power_mw,48.8712
+rrm,setup_slack_ns,0.00507
 rrm,synth_cells,50916
-rrm,timed_endpoints,29112
-rrm,wire_length_um,338870
+rrm,timed_endpoints,30360
+rrm,wire_length_um,296874

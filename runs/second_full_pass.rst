@@ -1,0 +1,136 @@
+Second full pass
+================
+
+The second pass built the 4:1 outline with the new clock tree. Two builds
+make it up. full-2 started from aa0c59b's placement and ran the tree of
+498d1f5, global and detailed routing and Vt recovery, and was then stopped,
+since its layout below the supply straps is the same as full-3's. full-3
+was ``make signoff`` from a clean checkout of 9817c96, which differs from
+498d1f5 only in the M9 straps that now reach the die's edges. Its make was
+stopped by mistake at 07:28 while detailed routing ran, and the router
+finished and wrote its database a minute later. The run was resumed on a
+checkout of 3eebb39 and finished on 94ac872, and the content stamps reran
+only the stages whose inputs had changed, from the ECO on. The hand-off
+views were then written with the rules of 797035a, and sign-off ran on a
+checkout of 001521b, which adds only the committed views and the
+``[[rebuilt]]`` and ``[[fault]]`` entries.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - TNS at SS (ps)
+     - Hold at FF (ps)
+     - Notes
+   * - Placement
+     - -8.43
+     - -255.4
+     - +14.12
+     - 58% of the core, 0 overflow
+   * - Clock tree
+     - -5.2
+     - -40.9
+     - +13.2
+     - 495 gate copies, hold repair added 2,043 cells
+   * - Global route, before repair
+     - -52.6
+     - -7,616.0
+     - -0.2
+     - 0 overflow, 401,396 um of wire
+   * - Global route
+     - -3.3
+     - -31.8
+     - +14.7
+     -
+   * - Detailed route
+     -
+     -
+     -
+     - 0 violations, 22 min 36 s
+   * - Vt recovery
+     - 0.0
+     - 0.0
+     - +8.0
+     - 7,287 swaps, leakage at TT 50.4 to 36.6 uW
+   * - ECO, round 0
+     - -4.2
+     - -9.0
+     - +12.4
+     - 108 gate steps up, 195 clock delay buffers
+   * - ECO, round 1
+     - -3.7
+     - -5.9
+     - +14.5
+     - judged on its own extraction
+   * - Finish
+     - +5.1
+     -
+     - +14.6
+     - 30 cells moved from RVT to LVT on the failing paths
+
+The ECO and finish figures come from the flow's own sessions on its own
+extraction, with the sign-off constraints.
+
+Clock tree
+----------
+
+Our clock check (``scripts/clock_tree.tcl``) on full-2's routed database,
+before the ECO, read a register skew of 45.6 ps at SS, 0.1 ps over the
+limit, and the TT session found 583 register clock pins over 60 ps of slew,
+the worst at 80.8 ps behind ``u_raster_pipe.g_edge[2].u_rederive.u_gate_read``.
+All of those pins sat behind ``ICGx1`` and ``ICGx2`` gates of 7 to 16
+registers, which the tree's balancing had sized down to delay early groups.
+The same pins read 1.48 times as much slew at SS as at TT. The ECO now sizes
+every gate whose registers see more than 80 ps at SS up a step at a time,
+then puts a delay buffer in front of every leaf group more than 12 ps before
+the upper quartile of the group means::
+
+    [INFO FLW-0504] 108 clock gate steps up, worst register clock slew 79.9 ps at SS
+    [INFO FLW-0505] leaf groups from 256.4 to 313.1 ps at SS, target 291.0 ps, 195 delay buffers
+
+On that pass's ECO result (the trial of the new ECO on full-2, which full-3
+repeated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-1
+     - full-2 routed, before the ECO
+     - after the ECO
+   * - Register skew at SS, TT, FF (ps)
+     - 80.6, 54.3, 53.8
+     - 45.6, 35.3, not read
+     - 37.8, 29.2, 30.3
+   * - Insertion at SS (ps)
+     - 421.1
+     - 313.7
+     - 308.8
+   * - Clock pins over 60 ps at TT
+     - 28 (sign-off)
+     - 583
+     - 0
+
+Setup at SS
+-----------
+
+full-1's miss (-13.95 ps into ``g_prefetch[0].rows[22]``) was the tree's:
+its data path needs 775 ps and a zero skew leaves 846 ps. With the new tree
+that path is no longer among the worst, and the RTL stays frozen.
+
+The flow's figures now agree with sign-off's because every judgement is
+made on extraction with the sign-off SDC. On full-1's database the flow's
+OpenSTA session with the sign-off SDC and its own SPEF read -13.95 ps, the
+same as sign-off. Its earlier kinder figures had two causes. The view
+session that reported -4.9 ps reads the SDC without driving cells, for the
+timing models, and the ECO's +6.0 ps timed the nets that it had changed on
+placement estimates. The ECO now routes and extracts each round before it
+judges it. Its last round left three endpoints of a carry-save reduction in
+edge 1's re-derivation at -3.7 ps, a twelve-stage XOR chain in RVT whose
+capture group arrives about 30 ps before its launch register, and the
+finish stage moved the RVT cells on those paths to LVT, which keeps every
+wire and so the extraction.
