@@ -3,94 +3,386 @@ Integration notes for rrm
 
 The ``rrm`` macro is hardened once and placed in each of the four raster
 engines, between primitive setup to the north and pixel dispatch to the
-south. Its long edges abut those two units, and it takes primitives from
-setup and sends coverage records to dispatch on two valid/ready links. The
+south. Its long edges abut those two units. It takes primitives from setup
+and sends coverage records to dispatch on two valid/ready links, and the
 driver reaches it through a request/acknowledge register port at the west
-end. The behaviour at the ports and registers is specified in
-*Interface of rrm*, and the floorplan in *Design plan of rrm*.
+end. The behaviour at the ports and registers is specified in *Interface of
+rrm*, and the floorplan in *Design plan of rrm*.
 
-Placement and pins
-------------------
+Outline and placement
+---------------------
 
-The block must be placed with its long edges north and south, since the pin
-sides follow the data flow. Every signal and clock pin is on the edge given
-below, and the LEF gives its layer and position. The block uses every
-signal layer (see *Design plan of rrm*, section Power grid), and no signal
-route of the engine may cross it.
+The block is a 4:1 rectangle whose outline was fixed at RTL freeze. It is
+placed unrotated and unmirrored (R0), with its long edges north and south,
+because only that orientation puts every port on the edge of the unit it
+serves.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Item
+     - Value
+   * - Die
+     - 285.120 x 71.280 um, exactly 4:1, with its lower-left corner at the
+       origin of the LEF
+   * - Die area
+     - 20,323.4 um2
+   * - Core
+     - 282.960 x 66.960 um (18,947.0 um2), from (1.08, 2.16) to
+       (284.04, 69.12)
+   * - Margin between die and core
+     - 2.16 um north and south, 1.08 um east and west
+   * - Rows
+     - 248 rows of 0.27 um on the asap7sc7p5t site
+
+The block owns every layer from M1 to M9 over its whole outline, and its
+LEF obstructs all of them apart from the pins. The engine places no cell
+inside the outline and routes no signal or supply wire across it. Its wires
+meet the block only at the pins. Inside the block, signals are routed on M2
+to M7 and the clock trees on M4 to M7. M1 carries the cell pins and the row
+rails, and M8 and M9 carry only the supply grid. The signal pins are on M5
+on the north and south edges and on M4 on the west and east edges, and the
+supply pins are on M9.
+
+The block contains eight SRAM macros of the kit. The kit has no layout for
+them, so the block's GDS holds each one as an empty placed cell, and the
+chip's real memories must be merged at the places below. Each memory has a
+halo of 1 um that keeps the block's own cells away from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower left (um)
+     - Upper right (um)
+   * - ``u_prim_buffer.g_bank[0].u_bank.u_ram``
+     - fakeram7_128x64
+     - MY
+     - (29.322, 47.520)
+     - (46.042, 69.120)
+   * - ``u_col_table.u_ram``
+     - fakeram7_256x34
+     - MY
+     - (66.312, 27.120)
+     - (75.242, 69.120)
+   * - ``u_row_table.u_ram``
+     - fakeram7_256x34
+     - R0
+     - (83.268, 27.120)
+     - (92.198, 69.120)
+   * - ``u_prim_buffer.g_bank[1].u_bank.u_ram``
+     - fakeram7_128x64
+     - MY
+     - (100.224, 47.520)
+     - (116.944, 69.120)
+   * - ``u_raster_pipe.u_out.u_bank_low.u_ram``
+     - fakeram7_256x32
+     - MY
+     - (102.006, 2.160)
+     - (110.366, 44.160)
+   * - ``u_prim_buffer.g_bank[2].u_bank.u_ram``
+     - fakeram7_128x64
+     - R0
+     - (170.586, 47.520)
+     - (187.306, 69.120)
+   * - ``u_raster_pipe.u_out.u_bank_high.u_ram``
+     - fakeram7_256x32
+     - R0
+     - (174.744, 2.160)
+     - (183.104, 44.160)
+   * - ``u_prim_buffer.g_bank[3].u_bank.u_ram``
+     - fakeram7_128x64
+     - R0
+     - (239.058, 47.520)
+     - (255.778, 69.120)
+
+Pins
+----
+
+The 445 signal pins lie on the die edge. Each is a rectangle 0.024 um wide
+along the edge and 0.24 um deep, centred on a routing track. The table gives
+pin centres in um from the die's lower-left corner, measured along the edge
+(x on the north and south edges, y on the west and east edges). A bus runs
+from bit 0 at its first position to its top bit at its last, and the LEF
+gives every pin exactly.
+
+On the north edge the pins run west to east in bit order of ``prim_data``,
+with ``prim_valid``, ``core_clk``, ``core_rst_n`` and ``prim_ready`` between
+bits 91 and 92. They are spread evenly over the edge and set on the nearest
+M5 track, so the pitch alternates between 22 and 23 tracks. The three edge
+equations and the walker's fields therefore each lie above the column that
+uses them, and the engine's setup unit should place its output registers to
+match. On the west and east edges the pins run south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
      - Ports
-     - Faces
-   * - North
-     - ``core_clk``, ``core_rst_n``, ``prim_valid``, ``prim_ready``,
-       ``prim_data``
-     - Primitive setup, abutting
-   * - South
-     - ``stamp_valid``, ``stamp_ready``, ``stamp_data``
-     - Pixel dispatch, abutting
-   * - West
-     - ``cfg_clk``, ``cfg_rst_n`` and the ``cfg_`` register port
-     - The register master, at a distance
-   * - East
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - The chip's scan controller
-   * - Top
-     - ``VDD``, ``VSS`` on M9 straps
-     - The engine's power grid
+     - Edge, layer
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+   * - Setup link
+     - ``prim_data[70:0]`` (edge 0)
+     - North, M5
+     - 3.996
+     - 78.876
+     - 1.056 or 1.104
+   * - Setup link
+     - ``prim_data[91:71]`` (walker's fields)
+     - North, M5
+     - 79.980
+     - 101.388
+     - 1.056 or 1.104
+   * - Setup link
+     - ``prim_valid``
+     - North, M5
+     - 102.444
+     -
+     -
+   * - Setup link
+     - ``prim_ready``
+     - North, M5
+     - 105.660
+     -
+     -
+   * - Setup link
+     - ``prim_data[113:92]`` (walker's fields)
+     - North, M5
+     - 106.716
+     - 129.180
+     - 1.056 or 1.104
+   * - Setup link
+     - ``prim_data[184:114]`` (edge 1)
+     - North, M5
+     - 130.236
+     - 205.164
+     - 1.056 or 1.104
+   * - Setup link
+     - ``prim_data[255:185]`` (edge 2)
+     - North, M5
+     - 206.220
+     - 281.100
+     - 1.056 or 1.104
+   * - Dispatch link
+     - ``stamp_valid``
+     - South, M5
+     - 111.372
+     -
+     -
+   * - Dispatch link
+     - ``stamp_ready``
+     - South, M5
+     - 112.332
+     -
+     -
+   * - Dispatch link
+     - ``stamp_data[63:0]``
+     - South, M5
+     - 113.292
+     - 173.772
+     - 0.960
+   * - Register port
+     - ``cfg_req``
+     - West, M4
+     - 5.484
+     -
+     -
+   * - Register port
+     - ``cfg_write``
+     - West, M4
+     - 6.252
+     -
+     -
+   * - Register port
+     - ``cfg_addr[15:0]``
+     - West, M4
+     - 7.020
+     - 18.300
+     - 0.720 or 0.768
+   * - Register port
+     - ``cfg_wdata[31:0]``
+     - West, M4
+     - 19.068
+     - 42.396
+     - 0.720 or 0.768
+   * - Register port
+     - ``cfg_ack``
+     - West, M4
+     - 43.164
+     -
+     -
+   * - Register port
+     - ``cfg_rdata[31:0]``
+     - West, M4
+     - 43.932
+     - 67.260
+     - 0.720 or 0.768
+   * - Test
+     - ``scan_en``
+     - East, M4
+     - 3.996
+     -
+     -
+   * - Test
+     - ``scan_mode``
+     - East, M4
+     - 5.916
+     -
+     -
+   * - Test
+     - ``scan_in[n]`` and ``scan_out[n]`` in pairs, chain 0 first
+     - East, M4
+     - 7.836
+     - 67.260
+     - 1.920, twice 1.872
+   * - Clocks and resets
+     - ``core_clk``
+     - North, M5
+     - 103.500
+     -
+     -
+   * - Clocks and resets
+     - ``core_rst_n``
+     - North, M5
+     - 104.556
+     -
+     -
+   * - Clocks and resets
+     - ``cfg_clk``
+     - West, M4
+     - 3.996
+     -
+     -
+   * - Clocks and resets
+     - ``cfg_rst_n``
+     - West, M4
+     - 4.764
+     -
+     -
 
-The ``prim_data`` pins are spread along the north edge in groups above the
-columns that use them, and the engine's setup unit should place its output
-registers to match.
+The edges hold 260 pins on the north, 66 on the south, 85 on the west and
+34 on the east. The ``stamp_`` pins sit in the channel between the two
+output FIFO banks, next to the output registers.
 
-Clocks and boundary budgets
----------------------------
+Clocks and port budgets
+-----------------------
 
-``core_clk`` clocks both links, and ``cfg_clk`` clocks the register port.
-They are asynchronous to each other, and the block does all of its own
-crossing. ``cfg_clk`` must be the register master's own clock, or come from
-the same source with a known phase, because the port's budget is counted
-against it.
+``core_clk`` (909 ps) clocks both links and scan chains 1 to 15, and
+``cfg_clk`` (5 ns) clocks the register port and chain 0. They are
+asynchronous to each other, and the block does all of its own crossing.
+``cfg_clk`` must be the register master's own clock, or come from the same
+source with a known phase, because the port's budget is counted against it.
 
-The budgets below count from the mean arrival of the clock at the block's
-port registers. The Liberty arcs count from the clock pin and include the
-block's own clock tree, so the engine balances its tree against them in the
-usual way.
+The budgets count from the clock's mean arrival at the block's registers,
+and sign-off holds every register on a port path within 5% of the period of
+that mean (45.45 ps for ``core_clk``). For the engine they therefore count
+from the clock at the port registers. The part left inside the block is the
+period less the outside budget and the 27 ps setup uncertainty, and it
+holds the register's clock-to-output or setup time and the 5% derates. Every
+port has a minimum delay of zero outside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
      - What the neighbour must meet
-   * - ``prim_`` inputs
-     - 360 ps
-     - Setup's data reaches the pins within 360 ps of the clock edge, and
-       changes no earlier than the edge
-   * - ``prim_ready``, ``stamp_`` outputs
-     - 360 ps
-     - Setup's and dispatch's paths from the pin to their registers need at
-       most 360 ps, and their hold requirement is at most zero
-   * - ``stamp_ready`` input
-     - 360 ps
-     - As for the ``prim_`` inputs
-   * - ``cfg_`` inputs and outputs
-     - 2.5 ns
-     - The master and its wiring take up to 2.5 ns each way in a ``cfg_clk``
-       period
+   * - ``prim_valid``, ``prim_data``, ``stamp_ready``
+     - core_clk
+     - 360
+     - 522
+     - The data reaches the pins within 360 ps of the clock edge and changes
+       no earlier than the edge
+   * - ``prim_ready``, ``stamp_valid``, ``stamp_data``
+     - core_clk
+     - 360
+     - 522
+     - The path from the pin to the neighbour's registers takes at most
+       360 ps, and their hold requirement is at most zero
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - cfg_clk
+     - 2,500
+     - 2,473
+     - The master and its wiring deliver the fields within 2.5 ns of the
+       edge
+   * - ``cfg_ack``, ``cfg_rdata``
+     - cfg_clk
+     - 2,500
+     - 2,473
+     - The wiring and the master's capture take at most 2.5 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in[15:1]``, ``scan_out[15:1]``
+     - core_clk
+     - 360
+     - 522
+     - As for the links
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - cfg_clk
+     - 360
+     - 4,613
+     - As for the links
 
-The budgets assume that each input is driven by BUFx4_ASAP7_75t_R or a
-stronger cell, and that each output drives at most 4 fF on the links and
-10 fF on the register port.
+In the ``shift`` mode both clocks run at 10 ns and every port has 4 ns
+outside the block against its own clock, which leaves 5,973 ps inside. The
+budgets assume that each input is driven by BUFx4_ASAP7_75t_R or a stronger
+cell, and that each output drives at most 4 fF, or 10 fF for ``cfg_ack``
+and ``cfg_rdata`` in ``func``.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The Liberty arcs count from the clock pins and include the block's own
+trees, so the engine balances its tree against them in the usual way. The
+table gives the arrival of the rising edge at the registers' clock pins,
+counted from the block's clock pin, on the final layout with its extraction
+and the 5% derates of the ``func`` constraints. The latest arrival is the
+insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Insertion (ps)
+   * - ``core_clk``
+     - SS
+     - 286.9
+     - 308.8
+   * - ``core_clk``
+     - TT
+     - 212.5
+     - 227.6
+   * - ``core_clk``
+     - FF
+     - 172.4
+     - 188.4
+   * - ``cfg_clk``
+     - SS
+     - 116.6
+     - 127.2
+   * - ``cfg_clk``
+     - TT
+     - 84.1
+     - 92.4
+   * - ``cfg_clk``
+     - FF
+     - 67.0
+     - 73.9
 
 Resets and bring-up
 -------------------
 
-Each reset is released through a synchronizer on its own clock, and both
-clocks must therefore run while the resets are released. The two resets may
-be asserted and released in any order. What each one does alone is specified
+Each reset is released through a synchronizer on its own clock, two edges
+after the pin rises, so both clocks must run while the resets are released.
+The reset pins have no timing relation to either clock, and inside the
+block each reaches its synchronizers within 900 ps. The two resets may be
+asserted and released in any order. What each one does alone is specified
 in *Interface of rrm*, section Resets.
 
 At power-up we recommend the following sequence:
@@ -125,65 +417,172 @@ table writes would see a table that is only partly updated.
 Scan
 ----
 
-The scan chains enter and leave at the east edge, and their clocks and the
-shift mode are given in *Interface of rrm*, sections Clocks and ports and
-Test ports. Since ``scan_mode`` holds the synchronized resets inactive, both
-resets must be asserted again before functional operation resumes after a
-scan test.
+The block has 16 scan chains, stitched after placement and balanced by
+length within each clock domain. Every chain enters and leaves at the east
+edge. The reset synchronizers are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Use
+   * - ``scan_en``
+     - 1 while shifting. Every flop then shifts from its scan input and
+       every clock gate is open.
+   * - ``scan_mode``
+     - 1 under test. It holds both synchronized resets inactive.
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - Chain 0, on ``cfg_clk``, of 69 flops
+   * - ``scan_in[15:1]``, ``scan_out[15:1]``
+     - Chains 1 to 15, on ``core_clk``, of 459 to 460 flops
+
+In functional operation the engine holds ``scan_en`` and ``scan_mode`` low.
+In the ``shift`` mode both are high and both clocks run at 100 MHz, and each
+chain shifts from ``scan_in[n]`` to ``scan_out[n]`` (see *Interface of rrm*,
+section Test ports). The hand-off constrains only ``func`` and ``shift``. A
+capture cycle, with ``scan_mode`` high and ``scan_en`` low, is not timed as
+a mode of its own. Since ``scan_mode`` holds the synchronized resets
+inactive, both resets must be asserted again before functional operation
+resumes after a scan test.
 
 Power
 -----
 
-The block's ``VDD`` and ``VSS`` pins are vertical straps on M9 across its
-whole height, and the block has no supply pin on any other layer. The
-engine's grid connects to them from above, or continues them on M9 at the
-same pitch and offset across the abutting units. The strap positions are in
-the LEF.
+The block's ``VDD`` and ``VSS`` pins are 30 vertical straps on M9 across the
+core's height, and the block has no supply pin on any other layer. Each
+``VSS`` strap has a ``VDD`` strap 3.2 um east of it.
 
-The block takes the static IR drop limit of *Design plan of rrm*, section
-Power grid, on each rail, measured from its M9 pins at the workload's power
-with the SRAM power assumed there. The drop of the engine's and chip's grid
-between the bumps and those pins adds to it, and must fit within what
-remains of the chip's budget.
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centres in x (um)
+     - Width (um)
+     - Pitch (um)
+     - Extent in y (um)
+   * - ``VSS``
+     - 15
+     - 3.080 + 19.2 k for k from 0 to 14, so 3.080 to 271.880
+     - 1.6
+     - 19.2
+     - 2.151 to 69.129
+   * - ``VDD``
+     - 15
+     - 6.280 + 19.2 k for k from 0 to 14, so 6.280 to 275.080
+     - 1.6
+     - 19.2
+     - 2.151 to 69.129
+
+The straps end 2.151 um inside the north and south edges. The engine's M9
+mesh must join every strap at both its north and its south end, continuing
+it at the same x and width across the margin. The sign-off analysis fed
+each strap at exactly those two places, 0.8 um inside each end (y of 2.951
+and 68.329 um), so a strap fed at one end only, or not at all, lies outside
+what the figures below cover.
+
+The block's budget for static drop is given in *Design plan of rrm*,
+section Power grid, as 21 mV on each of ``VDD`` and ``VSS`` (3% of 0.7 V at
+the typical corner). It is measured from the strap ends at the workload's
+power, with 1.5 mW for each SRAM. The drops of the engine's and the chip's
+grids, between the bumps and the strap ends, add to the block's own. The
+share of the 3% limit that the block takes is therefore its measured drop
+below, and the grids above must fit within the rest.
+
+Power and drop come from the testbench's workload on the final netlist with
+its extraction, in ``func`` at the typical corner with ``core_clk`` at
+1.1 GHz. Leakage is the static figure at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at the workload
+     - 48.87 mW
+   * - Of which the eight SRAMs (estimate)
+     - 36.74 mW
+   * - Leakage of the standard cells at TT, at the final Vt mix
+     - 37.3 uW
+   * - Leakage of the SRAMs at TT (estimate)
+     - 1,031.2 uW
+   * - Static IR drop on the worse rail
+     - 15.5 mV (2.21%)
 
 Hand-off views
 --------------
+
+``make views`` writes the views from the final routed database into the
+build's ``views`` folder, and the finish stage writes the GDS beside that
+database. ``make check-views`` reads the views back, and holds every pin to
+its edge and layer and each corner's model to the port timing of the flat
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Layout of the routed block
+     - ``6_final.gds``
+     - Layout of the routed block, with each SRAM as an empty cell
    * - LEF
+     - ``rrm.lef``
      - Outline, pins, supply straps and obstructions
    * - Liberty
-     - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-       FF (0.77 V, 0 C)
+     - ``rrm_ss.lib``, ``rrm_tt.lib``, ``rrm_ff.lib`` for setup and
+       ``rrm_ss_min.lib``, ``rrm_tt_min.lib``, ``rrm_ff_min.lib`` for hold
+     - Timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C)
    * - Netlist
-     - Verilog of the routed block, with the scan chains
+     - ``rrm.v``
+     - Verilog of the routed block with its scan chains, without filler,
+       decap and tap cells
    * - SPEF
-     - Extracted parasitics of the routed block
+     - ``rrm_slow.spef``, ``rrm_fast.spef``
+     - Parasitics for the slow and the fast RC corner
    * - SDC
-     - One constraint set for each mode, ``func`` and ``shift``
+     - ``rrm_func.sdc``, ``rrm_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes
    * - Vt mix report
-     - The final share of SLVT, LVT and RVT cells, with leakage at TT
-       before and after the Vt recovery
+     - ``rrm_vt_mix.txt``
+     - Cell counts by Vt and by kind of cell
 
-The Makefile builds every view from the routed database.
+Each corner has two Liberty models, each written from the final layout in a
+session of its own. ``rrm_ss.lib``, ``rrm_tt.lib`` and ``rrm_ff.lib`` are
+read with ``read_liberty -max`` for setup, and ``rrm_ss_min.lib``,
+``rrm_tt_min.lib`` and ``rrm_ff_min.lib`` with ``read_liberty -min`` for
+hold. The two differ only in their clock-to-output arcs. The timing model
+writer takes each output's arc from its latest path, which for
+``stamp_data`` runs from the reset synchronizer, so the hold model moves
+each output's tables to its earliest change. Reading either model alone for
+both analyses is wrong by up to 292 ps. The models carry no OCV derate,
+port budget or load, and the inputs are timed with the slew that the
+constraints' driving cells give, without their delay, so the engine applies
+its own derates, budgets and drivers. The kit has one set of extraction rules, so the slow and fast SPEF
+files hold the same extraction under two names. The SDC files are written
+as the timer read them on the final layout, and each port delay names the
+register clock pin nearest the mean arrival as its reference.
 
-What the views rest on
-----------------------
+At the final mix, 3.4% of the block's 63,317 cells are SLVT, 5.9% LVT and
+90.7% RVT, against the limits of at most 28% SLVT
+and at least 30% RVT.
 
-The kit's SRAM models have a single typical Liberty view. Every timing path
-inside the block that starts or ends at an SRAM (the table reads, and the
-reads and writes of the buffer and the FIFO) is therefore an estimate at SS
-and FF, derated by 10% in sign-off. No port path passes through an SRAM.
-The kit has no layout for its SRAMs either. The GDS holds each one only as a
-placed cell without layout, and the chip's real memories must be merged in
-its place. The kit
-also ships no simulation model of fakeram7_128x64, and netlist simulation of
-the primitive buffer rests on the project's own model. The IR drop figure
-rests on the estimated SRAM power and on the activity of the testbench's
+What the figures rest on
+------------------------
+
+The kit's SRAM models have a single typical Liberty view, and every corner
+reads it. Every timing path inside the block that starts or ends at an SRAM
+(the table reads, and the reads and writes of the buffer and the FIFO) is
+therefore an estimate at SS and FF, derated by 10% in sign-off. No port
+path passes through an SRAM, but the SRAMs' clock arrivals rest on the same
+view. SRAM power is the Liberty figure plus 1.5 mW for each macro, and SRAM
+leakage is the Liberty figure, both estimates. The power at the workload
+and the IR drop rest on them and on the activity of the testbench's
 workload run.
+
+The kit has no layout for its SRAMs, so the GDS holds each one only as a
+placed cell, and the chip's real memories must be merged in its place. The
+kit also ships no simulation model of fakeram7_128x64, and netlist
+simulation of the primitive buffer rests on the project's own model.

@@ -134,3 +134,79 @@ edge 1's re-derivation at -3.7 ps, a twelve-stage XOR chain in RVT whose
 capture group arrives about 30 ps before its launch register, and the
 finish stage moved the RVT cells on those paths to LVT, which keeps every
 wire and so the extraction.
+
+.. list-table:: Setup at SS, the flow against sign-off
+   :header-rows: 1
+
+   * - Figure
+     - full-1
+     - full-3
+   * - Flow, last figure of the ECO stage
+     - +6.0 ps (changed nets on estimates)
+     - -3.7 ps (round 1, extracted)
+   * - Flow, final
+     - -4.9 ps (view session, no driving cells)
+     - +5.1 ps (finish, extracted, sign-off SDC)
+   * - Sign-off
+     - -13.95 ps
+     - +5.07 ps
+
+Hold buffers
+------------
+
+Hold repair added 665 cells after full-1's tree and 2,043 after the new
+one, most of them on the ``prim_data`` inputs into the primitive buffer's
+write registers, whose port budget lets the data change at the clock edge.
+In the final databases, counted by the ``hold<N>`` names that the repair
+gives, full-1 had 6,766 hold buffers and full-3 has 3,138.
+
+Sign-off
+--------
+
+``signoff run signoff/rrm.toml --record`` on 001521b passed every check but
+slack and clocks, which failed only because their rows in the pending list
+had nothing left under them. With the list removed, the run with
+``--release`` gave::
+
+    PASS  slack        42 of 42 items passed, 283 s
+    PASS  clocks       16 of 16 items passed, 1106 s
+    PASS  faults       7 of 7 items passed, 359 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rrm: 31 passed; not applicable: frozen, antenna, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-1 with ECO
+     - full-3
+   * - Setup at SS, TT, FF (ps)
+     - -13.95, +146.3, +215.8
+     - +5.07, +155.3, +220.5
+   * - Hold at SS, TT, FF (ps)
+     - +36.9, +22.3, +15.0
+     - +38.5, +24.9, +14.5
+   * - Port register skew at SS (ps)
+     - 54.1
+     - 14.6
+   * - Worst clock pin slew at TT (ps)
+     - 91.5
+     - 58.4
+   * - Power at the workload (mW)
+     - 46.89
+     - 48.87
+   * - IR drop, worse rail
+     - 2.03%
+     - 2.21% (15.5 mV, VSS)
+   * - Cells placed
+     - 67,622
+     - 63,317
+
+Our own checks, run by ``make signoff-scripts`` on the same layout, all
+passed: scan shift (and its broken-chain case), four-state reset on the RTL
+and the final netlist, utilization (54.3% at start, 61.3% final), Vt mix,
+leakage, clock tree and the view read-back. ``make check-views-case``
+failed each of its three bad views as it must.
+
+Not run: ``make signoff`` once more from a clean checkout of the release
+commit.

@@ -9,50 +9,48 @@ cycle and sends one 64-bit coverage record per stamp to pixel dispatch. The
 driver loads the rate tables through a request/acknowledge register port on
 its own clock.
 
-![Finished rrm, built from commit 5872f93](runs/final_5872f93.png)
+![Finished rrm, built from commit 94ac872](runs/final_94ac872.png)
 
-The picture is the finished block built by `make signoff` from commit
-5872f93, without its supply and signal wires: four primitive buffer banks
-along the north edge, the column and row tables west of the second bank,
-the two output FIFO banks facing each other at the south edge, and the
-clock tree's routing.
+The picture is the finished block of the second full pass (commit 94ac872),
+without its supply and signal wires: four primitive buffer banks along the
+north edge, the column and row tables west of the second bank, the two
+output FIFO banks at the south edge, and the clock tree's routing.
 
-## Targets and results
+## Release 1.0
 
-Figures name the run and commit that made them. The RTL is frozen at
-commit b820a87 (doc/plan.rst, Floorplan). The design is **not signed
-off**: the sign-off run of the first full pass, with its ECO stage run
-again, fails on setup at SS by 14 ps and on clock skew and slew (see
-Status and `signoff/pending`).
+Figures come from the second full pass (runs/second_full_pass.rst): the
+layout built by `make signoff` on 94ac872, its views written and sign-off
+run with `--record` on 001521b, then with `--release` on the same checkout
+with the pending list removed and the recorded runs/signoff.csv, as
+committed in 5fd4cb7. The RTL is frozen at commit b820a87 (doc/plan.rst,
+Floorplan). The release run gave **SIGNOFF PASS** (31 checks passed, 3 not
+applicable), and our own checks pass on the same layout, so rrm is signed
+off. A further `make signoff` from a clean checkout of the release commit
+has not been run yet (see Status).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, first full pass, 5872f93 |
-| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, first full pass, 5872f93 |
-| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught | first full pass, 5872f93 |
-| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | -13.95 ps at SS (11 endpoints), +146.3 ps at TT, +215.8 ps at FF | first full pass with ECO, c42c0a0 |
-| Hold | not negative | +15.0 ps at FF | first full pass with ECO, c42c0a0 |
-| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 54.1 ps at SS, 64 of 441 registers over | first full pass with ECO, c42c0a0 |
-| Clock pin slew at TT | at most 60 ps | 91.5 ps, 28 of 6,969 pins over | first full pass with ECO, c42c0a0 |
-| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 67,622 placed with scan, tree, repair and taps | first full pass with ECO, c42c0a0 |
-| Starting utilization | 54% | 54.0% (core 275.454 x 69.120 um, die 279.774 x 73.440 um), 62.7% final | first full pass, 5872f93 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 5.9%, LVT 8.0%, RVT 86.1% | first full pass with ECO, c42c0a0 |
-| Leakage at TT, before and after recovery | recorded | 66.3 uW before recovery, 60.9 uW after it and 61.9 uW after the ECO (standard cells); SRAMs 1,031 uW by Liberty | first full pass, 5872f93, and with ECO, c42c0a0 |
-| Power at the workload | recorded | 46.89 mW, of which 36.74 mW SRAMs (estimate) | first full pass with ECO, c42c0a0 |
-| Static IR drop per rail | at most 3% | 2.03% (14.2 mV) | first full pass with ECO, c42c0a0 |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, M7 the top signal layer | first full pass with ECO, c42c0a0 |
-| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | first full pass with ECO, c42c0a0 |
-| Sign-off | SIGNOFF PASS | not signed off: 26 checks pass, record within 2%, slack and clocks open | first full pass with ECO, c42c0a0 |
+| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, full-3, 001521b |
+| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, full-3, 001521b |
+| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught, the three survivors proved unobservable | full-3, 001521b; `make mutant-proofs`, b47133c |
+| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | +5.07 ps at SS, +155.3 ps at TT, +220.5 ps at FF in `func`; +578 ps or more in `shift` | full-3, 001521b |
+| Hold | not negative | +38.5 ps at SS, +24.9 ps at TT, +14.5 ps at FF in both modes | full-3, 001521b |
+| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 14.6 ps at SS, 12.7 ps at TT, 12.3 ps at FF, none of 442 port registers over | full-3, 001521b |
+| Clock pin slew at TT | at most 60 ps | 58.4 ps worst, none of 6,969 pins over, in both modes | full-3, 001521b |
+| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | skew 37.8, 29.1 and 29.4 ps at SS, TT and FF; insertion 308.8 ps at SS | full-3, 001521b |
+| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 63,317 placed with scan, tree, repair and taps | full-3, 94ac872 |
+| Outline | 4:1 die, at most 20,600 um2, 54% starting utilization | die 285.120 x 71.280 um (4.000:1, 20,323 um2), core 282.960 x 66.960 um, 54.3% at start and 61.3% final | full-3, 94ac872 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 3.4%, LVT 5.9%, RVT 90.7% of 63,317 cells | full-3, 94ac872 |
+| Leakage at TT, before and after recovery | recorded | 50.4 uW before recovery, 36.6 uW after it and 37.3 uW final (standard cells); SRAMs 1,031 uW by Liberty (estimate) | full-3, 94ac872 |
+| Power at the workload | recorded | 48.87 mW, of which 36.74 mW SRAMs (estimate) and 5.86 mW clock | full-3, 001521b |
+| Static IR drop per rail | at most 3% | 2.21% (15.5 mV) on VSS and 2.10% (14.7 mV) on VDD | full-3, 001521b |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, M7 the top signal layer | full-3, 94ac872 |
+| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | full-3, 001521b |
+| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built by `make views` and read back within 5.0 ps of the flat layout at every corner; LEF, Liberty and Vt mix committed in `views/` | full-3, 001521b |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | full-3, 001521b |
 
 SRAM timing and power rest on the kit's typical-only views, so figures on
-paths through the SRAMs and the power are estimates. On the first pass the
-run inside `make signoff` also failed structure (unread write-data bits,
-since listed in the configuration) and record (no runs/signoff.csv yet).
-The configuration with the listing was then run with `--record` on that
-build and wrote runs/signoff.csv. After the ECO stage ran again, a whole run
-on the new build found its figures within 2% of that file. It failed
-electrical only on the pending row for `scan_mode`, which the ECO had
-mended and which is removed since (runs/first_full_pass.rst).
+paths through the SRAMs and the power are estimates.
 
 ## Status
 
@@ -62,35 +60,40 @@ Closed:
   integration notes and the test plan.
 - The Python reference model with its tests, and the four vector sets.
 - The full-size RTL, frozen at b820a87, with `STAMP_SAMPLES` fixed at 16.
-- The self-checking bench of eleven runs, written from the specification.
-  Coverage is 100% of lines and branches, and CI runs it from the freeze on.
-- Constraints for `func` and `shift`, and the whole flow: synthesis, scan
-  (16 chains stitched by location), floorplan, a power grid with straps on
-  M5 to M9, placement, clock tree, routing, Vt recovery, an ECO stage,
-  finish, GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist,
-  SPEF and the shift SDC).
-- `make signoff` has run once to the end from a clean checkout
-  (runs/first_full_pass.rst). Routing, DRC, LVS, IR drop, gate-level
-  simulation, equivalence and crossings pass on the real layout, as do our
-  scan shift, four-state reset, Vt mix, leakage and utilization checks.
-- The ECO stage, run again on that build, buffered `scan_mode`, whose slew
-  (0.49 ns against 0.32 ns) had failed the electrical check.
+- The self-checking bench of eleven runs, written from the specification,
+  with 100% line and branch coverage. The three mutants that survive the
+  mutants check are proved by `make mutant-proofs` to change no output
+  (doc/verification.rst, Mutants).
+- The clock tree, built as copies of each clock gate at its registers under
+  a trunk that stays common down to the gates, balanced by gate size and
+  delay buffers (doc/plan.rst, Clock plan, and runs/clock_tree_trials.rst).
+  Hold repair now adds 3,138 buffers against 6,766 on the first pass.
+- A 4:1 die of 285.120 x 71.280 um, with the M9 supply straps running to
+  its north and south edges.
+- Stages rebuild by the content of their inputs (runs/content_rebuilds.rst).
+- The ECO stage judges each round on its own extraction with the sign-off
+  constraints, sizes clock gates for clock pin slew and rebalances leaf
+  groups, and the finish stage mends the last setup misses by Vt.
+- Hand-off views with hold models beside the setup models, read back by
+  `make check-views`, which fails on a view with a pin, an arc or the hold
+  model's correction removed. Our own checks each fail on a bad input
+  (runs/own_check_cases.rst).
 
-Open (the first two stand in `signoff/pending` with their figures and
-causes):
-- Setup at SS misses by 13.95 ps on 11 endpoints of the walker's row
-  search. The ECO stage repaired it to a 15 ps margin on its own timing
-  (+6.0 ps after rerouting), but sign-off reads it about 20 ps worse, since
-  its launch and capture clocks share only the port.
-- Port register skew (54.1 ps against 45.45) and clock pin slew at TT (91.5
-  ps against 60). Both come from the tree: gated groups balanced to the
-  latest group, and leaf clusters up to 40 um wide. Our own clock check
-  fails too (register skew 80.6 ps at SS and 54 ps at TT and FF, against
-  45.5 ps).
-- Three mutants survive (two in `out_fifo`, one in `cfg_regs`). Each was
-  traced by reasoning over the RTL to a change that no output can show, and
-  simulation with the invariants checked agreed, but the mutants check did
-  not settle them by proof.
+Open, and not checked:
+- `make signoff` has not yet run once more from a clean checkout of the
+  release commit. The second pass's build began as a clean checkout of
+  9817c96, and its stages from the ECO on reran on later commits whose
+  scripts had changed (runs/second_full_pass.rst). The stages before the
+  ECO have the same inputs in the release commit, so a clean run of it
+  should rebuild the same layout, but that was not run.
+- The tree builds its gated clusters with gates sized down to delay early
+  groups, and the ECO stage then sizes them up again for clock pin slew.
+  Keeping a floor on each gate's size by its cluster's load in the tree
+  itself would save that step. It is left as it is, since it needs a new
+  pass from the tree.
+- The power grid plan gives the block the whole 3% IR budget. The share
+  that the engine's and the chip's grids leave to the block is not set
+  yet (doc/integration.rst, Power).
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
 
@@ -102,10 +105,11 @@ causes):
 | `rtl/` | SystemVerilog, one module per file, top `rrm` |
 | `model/` | Python reference model and the generator of the vector sets |
 | `tb/` | Self-checking testbench and the simulation model of `fakeram7_128x64` |
-| `tests/` | Model tests, vector sets and the bad inputs of our own checks (`tests/cases/`) |
+| `tests/` | Model tests, vector sets, the bad inputs of our own checks (`tests/cases/`) and the mutant proofs (`tests/formal/`) |
+| `views/` | Committed hand-off views: LEF, Liberty for setup and hold at SS, TT and FF, and the Vt mix report |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | Our own checks: floorplan and scan targets, scan shift, four-state reset, Vt mix, leakage, utilization, clock tree |
+| `scripts/` | Our own checks: floorplan and scan targets, scan shift, four-state reset, Vt mix, leakage, utilization, clock tree, view read-back |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
 | `runs/` | Table of runs, a record of each run that decided something, and layout pictures |
 
@@ -127,9 +131,15 @@ with eight threads.
 
 Stages can be run alone, each saving a database under `build/flow/`:
 `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`,
-`vt-recover`, `eco`, `finish`, `views` and `picture`. `NUM_THREADS`
-(default 8) pins the thread count, since runs repeat exactly only at a fixed
-count, and `BUILD_DIR` moves the build. `make signoff` rebuilds everything
-from a clean checkout to GDS and the hand-off views, then runs `signoff run
-signoff/rrm.toml` and our own checks. It took 2 h 59 min with eight
-threads.
+`vt-recover`, `eco`, `finish`, `views` and `picture`. A stage reruns only
+when the content of one of its inputs changes, including the settings
+sections that it reads. `NUM_THREADS` (default 8) pins the thread count,
+since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
+build. `make signoff` rebuilds everything from a clean checkout to GDS and
+the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
+checks. The first full pass took 2 h 59 min with eight threads, and the
+second 3 h 2 min of stage time up to the views while another build shared
+the machine. `make views-commit` copies the committed views into `views/`,
+`make check-views` and `check-views-case` read the views back, `make
+check-cases` runs our own checks on their bad inputs, and `make
+mutant-proofs` proves the surviving mutants.
