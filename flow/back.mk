@@ -56,7 +56,7 @@ $(6_extract_outputs): $(STAMP_DIR)/6_extract
 # measures first. The GDS stays where finish writes it.
 STAGES += 6_views_abstract 6_views_shift 6_views_slow_slews 6_views_typical_slews 6_views_fast_slews \
 	6_views_slow 6_views_typical 6_views_fast 6_views_slow_min 6_views_typical_min 6_views_fast_min \
-	6_views_vt_mix
+	6_views_slow_fit 6_views_typical_fit 6_views_fast_fit 6_views_vt_mix
 VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl $(BACK_DEPS)
 
 6_views_abstract_outputs := $(VIEW_DIR)/rrm.lef $(VIEW_DIR)/rrm.v $(VIEW_DIR)/rrm_func.sdc
@@ -84,17 +84,17 @@ $(6_views_typical_slews_outputs): $(STAMP_DIR)/6_views_typical_slews
 $(6_views_fast_slews_outputs): $(STAMP_DIR)/6_views_fast_slews
 	$(call timed,6_views_fast_slews,VIEW=fast_slews $(OPENROAD) flow/views.tcl)
 
-6_views_slow_outputs := $(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_slow.spef
+6_views_slow_outputs := $(VIEW_DIR)/rrm_ss.raw.lib $(VIEW_DIR)/rrm_slow.spef
 6_views_slow_inputs := $(VIEW_INPUTS) $(6_views_slow_slews_outputs)
 $(6_views_slow_outputs) &: $(STAMP_DIR)/6_views_slow
 	$(call timed,6_views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
 
-6_views_typical_outputs := $(VIEW_DIR)/rrm_tt.lib
+6_views_typical_outputs := $(VIEW_DIR)/rrm_tt.raw.lib
 6_views_typical_inputs := $(VIEW_INPUTS) $(6_views_typical_slews_outputs)
 $(6_views_typical_outputs): $(STAMP_DIR)/6_views_typical
 	$(call timed,6_views_typical,VIEW=typical $(OPENROAD) flow/views.tcl)
 
-6_views_fast_outputs := $(VIEW_DIR)/rrm_ff.lib $(VIEW_DIR)/rrm_fast.spef
+6_views_fast_outputs := $(VIEW_DIR)/rrm_ff.raw.lib $(VIEW_DIR)/rrm_fast.spef
 6_views_fast_inputs := $(VIEW_INPUTS) $(6_views_fast_slews_outputs)
 $(6_views_fast_outputs) &: $(STAMP_DIR)/6_views_fast
 	$(call timed,6_views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
@@ -103,20 +103,40 @@ $(6_views_fast_outputs) &: $(STAMP_DIR)/6_views_fast
 # Each one takes its clock-to-output arcs from the earliest arrival at the
 # outputs, and the top reads it with read_liberty -min after the corner's
 # setup model.
-6_views_slow_min_outputs := $(VIEW_DIR)/rrm_ss_min.lib
+6_views_slow_min_outputs := $(VIEW_DIR)/rrm_ss_min.raw.lib
 6_views_slow_min_inputs := $(VIEW_INPUTS) $(6_views_slow_slews_outputs)
 $(6_views_slow_min_outputs): $(STAMP_DIR)/6_views_slow_min
 	$(call timed,6_views_slow_min,VIEW=slow_min $(OPENROAD) flow/views.tcl)
 
-6_views_typical_min_outputs := $(VIEW_DIR)/rrm_tt_min.lib
+6_views_typical_min_outputs := $(VIEW_DIR)/rrm_tt_min.raw.lib
 6_views_typical_min_inputs := $(VIEW_INPUTS) $(6_views_typical_slews_outputs)
 $(6_views_typical_min_outputs): $(STAMP_DIR)/6_views_typical_min
 	$(call timed,6_views_typical_min,VIEW=typical_min $(OPENROAD) flow/views.tcl)
 
-6_views_fast_min_outputs := $(VIEW_DIR)/rrm_ff_min.lib
+6_views_fast_min_outputs := $(VIEW_DIR)/rrm_ff_min.raw.lib
 6_views_fast_min_inputs := $(VIEW_INPUTS) $(6_views_fast_slews_outputs)
 $(6_views_fast_min_outputs): $(STAMP_DIR)/6_views_fast_min
 	$(call timed,6_views_fast_min,VIEW=fast_min $(OPENROAD) flow/views.tcl)
+
+# Fitted models
+# Each corner's pair is moved to the flat layout's port timing at the
+# SDC's drivers and loads, so that neither is kinder than the layout.
+FIT_INPUTS := $(VIEW_DIR)/rrm.v constraints/func.sdc flow/views_fit.tcl
+
+6_views_slow_fit_outputs := $(VIEW_DIR)/rrm_ss.lib $(VIEW_DIR)/rrm_ss_min.lib
+6_views_slow_fit_inputs := $(FIT_INPUTS) $(6_views_slow_outputs) $(6_views_slow_min_outputs)
+$(6_views_slow_fit_outputs) &: $(STAMP_DIR)/6_views_slow_fit
+	$(call timed,6_views_slow_fit,VIEW=slow tclsh flow/views_fit.tcl)
+
+6_views_typical_fit_outputs := $(VIEW_DIR)/rrm_tt.lib $(VIEW_DIR)/rrm_tt_min.lib
+6_views_typical_fit_inputs := $(FIT_INPUTS) $(6_views_typical_outputs) $(6_views_typical_min_outputs) $(VIEW_DIR)/rrm_slow.spef
+$(6_views_typical_fit_outputs) &: $(STAMP_DIR)/6_views_typical_fit
+	$(call timed,6_views_typical_fit,VIEW=typical tclsh flow/views_fit.tcl)
+
+6_views_fast_fit_outputs := $(VIEW_DIR)/rrm_ff.lib $(VIEW_DIR)/rrm_ff_min.lib
+6_views_fast_fit_inputs := $(FIT_INPUTS) $(6_views_fast_outputs) $(6_views_fast_min_outputs)
+$(6_views_fast_fit_outputs) &: $(STAMP_DIR)/6_views_fast_fit
+	$(call timed,6_views_fast_fit,VIEW=fast tclsh flow/views_fit.tcl)
 
 # The Vt mix report is written where VT_MIX_REPORT says, and its first
 # line says what wrote it.

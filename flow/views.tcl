@@ -111,7 +111,7 @@ source $slews
 
 if {$view eq $corner} {
     report_stage_timing 6_views_$view
-    set liberty $view_dir/${design_name}_$liberty_tag($view).lib
+    set liberty $view_dir/${design_name}_$liberty_tag($view).raw.lib
     write_timing_model -library_name ${design_name}_$liberty_tag($view) -cell_name $design_name $liberty
     mark_generated $liberty "/* Timing model of $design_name at [string toupper $liberty_tag($view)], written by make views */"
     exit
@@ -127,7 +127,7 @@ if {$view eq $corner} {
 # output's latest minus its earliest arrival. Its other arcs are kept,
 # since the hold checks at the inputs already come from the early analysis.
 set tag $liberty_tag($corner)_min
-set liberty $view_dir/${design_name}_$tag.lib
+set liberty $view_dir/${design_name}_$tag.raw.lib
 write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $liberty
 
 # Arrivals at the outputs without the derates, as write_timing_model

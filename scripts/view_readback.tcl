@@ -11,11 +11,12 @@ array set liberty_tag {slow ss typical tt fast ff}
 # the slow corner's SPEF.
 array set corner_spef {slow slow typical slow fast fast}
 
-# Largest difference between a model's port timing and the flat layout's.
-# A model's arcs hold for one slew at each input, and each output's table
-# follows the first arc of its driver and a lumped load, which moves some
-# arcs by a few picoseconds.
-set agreement_ps 10.0
+# A model may never be kinder than the flat layout at a port, and may be
+# more pessimistic by at most this much. The views stage fits each arc to
+# the layout and rounds its move up to the next 0.01 ps, and the slacks
+# are read from Liberty values of five decimals, so anything beyond a
+# tenth of a picosecond is a fit that did not hold.
+set pessimism_ps 0.1
 
 # Ports of the RTL top, one bit a line: name, direction
 proc rtl_bits {} {
@@ -256,8 +257,10 @@ if {$step eq "model"} {
         set wanted_direction [expr {$check in {setup hold} ? "input" : "output"}]
         set compared 0
         set untimed 0
-        set worst 0.0
-        set worst_name ""
+        set kindest ""
+        set kindest_name ""
+        set harshest ""
+        set harshest_name ""
         set misses {}
         foreach bit $bits {
             lassign $bit name direction
@@ -286,23 +289,35 @@ if {$step eq "model"} {
                 continue
             }
             set difference [expr {$model_slack - $flat_slack}]
-            if {$worst_name eq "" || abs($difference) > abs($worst)} {
-                set worst $difference
-                set worst_name $name
+            if {$kindest eq "" || $difference > $kindest} {
+                set kindest $difference
+                set kindest_name $name
             }
-            if {abs($difference) > $agreement_ps} {
-                lappend misses [list $name [format "model %.1f ps, flat %.1f ps" $model_slack $flat_slack]]
+            if {$harshest eq "" || $difference < $harshest} {
+                set harshest $difference
+                set harshest_name $name
+            }
+            if {$difference > 0.0} {
+                lappend misses [list $name [format "model %.4f ps, flat %.4f ps, kinder by %.4f ps" \
+                    $model_slack $flat_slack $difference]]
+            } elseif {$difference < -$pessimism_ps} {
+                lappend misses [list $name [format "model %.4f ps, flat %.4f ps, more pessimistic by %.4f ps" \
+                    $model_slack $flat_slack [expr {-$difference}]]]
             }
         }
         foreach miss [lrange $misses 0 9] {
             puts "FAIL ${tag}_$check [lindex $miss 0]: [lindex $miss 1]"
         }
-        set summary [format "%d ports timed, %d untimed on both, worst difference %+.1f ps at %s" \
-            $compared $untimed $worst $worst_name]
-        if {[llength $misses]} {
-            puts "FAIL ${tag}_$check: [llength $misses] ports off by more than [format %.0f $agreement_ps] ps or timed on one side only; $summary"
+        if {$kindest ne ""} {
+            set summary [format "%d ports timed, %d untimed on both, model minus flat from %+.4f ps at %s to %+.4f ps at %s" \
+                $compared $untimed $harshest $harshest_name $kindest $kindest_name]
         } else {
-            puts "PASS ${tag}_$check: within [format %.0f $agreement_ps] ps of the flat layout; $summary"
+            set summary "$compared ports timed, $untimed untimed on both"
+        }
+        if {[llength $misses]} {
+            puts "FAIL ${tag}_$check: [llength $misses] ports kinder than the flat layout, more pessimistic by over $pessimism_ps ps, or timed on one side only; $summary"
+        } else {
+            puts "PASS ${tag}_$check: never kinder than the flat layout and at most $pessimism_ps ps more pessimistic; $summary"
         }
         incr faults [llength $misses]
     }

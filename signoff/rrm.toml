@@ -25,6 +25,9 @@ name = "fakeram7_256x32"
 # edge. Feeding the whole length of every strap would hide the drop along
 # the M9 straps themselves.
 [power]
+# Activity of the bench's sustained stream only, not the table loading before it
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
 sources.VDD = [
     ["M9", 6.280, 0.800], ["M9", 6.280, 70.480], ["M9", 25.480, 0.800], ["M9", 25.480, 70.480],
     ["M9", 44.680, 0.800], ["M9", 44.680, 70.480], ["M9", 63.880, 0.800], ["M9", 63.880, 70.480],
