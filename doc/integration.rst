@@ -448,9 +448,9 @@ resumes after a scan test.
 Power
 -----
 
-The block's ``VDD`` and ``VSS`` pins are 30 vertical straps on M9 across the
-core's height, and the block has no supply pin on any other layer. Each
-``VSS`` strap has a ``VDD`` strap 3.2 um east of it.
+The block's ``VDD`` and ``VSS`` pins are 30 vertical straps on M9 that run
+over the die's full height, and the block has no supply pin on any other
+layer. Each ``VSS`` strap has a ``VDD`` strap 3.2 um east of it.
 
 .. list-table::
    :header-rows: 1
@@ -466,20 +466,22 @@ core's height, and the block has no supply pin on any other layer. Each
      - 3.080 + 19.2 k for k from 0 to 14, so 3.080 to 271.880
      - 1.6
      - 19.2
-     - 2.151 to 69.129
+     - 0 to 71.280
    * - ``VDD``
      - 15
      - 6.280 + 19.2 k for k from 0 to 14, so 6.280 to 275.080
      - 1.6
      - 19.2
-     - 2.151 to 69.129
+     - 0 to 71.280
 
-The straps end 2.151 um inside the north and south edges. The engine's M9
-mesh must join every strap at both its north and its south end, continuing
-it at the same x and width across the margin. The sign-off analysis fed
-each strap at exactly those two places, 0.8 um inside each end (y of 2.951
-and 68.329 um), so a strap fed at one end only, or not at all, lies outside
-what the figures below cover.
+Every strap reaches both the north and the south edge of the die, and the
+LEF also gives it a shape 0.04 um deep on the edge at each end. The LEF
+obstructs M9 everywhere else in the outline, so the engine's M9 mesh can
+join a strap only by abutment. It must meet every strap at both its north
+and its south end with a strap of the same x and width that runs outward
+from the die edge. The sign-off analysis fed each strap at exactly those
+two places, 0.8 um inside each end (y of 0.8 and 70.48 um), so a strap fed
+at one end only, or not at all, lies outside what the figures below cover.
 
 The block's budget for static drop is given in *Design plan of rrm*,
 section Power grid, as 21 mV on each of ``VDD`` and ``VSS`` (3% of 0.7 V at

@@ -197,11 +197,12 @@ and the plan uses 12 of its cycles.
 
 The 6 spare cycles are for travel registers that the floorplan may need,
 and never for a new multiplier stage. We expect to spend up to three of
-them: one on the table data broadcast from the middle column to the edge
+them: one on the table data broadcast from the tables to the edge
 columns, one on the re-derived coefficients where they fan out to the 16
 sample lanes of a column, and one on the 32 sign and zero bits that each
 column returns to the merge. The other three are held back until the first
-placement shows where the long wires are.
+placement shows where the long wires are. The built block needed none of
+them, and its latency run measures the 12 cycles above.
 
 Stage enable
 ~~~~~~~~~~~~
@@ -221,7 +222,8 @@ lost rate on single-stamp tiles as soon as its loop gained one travel
 register (finding R2 in *Design review of rrm*). If the floorplan ever needs
 a register on the enable itself, a queue at least as deep as the new round
 trip must replace it. The walker's next-tile step is a single-cycle loop,
-and it is kept inside the middle column for that reason.
+and its logic is kept together for that reason. In the built block it sits
+below bank 0 at the west end.
 
 Primitive buffer and output FIFO
 --------------------------------
@@ -344,26 +346,23 @@ The outline is a 4:1 rectangle with its long edges north and south, fixed at
 RTL freeze. Its core is sized for 54% utilization, counted as synthesized
 standard-cell area with scan flops plus macro area, over core area.
 
-The first estimate is 50,000 placed cells at about 0.2 um2 each, which is
-10,000 um2, plus 2,897 um2 of macros (the macro table below). That needs a
-core of (10,000 + 2,897) / 0.54 = 23,883 um2, which at 4:1 is 309.1 by
-77.3 um. Rounded to whole rows of 0.27 um, 286 rows give a core of 308.88
-by 77.22 um (5,720 sites of 0.054 um), or 23,852 um2 at 54.1%. A margin of
-1.08 um at north and south and 4.32 um at east and west keeps the die at
-exactly 4:1, 317.52 by 79.38 um. The trial synthesis replaces the cell
-estimate and sets the final outline by the same arithmetic.
+Before synthesis we estimated 50,000 placed cells at about 0.2 um2 each
+(10,000 um2) plus 2,897 um2 of macros (the macro table below), which at 54%
+and 4:1 asked for a core of about 309 by 77 um. The trial synthesis
+replaced that estimate, and the outline was set from the frozen RTL's
+synthesis by the same arithmetic.
 
-The RTL is frozen at commit b820a87. Its synthesis gives 50,951 cells, with
-7,389.4 um2 of cells (scan flops counted) and 2,897.0 um2 of macros.
-Integration reserves the die's outline, so the die itself is 4:1. The core is
-282.960 by 66.960 um (248 rows, a height of 31 steps of 2.16 um so that
-macros flush with either edge keep their pins on the M4 tracks). Margins of
-2.16 um north and south and 1.08 um east and west make the die 285.120 by
-71.280 um, exactly 4:1 and 20,323 um2, and the core starts at 54.3%. A
-core 32 steps high would have needed a die below 4:1 or a starting
-utilization near 52%. That outline is fixed in the flow's settings. A later
-RTL change needs a reason from a report, a review or a failing test, named
-in its commit.
+The RTL is frozen at commit b820a87. Its synthesis gives 50,916 cells, with
+7,389.4 um2 of cells (scan flops counted) and 2,897.0 um2 of macros, so 54%
+needs a core of 19,049 um2. Integration reserves the die's outline, so the
+die itself is 4:1. The core is 282.960 by 66.960 um (248 rows, a height of
+31 steps of 2.16 um so that macros flush with either edge keep their pins
+on the M4 tracks). Margins of 2.16 um north and south and 1.08 um east and
+west make the die 285.120 by 71.280 um, exactly 4:1 and 20,323 um2, and the
+core starts at 54.3%. A core 32 steps high would have needed a die below
+4:1 or a starting utilization near 51%. That outline is fixed in the flow's
+settings. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 .. note::
 
@@ -372,32 +371,57 @@ in its commit.
 
 Each edge keeps its wide values in its own column, and only narrow signals
 cross between columns: the table data (two 34-bit entries), the stage
-enable, and 32 sign and zero bits from each column to the merge. From west
-to east on the estimated core, the regions are these.
+enable, and 32 sign and zero bits from each column to the merge. The
+floorplan script places pins and macros from the data flow. The north pins
+follow the bit order of ``prim_data``, so each field group lies above its
+column. Each 128x64 bank is centred under its own 64-bit slice, the two
+tables stand west of bank 1, whose slice holds the walker's fields, and the
+output banks are centred on the middle of the core, clear of the tables.
+The logic is placed without fences. Each column's logic starts under its
+pins in the north half and moves east toward the merge in the south half,
+so neighbouring columns overlap.
+
+The table gives the regions of the built block from west to east, in um
+from the die's west edge (the core runs from x = 1.08 to 284.04). The macro
+positions are as built. The macros of the north row end at the core's north
+edge (y = 69.12), and the output banks start at its south edge (y = 2.16).
+The logic spans are where placement put each unit's registers, rounded to
+5 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - About (um from the west core edge)
+     - x (um)
      - Contents
    * - West end
-     - 0 to 20
-     - ``cfg_bridge``, ``cfg_regs``
+     - 1 to 40
+     - ``cfg_bridge`` and ``cfg_regs`` at the west pins, ``table_loader``
+       with the flags of nonzero tiles, and the walker's control below
+       bank 0
    * - Edge 0 column
-     - 20 to 85
-     - Input registers and prefetch registers of edge 0, ``rederive`` and
-       ``stamp_eval`` of edge 0
-   * - Middle column
-     - 85 to 150
-     - Primitive bank 1 with a table on either side of it, the walker and
-       ``table_loader`` below them, ``stamp_merge`` in the south half
+     - 35 to 150
+     - Bank 0 (29.3 to 46.0) with its write registers, the prefetch
+       registers and first ``rederive`` stages of edge 0 around the column
+       table (66.3 to 75.2) and the row table (83.3 to 92.2), then the last
+       ``rederive`` stages and ``stamp_eval`` of edge 0 in the south half
+       from about 95 to 150
+   * - Middle
+     - 80 to 175
+     - Bank 1 (100.2 to 116.9), and in the south half the stamp stepping
+       with the stage enable, ``stamp_merge``, and the output and skid
+       registers between the low output bank (102.0 to 110.4) and the high
+       one (174.7 to 183.1)
    * - Edge 1 column
-     - 150 to 230
-     - As edge 0, for edge 1, and the output FIFO banks at the south edge
+     - 125 to 235
+     - Bank 2 (170.6 to 187.3), the prefetch registers and ``rederive`` of
+       edge 1 from about 125 to 215, and its ``stamp_eval`` in the south
+       half from about 185 to 235
    * - Edge 2 column
-     - 230 to 309
-     - As edge 0, for edge 2
+     - 190 to 284
+     - Bank 3 (239.1 to 255.8), the prefetch registers and ``rederive`` of
+       edge 2, and its ``stamp_eval`` in the south half from about 235 to
+       284
 
 Pin plan
 ~~~~~~~~
@@ -414,39 +438,39 @@ puts each field above the column that uses it.
    * - Edge
      - Ports
      - Pins
-     - Placed
+     - Placed (um along the edge from the die's lower-left corner)
    * - North
      - ``prim_data[70:0]`` (edge 0)
      - 71
-     - Over the edge 0 column
+     - Over the edge 0 column, 4.0 to 78.9
    * - North
      - ``prim_data[113:71]`` (walker's fields), ``prim_valid``,
        ``prim_ready``, ``core_clk``, ``core_rst_n``
      - 47
-     - Over the middle column
+     - Over the middle, 80.0 to 129.2
    * - North
      - ``prim_data[184:114]`` (edge 1)
      - 71
-     - Over the edge 1 column
+     - Over the edge 1 column, 130.2 to 205.2
    * - North
      - ``prim_data[255:185]`` (edge 2)
      - 71
-     - Over the edge 2 column
+     - Over the edge 2 column, 206.2 to 281.1
    * - South
      - ``stamp_valid``, ``stamp_ready``, ``stamp_data``
      - 66
-     - Centred on the output registers
+     - Centred on the output registers, 111.4 to 173.8
    * - West
      - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``,
        ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
      - 85
-     - Along the whole edge
+     - Along the whole edge, 4.0 to 67.3
    * - East
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 34
-     - Along the whole edge
+     - Along the whole edge, 4.0 to 67.3
 
-The room on each edge of the estimated die is ample.
+The room on each edge of the die is ample.
 
 .. list-table::
    :header-rows: 1
@@ -457,30 +481,32 @@ The room on each edge of the estimated die is ample.
      - Pins
      - Used
    * - North
-     - 317.5
-     - 3,307
+     - 285.1
+     - 2,970
      - 260
-     - 8%
+     - 9%
    * - South
-     - 317.5
-     - 3,307
+     - 285.1
+     - 2,970
      - 66
      - 2%
    * - West
-     - 79.4
-     - 826
+     - 71.3
+     - 742
      - 85
-     - 10%
+     - 11%
    * - East
-     - 79.4
-     - 826
+     - 71.3
+     - 742
      - 34
-     - 4%
+     - 5%
 
-Each 71-bit edge group needs only about 7 um of its column. Its pins are
-spread across the column, above the input registers that take them. The wire
-of chain 0 runs from the west end to the east pins, which is harmless at the
-10 ns shift period.
+Each 71-bit edge group would need only about 7 um. The flow spreads the
+north pins evenly over the edge instead, from 4 um inside each corner and
+1.056 or 1.104 um apart, so each 71-bit group spans about 75 um of the
+edge. The exact pin positions are in *Integration notes for rrm*, section
+Pins. The wire of chain 0 runs from the west end to the east pins, which is
+harmless at the 10 ns shift period.
 
 Macro plan
 ~~~~~~~~~~
@@ -503,23 +529,26 @@ it.
      - 4
      - 16.72 x 21.6
      - 1,444.6
-     - Flush with the north edge below its own slice, pins turned toward
-       the walker
+     - Flush with the north edge and centred under its own slice. Banks 0
+       and 1 are mirrored (MY) and banks 2 and 3 are not (R0), so banks 0,
+       2 and 3 face the walker's fields and bank 1 faces away from the
+       tables
    * - fakeram7_256x34
      - Column and row tables
      - 2
      - 8.93 x 42.0
      - 750.1
-     - Flush with the north edge on either side of bank 1, whose slice
-       holds the walker's fields, each with its pins facing away from the
-       bank
+     - Flush with the north edge west of bank 1, whose slice holds the
+       walker's fields, the row table (R0) next to it and the column table
+       (MY) beyond. The two face each other across a channel of 8.0 um
    * - fakeram7_256x32
      - Output FIFO, 32 bits of each record
      - 2
      - 8.36 x 42.0
      - 702.2
-     - Flush with the south edge just east of the tables, pins facing each
-       other across the output and skid registers under the ``stamp_`` pins
+     - Flush with the south edge, centred on the core's middle (x =
+       142.56) and 64.4 um apart, facing each other (low bank MY, high bank
+       R0) across the output and skid registers under the ``stamp_`` pins
    * - Total
      -
      - 8
@@ -529,15 +558,16 @@ it.
 
 A macro is mirrored where that turns its pin edge toward its logic. The
 tables and the output banks are both 42 um tall, and 42 + 42 is more than
-the 77.2 um core height, so they must not share an x range. The output
-banks therefore start east of the row table. A 128x64 bank at the north
-(21.6 um) and an output bank at the south can share an x range and still
-leave a channel of about 11 um with halos.
+the 66.96 um core height, so they must not share an x range. The output
+banks therefore start east of the row table, the low bank 9.8 um east of
+it. A 128x64 bank at the north (21.6 um) and an output bank at the south
+can share an x range, as bank 1 and the low bank do and bank 2 and the high
+bank. They leave 3.36 um between them, or 1.36 um outside the halos.
 
 Every macro has a 1 um halo. The SRAM inputs need about 50 ps of hold at
 every corner, so each pin edge also gets room for about five hold buffers an
 input. For a 128x64 bank that is 73 inputs and about 365 BUFx2 cells, some
-21 um2, which needs a strip of 2 um along its 21.6 um pin edge at half
+27 um2, which needs a strip of 2.5 um along its 21.6 um pin edge at half
 density. The channel on every pin side is at least 6 um wide, because it
 also holds the registers next to the pins.
 
@@ -635,8 +665,9 @@ to the gates:
   halving the longer side, as often as it takes to hold every cluster to 16
   registers and a half-perimeter of 40 um. Each cluster gets its own copy of
   the gate (``ICGx2`` in LVT to start with) at its centre, with the enable
-  and the test enable of the original. That gives about 840 gates, each
-  driving its cluster directly over a few microns.
+  and the test enable of the original. On the final placement that adds
+  495 copies to the 59 gates of the RTL, each driving its cluster directly
+  over a few microns.
 * The tree builder builds only the nets of the two clock ports, from the pin
   to the gates and to the few registers without one, with 12x and 16x LVT
   buffers, routed on M4 to M7 and estimated with M5's resistance of 19
@@ -651,8 +682,12 @@ to the gates:
   for 24 on ``ICGx2``), so a group is first mended by resizing its gate
   between ``ICGx1`` and ``ICGx5`` for three rounds. The clock pin of every
   size loads the trunk with the same 2.1 fF, so resizing never moves a
-  neighbour. A group still early after that, or one without a gate, gets
-  a 12x delay buffer in front of its gate or of its registers per round.
+  neighbour. A group still late then is split in two, each half on its own
+  gate, and the halves are resized for two more rounds. On the final
+  placement 128 groups of ``core_clk`` and one of ``cfg_clk`` were split,
+  which brings the gates to 683. A group still early after that, or one
+  without a gate, gets a 12x delay buffer in front of its gate or of its
+  registers per round.
 * The SRAM clock pins are taken off before the tree is built and hung on the
   trunk afterwards, each through a buffer beside its pin, on the leaf net
   that brings it within 10 ps of the registers' mean. Otherwise the builder
@@ -663,13 +698,14 @@ The budgets at the ports count from the mean clock arrival at the port
 registers, and with every register one gate below a common trunk the port
 registers along both long edges stay within the skew limit of that mean.
 On the first pass's placement the trunk and the balancing gave an estimated
-insertion of about 310 ps at SS against the first pass's 421 ps.
+insertion of about 310 ps at SS against the first pass's 421 ps, and the
+final layout measures 308.8 ps.
 
 ``cfg_clk`` enters at the west edge and stays at the west end. It clocks
 only the bridge (its captured fields, its request and acknowledge flops, its
 synchronizers and the read data), and chain 0 in ``shift``. All of these lie
-within about 20 um of the pin, and its tree is a few buffers, built the same
-way.
+within about 10 um of the west edge, next to the register port's pins, and
+its tree is a few buffers, built the same way.
 
 Vt plan
 -------
