@@ -1,12 +1,16 @@
 # Fit of one corner's setup and hold models to the flat layout
 #
-# The models stand for the block at the SDC's driving cells and loads.
+# The models stand for the block at the SDC's driving cells and loads, and
+# as written they are a few ps off the layout at the ports, either way.
 # Liberty gives each pin one lumped capacitance where the layout's port
-# nets are resistive, and each output's table follows the first arc of its
-# driver, so the top's view of a port can be a few ps off the layout's,
-# either way. Each arc is moved by the difference between the model and
-# the flat layout at its port and edge, rounded up to the next 0.01 ps, so
-# that no model is kinder than the layout.
+# nets are resistive and have a capacitance range, so the SDC's driving
+# cell times differently into a model pin (on core_clk above all, whose
+# net runs to the root buffer). The writer also folds the block's clock
+# tree into scalar margins at one input slew. Each arc is moved by the
+# difference between the model and the flat layout at its port and edge,
+# rounded up to the next 0.01 ps with at least 0.005 ps to spare, because
+# the timer's single-precision sums move a slack by up to 0.001 ps. So
+# no model is kinder than the layout.
 source [file join [file dirname [info script]] settings.tcl]
 
 set step [expr {[info exists ::env(FIT_STEP)] ? $::env(FIT_STEP) : "driver"}]
@@ -17,20 +21,32 @@ set tag $liberty_tag($corner)
 set view_dir $build_dir/views
 set work_dir $build_dir/views/fit_$corner
 
-# Slack of every port bit by check and edge
-# Inputs get setup and hold, outputs their latest and earliest change,
-# each for a rising and a falling data edge. Clock ports are left out.
-proc write_port_slacks {path} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
-        }
+# Ports with a budget
+# Only ports with an input or output delay are fitted. The resets have a
+# maximum delay alone, which the top applies itself, so their arcs stay as
+# written.
+proc read_budgeted_sdc {sdc} {
+    set ::budgeted {}
+    foreach command {set_input_delay set_output_delay} {
+        rename $command sdc_$command
+        proc $command {args} "
+            foreach port \[lindex \$args end\] {
+                lappend ::budgeted \[get_full_name \$port\]
+            }
+            sdc_$command {*}\$args
+        "
     }
+    read_sdc $sdc
+}
+
+# Slack of every budgeted port bit by check and edge
+# Inputs get setup and hold, outputs their latest and earliest change,
+# each for a rising and a falling data edge.
+proc write_port_slacks {path} {
     set handle [open $path.new w]
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
-        if {$name in $clock_ports} continue
+        if {$name ni $::budgeted} continue
         set input [expr {[get_property $port direction] eq "input"}]
         foreach check {max min} {
             foreach edge {rise fall} {
@@ -62,7 +78,7 @@ if {$step eq "flat"} {
     read_verilog $view_dir/$design_name.v
     link_design $design_name
     read_spef $view_dir/${design_name}_$corner_spef($corner).spef
-    read_sdc $root_dir/constraints/func.sdc
+    read_budgeted_sdc $root_dir/constraints/func.sdc
     set_propagated_clock [all_clocks]
     unset_timing_derate
     write_port_slacks $work_dir/flat.txt
@@ -86,7 +102,7 @@ if {$step eq "model"} {
         rename $command {}
         proc $command {args} {}
     }
-    read_sdc $root_dir/constraints/func.sdc
+    read_budgeted_sdc $root_dir/constraints/func.sdc
     set_propagated_clock [all_clocks]
     write_port_slacks $work_dir/model.txt
     exit
@@ -95,14 +111,25 @@ if {$step eq "model"} {
 # Wrapper from the netlist's port declarations
 file mkdir $work_dir
 set handle [open $view_dir/$design_name.v]
-set netlist [read $handle]
+set header ""
+set declarations {}
+while {[gets $handle line] >= 0} {
+    if {$header eq "" || [string first ");" $header] < 0} {
+        if {$header ne "" || [string match "module $design_name *" $line]} {
+            append header $line
+        }
+    } elseif {[regexp {^\s*(input|output)\s} $line]} {
+        lappend declarations [string trim $line]
+    } elseif {[string trim $line] ne ""} {
+        break
+    }
+}
 close $handle
-if {![regexp "module $design_name\\s*\\((\[^)\]*)\\);(.*?)\\n\\s*(wire|\[A-Za-z_0-9\]+_ASAP7|fakeram)" $netlist -> port_list body]} {
+if {![regexp {\(([^)]*)\);} $header -> port_list]} {
     puts stderr "fit: no module $design_name in $view_dir/$design_name.v"
     exit 1
 }
 set names [lmap name [split $port_list ,] {string trim $name}]
-set declarations [regexp -all -inline -line {^\s*(?:input|output)\s.*;} $body]
 if {[llength $declarations] != [llength $names]} {
     puts stderr "fit: [llength $names] ports but [llength $declarations] declarations in $view_dir/$design_name.v"
     exit 1
@@ -110,7 +137,7 @@ if {[llength $declarations] != [llength $names]} {
 set handle [open $work_dir/wrapper.v w]
 puts $handle "module ${design_name}_top ([join $names {, }]);"
 foreach declaration $declarations {
-    puts $handle "  [string trim $declaration]"
+    puts $handle "  $declaration"
 }
 puts $handle "  $design_name u_$design_name ([join [lmap name $names {format ".%s(%s)" $name $name}] {, }]);"
 puts $handle "endmodule"
@@ -161,7 +188,7 @@ dict for {name checks} [dict merge $flat $model] {
                 continue
             }
             set difference [expr {[dict get $model $name $check $edge] - [dict get $flat $name $check $edge]}]
-            dict set moves $name $check $edge [expr {ceil($difference * 100.0) / 100.0}]
+            dict set moves $name $check $edge [expr {ceil(($difference + 0.005) * 100.0) / 100.0}]
         }
     }
 }
@@ -172,7 +199,8 @@ if {[llength $unmatched]} {
 
 # Liberty edits
 # A constraint table is a scalar, a clock-to-output table one line of
-# values by load. Clock tree arcs stay as written.
+# values by load. Clock tree arcs and the arcs of ports without a budget
+# stay as written.
 proc fit_liberty {source target hold_model} {
     set handle [open $source]
     set lines [split [read $handle] \n]
@@ -199,7 +227,7 @@ proc fit_liberty {source target hold_model} {
                 }
                 default { set check "" }
             }
-            if {$check ne ""} {
+            if {$check ne "" && [dict exists $::moves $pin]} {
                 set edge [lindex [split $table _] [expr {$type eq "rising_edge" ? 1 : 0}]]
                 if {![dict exists $::moves $pin $check $edge]} {
                     puts stderr "fit: $pin has a $type $table arc in $source but no timed $check $edge path"

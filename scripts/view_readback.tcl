@@ -13,7 +13,7 @@ array set corner_spef {slow slow typical slow fast fast}
 
 # A model may never be kinder than the flat layout at a port, and may be
 # more pessimistic by at most this much. The views stage fits each arc to
-# the layout and rounds its move up to the next 0.01 ps, and the slacks
+# the layout and leaves it 0.005 to 0.015 ps on the safe side, and the slacks
 # are read from Liberty values of five decimals, so anything beyond a
 # tenth of a picosecond is a fit that did not hold.
 set pessimism_ps 0.1
@@ -136,9 +136,19 @@ if {$step eq "lef"} {
 # Both sides read the functional SDC as before the clock tree, so each
 # port delay counts from the clock pin and the block's own tree is inside
 # the paths on both. The models carry no derates, which write_timing_model
-# leaves out, so the flat side is timed without them too.
+# leaves out, so the flat side is timed without them too. Ports held by
+# case analysis (scan_en, scan_mode) are not compared, since the timer
+# gives a held port a placeholder slack on both sides.
 proc record_budgets {} {
     set ::budgeted {}
+    set ::held {}
+    rename set_case_analysis sdc_set_case_analysis
+    proc set_case_analysis {args} {
+        foreach port [lindex $args end] {
+            lappend ::held [get_full_name $port]
+        }
+        sdc_set_case_analysis {*}$args
+    }
     foreach command {set_input_delay set_output_delay} {
         rename $command sdc_$command
         proc $command {args} "
@@ -169,7 +179,7 @@ if {$step eq "flat"} {
         lassign $bit name direction
         set port [get_ports $name]
         set connected [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
-        puts $handle [list $name $direction [expr {$name in $budgeted}] [expr {$connected > 0}] \
+        puts $handle [list $name $direction [expr {$name in $budgeted && $name ni $held}] [expr {$connected > 0}] \
             [get_property $port slack_max] [get_property $port slack_min]]
     }
     close $handle
