@@ -489,27 +489,34 @@ the typical corner). It is measured from the strap ends at the workload's
 power, with 1.5 mW for each SRAM. The drops of the engine's and the chip's
 grids, between the bumps and the strap ends, add to the block's own. The
 share of the 3% limit that the block takes is therefore its measured drop
-below, and the grids above must fit within the rest.
+below, and the grids above must fit within the rest, which is 1.4 mV (0.2%)
+on ``VSS`` and 2.6 mV (0.37%) on ``VDD``.
 
 Power and drop come from the testbench's workload on the final netlist with
 its extraction, in ``func`` at the typical corner with ``core_clk`` at
-1.1 GHz. Leakage is the static figure at TT.
+1.1 GHz. They average the workload's sustained stream, from its
+``busy_from_ns`` to its ``busy_to_ns`` (18,081 to 22,626 ns of the gate-level
+run), and not the table loading before it, during which the core's clock
+gates are shut. Over the whole run the block averages only 48.87 mW, and a
+grid sized for that would be short. Leakage is the static figure at TT.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Power at the workload
-     - 48.87 mW
+   * - Power over the sustained stream
+     - 70.36 mW
+   * - Of which the standard cells
+     - 33.65 mW (clock 7.70, sequential 11.45, combinational 14.51)
    * - Of which the eight SRAMs (estimate)
-     - 36.74 mW
+     - 36.71 mW
    * - Leakage of the standard cells at TT, at the final Vt mix
      - 37.3 uW
    * - Leakage of the SRAMs at TT (estimate)
      - 1,031.2 uW
-   * - Static IR drop on the worse rail
-     - 15.5 mV (2.21%)
+   * - Static IR drop over the sustained stream
+     - 19.6 mV (2.79%) on ``VSS``, 18.4 mV (2.63%) on ``VDD``
 
 Hand-off views
 --------------
@@ -559,13 +566,83 @@ hold. The two differ only in their clock-to-output arcs. The timing model
 writer takes each output's arc from its latest path, which for
 ``stamp_data`` runs from the reset synchronizer, so the hold model moves
 each output's tables to its earliest change. Reading either model alone for
-both analyses is wrong by up to 292 ps. The models carry no OCV derate,
-port budget or load, and the inputs are timed with the slew that the
-constraints' driving cells give, without their delay, so the engine applies
-its own derates, budgets and drivers. The kit has one set of extraction rules, so the slow and fast SPEF
-files hold the same extraction under two names. The SDC files are written
-as the timer read them on the final layout, and each port delay names the
-register clock pin nearest the mean arrival as its reference.
+both analyses is wrong by up to 319 ps at SS. The models carry no OCV derate,
+port budget or load, and the engine applies its own derates and budgets.
+The kit has one set of extraction rules, so the slow and fast SPEF files
+hold the same extraction under two names. The SDC files are written as the
+timer read them on the final layout, and each port delay names the register
+clock pin nearest the mean arrival as its reference.
+
+The models are fitted to the layout at the constraints' drivers and loads
+(a BUFx4 on every input, 4 fF on most outputs and 10 fF on ``cfg_ack`` and
+``cfg_rdata``). As the writer leaves them, they are up to 5 ps off the flat
+timing of the layout, either way. Liberty gives each pin one lumped
+capacitance, where the layout's port nets are resistive and have a range of
+capacitance, so the driver times differently into the model's pin. This
+matters most on ``core_clk``, whose pin carries 15.6 fF of wire and root
+buffer in the model, and it moves the clock at every register of the model. The writer also folds
+the block's own tree into scalar margins at one input slew. The views stage
+then times every port with a budget in the flat layout and in the unfitted
+models, and moves each setup, hold and clock-to-output arc by the
+difference at its port and edge, rounded up to the next 0.01 ps with at
+least 0.005 ps to spare. The moves, by interface, were these (positive
+where the unfitted model was kinder than the layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``prim_`` input setup
+     - +3.9 to +5.1
+     - +3.1 to +4.2
+     - +2.4 to +3.4
+   * - ``prim_`` input hold
+     - -3.4 to -1.7
+     - -3.3 to -1.9
+     - -3.3 to -1.6
+   * - ``prim_ready`` latest and earliest change
+     - -3.2, +5.0
+     - -3.1, +4.2
+     - -3.0, +3.7
+   * - ``stamp_ready`` setup and hold
+     - +0.1 to +1.1
+     - +0.1 to +1.1
+     - -0.3 to +1.1
+   * - ``stamp_`` outputs, latest and earliest change
+     - -3.6 to -3.3, +4.5 to +4.9
+     - -3.4 to -3.1, +3.5 to +4.1
+     - -3.3 to -3.0, +2.8 to +3.7
+   * - ``cfg_`` input setup and hold
+     - +3.3 to +3.8, -1.5 to -1.0
+     - +2.5 to +2.9, -1.8 to -1.4
+     - +1.9 to +2.2, -1.5 to -1.2
+   * - ``cfg_`` outputs, latest and earliest change
+     - -1.4 to -0.6, +2.6 to +3.3
+     - -1.6 to -0.9, +1.6 to +2.6
+     - -1.3 to -0.6, +1.0 to +1.9
+   * - ``scan_`` inputs, setup and hold
+     - 0.0 to +5.1, -2.8 to +2.1
+     - -0.7 to +4.2, -3.0 to +1.7
+     - -0.3 to +3.4, -2.5 to +1.1
+   * - ``scan_`` outputs, latest and earliest change
+     - -2.9 to -1.2, +3.2 to +4.9
+     - -3.0 to -1.5, +2.5 to +4.0
+     - -2.5 to -0.6, +1.4 to +3.2
+
+The fit holds at those drivers and loads. A different driver on ``core_clk``
+or ``cfg_clk`` moves the clock at the pin by a different amount, so the
+engine should time its own clock driver into the block against the same
+flat netlist and SPEF before it relies on the models within a picosecond.
+The arcs of the resets, which have a maximum delay but no budget, are left
+as written, and so are the clock tree arcs that report the insertion.
+
+``make check-views`` reads the views back. A model that is kinder than the
+flat layout at any port by any amount fails, and so does one that is more
+pessimistic by over 0.1 ps. On the release build every corner and interface
+read back between 0.0046 and 0.0156 ps on the safe side (runs/release_1_0_1.rst).
 
 At the final mix, 3.4% of the block's 63,317 cells are SLVT, 5.9% LVT and
 90.7% RVT, against the limits of at most 28% SLVT

@@ -599,9 +599,9 @@ The limit is 3% static drop on each rail at the workload's power, with
 so the budget is 21 mV of 0.7 V on each of VDD and VSS. We assume 30 mW for
 the standard cells, above a rough count of clock and data switching, plus
 8 x 1.5 = 12 mW for the macros. That is 42 mW, or 60 mA in each rail. Spread
-over the 20,950 um2 of core outside the macros, the cells draw about
-2 uA/um2, and we take twice that for the dense multiplier columns. A macro
-draws 2.1 mA.
+over the 20,950 um2 of the estimated core outside the macros, the cells
+draw about 2 uA/um2, and we take twice that for the dense multiplier
+columns. A macro draws 2.1 mA.
 
 The estimates below use sheet resistances of about 0.46 ohm a square on M5
 and 0.34 on M8, 6 to 17 ohm for a single via cut, and about ten cuts a level
@@ -645,6 +645,19 @@ sign-off analysis on the routed block, with each M9 strap fed only at its
 north and south ends, where the GPU's mesh joins it. The straps reach the
 die's edges because the abstract blocks M9 over the rest of the outline, so
 the mesh can join them only by abutment.
+
+The power for that analysis is the average over the testbench's sustained
+stream (from ``busy_from_ns`` to ``busy_to_ns`` of its workload run, about
+4.5 us), not over the whole run, most of which loads the tables with the
+core's gates shut. Over that window the routed block draws 70.36 mW, of
+which 33.65 mW in the standard cells and 36.71 mW in the SRAMs (Liberty
+plus the 1.5 mW a macro, an estimate), and the static drop is 19.6 mV
+(2.79%) on ``VSS`` and 18.4 mV (2.63%) on ``VDD``. The power is 1.7 times
+the 42 mW assumed above, since the cells draw 12% more and the SRAMs three
+times more, and the drop is 4.5 times the estimate over a macro. It leaves
+1.4 mV of the 21 mV. The engine's and the
+chip's grids must therefore fit within 0.2% of the supply on each rail, or
+the block's share must be set lower by a denser grid in a later release.
 
 Clock plan
 ----------

@@ -84,17 +84,17 @@ $(6_views_typical_slews_outputs): $(STAMP_DIR)/6_views_typical_slews
 $(6_views_fast_slews_outputs): $(STAMP_DIR)/6_views_fast_slews
 	$(call timed,6_views_fast_slews,VIEW=fast_slews $(OPENROAD) flow/views.tcl)
 
-6_views_slow_outputs := $(VIEW_DIR)/rrm_ss.raw.lib $(VIEW_DIR)/rrm_slow.spef
+6_views_slow_outputs := $(VIEW_DIR)/unfitted/rrm_ss.lib $(VIEW_DIR)/rrm_slow.spef
 6_views_slow_inputs := $(VIEW_INPUTS) $(6_views_slow_slews_outputs)
 $(6_views_slow_outputs) &: $(STAMP_DIR)/6_views_slow
 	$(call timed,6_views_slow,VIEW=slow $(OPENROAD) flow/views.tcl)
 
-6_views_typical_outputs := $(VIEW_DIR)/rrm_tt.raw.lib
+6_views_typical_outputs := $(VIEW_DIR)/unfitted/rrm_tt.lib
 6_views_typical_inputs := $(VIEW_INPUTS) $(6_views_typical_slews_outputs)
 $(6_views_typical_outputs): $(STAMP_DIR)/6_views_typical
 	$(call timed,6_views_typical,VIEW=typical $(OPENROAD) flow/views.tcl)
 
-6_views_fast_outputs := $(VIEW_DIR)/rrm_ff.raw.lib $(VIEW_DIR)/rrm_fast.spef
+6_views_fast_outputs := $(VIEW_DIR)/unfitted/rrm_ff.lib $(VIEW_DIR)/rrm_fast.spef
 6_views_fast_inputs := $(VIEW_INPUTS) $(6_views_fast_slews_outputs)
 $(6_views_fast_outputs) &: $(STAMP_DIR)/6_views_fast
 	$(call timed,6_views_fast,VIEW=fast $(OPENROAD) flow/views.tcl)
@@ -103,17 +103,17 @@ $(6_views_fast_outputs) &: $(STAMP_DIR)/6_views_fast
 # Each one takes its clock-to-output arcs from the earliest arrival at the
 # outputs, and the top reads it with read_liberty -min after the corner's
 # setup model.
-6_views_slow_min_outputs := $(VIEW_DIR)/rrm_ss_min.raw.lib
+6_views_slow_min_outputs := $(VIEW_DIR)/unfitted/rrm_ss_min.lib
 6_views_slow_min_inputs := $(VIEW_INPUTS) $(6_views_slow_slews_outputs)
 $(6_views_slow_min_outputs): $(STAMP_DIR)/6_views_slow_min
 	$(call timed,6_views_slow_min,VIEW=slow_min $(OPENROAD) flow/views.tcl)
 
-6_views_typical_min_outputs := $(VIEW_DIR)/rrm_tt_min.raw.lib
+6_views_typical_min_outputs := $(VIEW_DIR)/unfitted/rrm_tt_min.lib
 6_views_typical_min_inputs := $(VIEW_INPUTS) $(6_views_typical_slews_outputs)
 $(6_views_typical_min_outputs): $(STAMP_DIR)/6_views_typical_min
 	$(call timed,6_views_typical_min,VIEW=typical_min $(OPENROAD) flow/views.tcl)
 
-6_views_fast_min_outputs := $(VIEW_DIR)/rrm_ff_min.raw.lib
+6_views_fast_min_outputs := $(VIEW_DIR)/unfitted/rrm_ff_min.lib
 6_views_fast_min_inputs := $(VIEW_INPUTS) $(6_views_fast_slews_outputs)
 $(6_views_fast_min_outputs): $(STAMP_DIR)/6_views_fast_min
 	$(call timed,6_views_fast_min,VIEW=fast_min $(OPENROAD) flow/views.tcl)

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $root_dir/flow/back.tcl
 set view_dir $build_dir/views
-file mkdir $view_dir $report_dir
+file mkdir $view_dir $view_dir/unfitted $report_dir
 
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "abstract"}]
 array set liberty_tag {slow ss typical tt fast ff}
@@ -111,7 +111,7 @@ source $slews
 
 if {$view eq $corner} {
     report_stage_timing 6_views_$view
-    set liberty $view_dir/${design_name}_$liberty_tag($view).raw.lib
+    set liberty $view_dir/unfitted/${design_name}_$liberty_tag($view).lib
     write_timing_model -library_name ${design_name}_$liberty_tag($view) -cell_name $design_name $liberty
     mark_generated $liberty "/* Timing model of $design_name at [string toupper $liberty_tag($view)], written by make views */"
     exit
@@ -127,7 +127,7 @@ if {$view eq $corner} {
 # output's latest minus its earliest arrival. Its other arcs are kept,
 # since the hold checks at the inputs already come from the early analysis.
 set tag $liberty_tag($corner)_min
-set liberty $view_dir/${design_name}_$tag.raw.lib
+set liberty $view_dir/unfitted/${design_name}_$tag.lib
 write_timing_model -library_name ${design_name}_$tag -cell_name $design_name $liberty
 
 # Arrivals at the outputs without the derates, as write_timing_model

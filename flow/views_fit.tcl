@@ -145,7 +145,7 @@ close $handle
 
 # Raw models and both sessions
 foreach suffix [list $tag ${tag}_min] {
-    file copy -force $view_dir/${design_name}_$suffix.raw.lib $work_dir/${design_name}_$suffix.lib
+    file copy -force $view_dir/unfitted/${design_name}_$suffix.lib $work_dir/${design_name}_$suffix.lib
 }
 foreach session {flat model} {
     if {[catch {exec env FIT_STEP=$session VIEW=$corner sta -no_init -exit -threads $num_threads \

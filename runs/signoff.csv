@@ -11,7 +11,7 @@ rrm,exceptions,24
 rrm,hold_slack_ns,0.014464
 rrm,max_delays_ns,0.9
 rrm,period_ns,0.909
-rrm,power_mw,48.8712
+rrm,power_mw,70.3592
 rrm,setup_slack_ns,0.00507
 rrm,synth_cells,50916
 rrm,timed_endpoints,30360

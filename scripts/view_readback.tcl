@@ -271,6 +271,7 @@ if {$step eq "model"} {
         set kindest_name ""
         set harshest ""
         set harshest_name ""
+        set interfaces {}
         set misses {}
         foreach bit $bits {
             lassign $bit name direction
@@ -299,6 +300,7 @@ if {$step eq "model"} {
                 continue
             }
             set difference [expr {$model_slack - $flat_slack}]
+            dict lappend interfaces [lindex [split $name _] 0] $difference
             if {$kindest eq "" || $difference > $kindest} {
                 set kindest $difference
                 set kindest_name $name
@@ -317,6 +319,11 @@ if {$step eq "model"} {
         }
         foreach miss [lrange $misses 0 9] {
             puts "FAIL ${tag}_$check [lindex $miss 0]: [lindex $miss 1]"
+        }
+        foreach interface [lsort [dict keys $interfaces]] {
+            set differences [lsort -real [dict get $interfaces $interface]]
+            puts [format "NOTE %s_%s %s_: %d ports, model minus flat from %+.4f to %+.4f ps" $tag $check \
+                $interface [llength $differences] [lindex $differences 0] [lindex $differences end]]
         }
         if {$kindest ne ""} {
             set summary [format "%d ports timed, %d untimed on both, model minus flat from %+.4f ps at %s to %+.4f ps at %s" \
@@ -351,6 +358,8 @@ proc run_step {name tool args} {
             puts $line
             incr lines
             incr misses [expr {$verdict eq "FAIL"}]
+        } elseif {[string match "NOTE *" $line]} {
+            puts $line
         }
     }
     close $handle

@@ -14,40 +14,43 @@ its own clock.
 The picture is the finished block of the second full pass (commit 94ac872),
 without its supply and signal wires: four primitive buffer banks along the
 north edge, the column and row tables west of the second bank, the two
-output FIFO banks at the south edge, and the clock tree's routing.
+output FIFO banks at the south edge, and the clock tree's routing. Release
+1.0.1 rebuilds exactly that layout.
 
-## Release 1.0
+## Release 1.0.1
 
-Figures come from the second full pass (runs/second_full_pass.rst): the
-layout built by `make signoff` on 94ac872, its views written and sign-off
-run with `--record` on 001521b, then with `--release` on the same checkout
-with the pending list removed and the recorded runs/signoff.csv, as
-committed in 5fd4cb7. The RTL is frozen at commit b820a87 (doc/plan.rst,
-Floorplan). The release run gave **SIGNOFF PASS** (31 checks passed, 3 not
-applicable), and our own checks pass on the same layout, so rrm is signed
-off. A further `make signoff` from a clean checkout of the release commit
-has not been run yet (see Status).
+Release 1.0.1 keeps the layout of release 1.0 and corrects its hand-off.
+Power and IR drop are now judged over the bench's sustained stream, the
+timing models are fitted to the layout so that none is kinder than it, and
+the plan and integration notes give the final floorplan and supply straps.
 
-| Target | Specification | Measured | Run and commit |
+Figures come from build rel-b2, a `make signoff` from a clean checkout of
+1da361b with an empty build folder and eight threads, whose layout, netlist
+and unfitted models are identical to release 1.0's. Its sign-off run
+failed only the record of `power_mw` (the new window) and the comparison of
+the committed views (the fitted models were not yet committed). Both are
+corrected in the commit that follows 1da361b, and a clean-checkout `make
+signoff` of that commit has not run yet (see Status).
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, full-3, 001521b |
-| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, full-3, 001521b |
-| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | 11 of 11 runs pass on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught, the three survivors proved unobservable | full-3, 001521b; `make mutant-proofs`, b47133c |
-| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | +5.07 ps at SS, +155.3 ps at TT, +220.5 ps at FF in `func`; +578 ps or more in `shift` | full-3, 001521b |
-| Hold | not negative | +38.5 ps at SS, +24.9 ps at TT, +14.5 ps at FF in both modes | full-3, 001521b |
-| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 14.6 ps at SS, 12.7 ps at TT, 12.3 ps at FF, none of 442 port registers over | full-3, 001521b |
-| Clock pin slew at TT | at most 60 ps | 58.4 ps worst, none of 6,969 pins over, in both modes | full-3, 001521b |
-| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | skew 37.8, 29.1 and 29.4 ps at SS, TT and FF; insertion 308.8 ps at SS | full-3, 001521b |
-| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 63,317 placed with scan, tree, repair and taps | full-3, 94ac872 |
-| Outline | 4:1 die, at most 20,600 um2, 54% starting utilization | die 285.120 x 71.280 um (4.000:1, 20,323 um2), core 282.960 x 66.960 um, 54.3% at start and 61.3% final | full-3, 94ac872 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 3.4%, LVT 5.9%, RVT 90.7% of 63,317 cells | full-3, 94ac872 |
-| Leakage at TT, before and after recovery | recorded | 50.4 uW before recovery, 36.6 uW after it and 37.3 uW final (standard cells); SRAMs 1,031 uW by Liberty (estimate) | full-3, 94ac872 |
-| Power at the workload | recorded | 48.87 mW, of which 36.74 mW SRAMs (estimate) and 5.86 mW clock | full-3, 001521b |
-| Static IR drop per rail | at most 3% | 2.21% (15.5 mV) on VSS and 2.10% (14.7 mV) on VDD | full-3, 001521b |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, M7 the top signal layer | full-3, 94ac872 |
-| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | full-3, 001521b |
-| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built by `make views` and read back within 5.0 ps of the flat layout at every corner; LEF, Liberty and Vt mix committed in `views/` | full-3, 001521b |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | full-3, 001521b |
+| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, rel-b2 |
+| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, rel-b2 |
+| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | every run passes on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught, the three survivors proved unobservable | rel-b2; `make mutant-proofs`, b47133c |
+| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | +5.07 ps at SS, +155.3 ps at TT, +220.5 ps at FF in `func`; +578 ps or more in `shift` | rel-b2 |
+| Hold | not negative | +38.5 ps at SS, +24.9 ps at TT, +14.5 ps at FF in both modes | rel-b2 |
+| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 14.6 ps at SS | rel-b2 |
+| Clock pin slew at TT | at most 60 ps | 58.4 ps worst | rel-b2 |
+| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | see runs/release_1_0_1.rst | rel-b2 |
+| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 63,317 placed with scan, tree, repair and taps | rel-b2 |
+| Outline | 4:1 die, at most 20,600 um2, 54% starting utilization | die 285.120 x 71.280 um (4.000:1, 20,323 um2), core 282.960 x 66.960 um | rel-b2 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 3.4%, LVT 5.9%, RVT 90.7% of 63,317 cells (views/rrm_vt_mix.txt) | rel-b2 |
+| Power over the sustained stream | recorded | 70.36 mW, of which 33.65 mW standard cells (clock 7.70, sequential 11.45, combinational 14.51) and 36.71 mW SRAMs (estimate) | rel-b2 |
+| Static IR drop per rail, same window | at most 3% | 2.79% (19.6 mV) on VSS and 2.63% (18.4 mV) on VDD | rel-b2 |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 opens and shorts, wire 296,870 um | rel-b2 |
+| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | rel-b2 |
+| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | models fitted to the flat layout; read back never kinder than it and at most 0.1 ps more pessimistic, measured 0.0046 to 0.0156 ps (doc/integration.rst, Hand-off views) | rel-b2 |
+| Sign-off | SIGNOFF PASS | not yet for the release commit (see Status) | |
 
 SRAM timing and power rest on the kit's typical-only views, so figures on
 paths through the SRAMs and the power are estimates.
@@ -57,7 +60,8 @@ paths through the SRAMs and the power are estimates.
 Closed:
 - The specification (`doc/interface.rst`), the plan with its floorplan,
   power grid and clocking (`doc/plan.rst`), the review table, the
-  integration notes and the test plan.
+  integration notes and the test plan, with the floorplan, pins, macros
+  and supply straps given as built.
 - The Python reference model with its tests, and the four vector sets.
 - The full-size RTL, frozen at b820a87, with `STAMP_SAMPLES` fixed at 16.
 - The self-checking bench of eleven runs, written from the specification,
@@ -67,33 +71,29 @@ Closed:
 - The clock tree, built as copies of each clock gate at its registers under
   a trunk that stays common down to the gates, balanced by gate size and
   delay buffers (doc/plan.rst, Clock plan, and runs/clock_tree_trials.rst).
-  Hold repair now adds 3,138 buffers against 6,766 on the first pass.
 - A 4:1 die of 285.120 x 71.280 um, with the M9 supply straps running to
   its north and south edges.
 - Stages rebuild by the content of their inputs (runs/content_rebuilds.rst).
-- The ECO stage judges each round on its own extraction with the sign-off
-  constraints, sizes clock gates for clock pin slew and rebalances leaf
-  groups, and the finish stage mends the last setup misses by Vt.
-- Hand-off views with hold models beside the setup models, read back by
-  `make check-views`, which fails on a view with a pin, an arc or the hold
-  model's correction removed. Our own checks each fail on a bad input
+- Power and IR drop over the bench's sustained stream.
+- Hand-off models fitted to the flat layout at every corner, read back
+  one-sided by `make check-views`, which fails on a view with a pin, an arc
+  or the hold model's correction removed, or with one output's hold model
+  1 ps kinder than the layout. Our own checks each fail on a bad input
   (runs/own_check_cases.rst).
 
 Open, and not checked:
-- `make signoff` has not yet run once more from a clean checkout of the
-  release commit. The second pass's build began as a clean checkout of
-  9817c96, and its stages from the ECO on reran on later commits whose
-  scripts had changed (runs/second_full_pass.rst). The stages before the
-  ECO have the same inputs in the release commit, so a clean run of it
-  should rebuild the same layout, but that was not run.
+- The release commit has not yet had its own clean-checkout `make
+  signoff`. Build rel-b2 was the clean checkout of 1da361b; the commit after
+  it adds the fitted views and the new record, moves the unfitted models
+  into a folder of their own so that the views comparison sees only the
+  fitted ones, and adds a report line to the read-back.
+- The IR drop leaves the engine's and the chip's grids 1.4 mV (0.2%) on
+  VSS and 2.6 mV (0.37%) on VDD of the 3% limit (doc/integration.rst,
+  Power). The share for each level is not agreed yet.
 - The tree builds its gated clusters with gates sized down to delay early
   groups, and the ECO stage then sizes them up again for clock pin slew.
-  Keeping a floor on each gate's size by its cluster's load in the tree
-  itself would save that step. It is left as it is, since it needs a new
-  pass from the tree.
-- The power grid plan gives the block the whole 3% IR budget. The share
-  that the engine's and the chip's grids leave to the block is not set
-  yet (doc/integration.rst, Power).
+- Power recovery at the sustained workload has started
+  (runs/power_recovery.rst) and is not part of this release.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
 
