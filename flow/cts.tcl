@@ -198,7 +198,11 @@ proc net_driver {net} {
 }
 
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set delay_buffer BUFx12f_ASAP7_75t_L
+# A delay buffer in front of a gate drives one clock pin, and one in front
+# of registers a leaf of at most 16, so neither needs the trunk's 12x
+# buffer, whose 239 copies drew 1.9 mW at the workload on the 1.0 tree.
+set gate_delay_buffer BUFx4f_ASAP7_75t_L
+set leaf_delay_buffer BUFx6f_ASAP7_75t_L
 set balance_tolerance 6.0
 set balance_percentile 0.75
 set resize_rounds 3
@@ -244,9 +248,10 @@ for {set round 0} {$round < 10} {incr round} {
         }
         if {$offset > 0} continue
         if {$gated} {
-            lappend delays $driver [list "[$driver getName]/CLK"]
+            lappend delays $driver [list "[$driver getName]/CLK"] $gate_delay_buffer
         } else {
-            lappend delays [lindex $members 0 0] [lmap member $members {format "%s/CLK" [[lindex $member 0] getName]}]
+            lappend delays [lindex $members 0 0] [lmap member $members {format "%s/CLK" [[lindex $member 0] getName]}] \
+                $leaf_delay_buffer
         }
     }
     foreach {gate master} $resizes {
@@ -263,7 +268,7 @@ for {set round 0} {$round < 10} {incr round} {
     if {[llength $resizes] || [llength $splits]} {
         set delays {}
     }
-    foreach {anchor load_pins} $delays {
+    foreach {anchor load_pins delay_buffer} $delays {
         lassign [$anchor getLocation] x y
         insert_buffer -load_pins $load_pins -buffer_cell $delay_buffer \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -271,7 +276,7 @@ for {set round 0} {$round < 10} {incr round} {
         incr balance_count
     }
     set resized [expr {[llength $resizes] / 2}]
-    set inserted [expr {[llength $delays] / 2}]
+    set inserted [expr {[llength $delays] / 3}]
     utl::info FLW 103 "balancing round $round: $resized gates resized, [llength $splits] split, $inserted delay buffers added"
     if {!$resized && ![llength $splits] && !$inserted && $round > $resize_rounds} break
 }
@@ -481,7 +486,7 @@ for {set round 0} {$round < 16} {incr round} {
         set input [$buffer findITerm A]
         lassign [$buffer getLocation] x y
         insert_buffer -load_pins [list "[$buffer getName]/A"] \
-            -buffer_cell $delay_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_cell $gate_delay_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name sram_clock_delay_$delay_count -net_name sram_clock_delay_${delay_count}_net
         [$input getNet] setSigType CLOCK
         incr delay_count

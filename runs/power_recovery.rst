@@ -1,0 +1,246 @@
+Power recovery at the sustained workload
+=======================================
+
+Release 1.0.1 draws 33.65 mW in its standard cells over the bench's busy
+window (see *Release 1.0.1*), and the goal of the next release is
+at most 28.6 mW, 15% less, with every other figure kept. This record
+gives where that power goes and the first three attempts, judged at
+synthesis, placement or global route, and the one that held (attempt 2)
+also on a routed layout. The goal is open.
+
+Estimates at a stage
+--------------------
+
+Sign-off measures power only on the final layout, so ``make
+stage-power STAGE=<stage>`` estimates it on any stage's database. It
+writes the stage's netlist, runs the bench's workload on it in Verilator
+with the kit's cell models, dumps the activity over the busy window that
+an RTL run of the same workload prints, and reads that into OpenROAD at
+TT with the stage's parasitics (placement estimates up to the clock tree,
+global route estimates after global routing, and the extraction once
+routed). ``scripts/power_breakdown.tcl`` then groups the instances by
+kind of cell and by unit, and reads sign-off's own ``instances.tsv`` the
+same way. The estimate is not a sign-off figure. On the routed database
+of the 1.0 layout (before Vt recovery and the ECO) it gave 69.87 mW in
+all and 33.16 mW in the standard cells, against sign-off's 70.36 and
+33.65 mW on the final layout.
+
+Where the power goes
+--------------------
+
+On the routed 1.0 layout, by kind of cell (mW at TT over the busy
+window, estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Power (mW)
+   * - Flops
+     - 6,969
+     - 11.45
+   * - Other combinational logic (datapath and control)
+     - 43,108
+     - 9.29
+   * - Clock tree buffers, of which 239 delay buffers for balance
+     - 374
+     - 4.26
+   * - Buffers kept by the timing-driven global placement
+     - 7,728
+     - 4.09
+   * - Clock gates
+     - 683
+     - 2.90
+   * - Hold buffers
+     - 2,644
+     - 0.68
+   * - Port, repair and timing buffers
+     - 1,117
+     - 0.49
+   * - Standard cells in all
+     - 62,623
+     - 33.16
+
+The flops and the datapath are two thirds of it. Most flops draw 1.25 to
+3.5 uW, the power of a clock edge every cycle, since the workload keeps
+the pipeline full. About 1,700 of them draw 1.0 to 1.5 uW, which is a
+clock with data that does not change. By unit, the three ``rederive``
+columns take 4.6 to 5.0 mW each (multiplier columns and their registers),
+the three ``stamp_eval`` columns 2.3 to 2.4 mW each, the walker 3.3 mW
+and the primitive buffer's logic 2.2 mW.
+
+Attempt 1, placement repair buffers not kept
+-------------------------------------------
+
+The timing-driven global placement rebuffers every net during its first
+timing iteration, at an overflow of 0.63, and keeps the result: 7,765
+buffers (mostly BUFx2 in LVT), 4.1 mW at the workload, of which 1.4 mW is
+their own internal power. With ``-keep_resize_below_overflow 0`` the
+placer only weights nets by that repair. The repair after placement then
+added 1,773 buffers and could not close timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Setup WNS at SS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+   * - 1.0 (buffers kept)
+     - -8.4
+     - -255
+     - +14.1
+   * - Attempt 1
+     - -194.1
+     - -704,110
+     - +13.4
+
+The placer's buffers carry timing that the later repair does not find
+again, so this attempt was dropped at placement. At most their 1.4 mW of
+internal power was at stake, since the loads that they drive switch in
+any case.
+
+Attempt 2, small delay buffers in the tree
+------------------------------------------
+
+The tree balanced its leaf groups with 239 BUFx12f delay buffers, the
+trunk's own cell, in front of a single gate's clock pin or of a leaf of
+at most 16 registers. They drew 1.9 mW. The clock tree stage now takes
+BUFx4f in front of a gate and BUFx6f in front of registers. From the same
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 tree
+     - Attempt 2
+   * - Delay buffers
+     - 239
+     - 321
+   * - Their power at the clock tree stage (mW)
+     - 1.91
+     - 1.14
+   * - Trunk buffers' power at the clock tree stage (mW)
+     - 2.22
+     - 1.99
+   * - Leaf group means of ``core_clk`` at SS (ps)
+     - 286.9 to 309.7
+     - 284.4 to 309.1
+   * - Setup WNS and TNS at SS after global route (ps)
+     - -3.3, -31.8
+     - -2.7, -14.0
+   * - Hold at SS and FF after global route (ps)
+     - +28.0, +14.7
+     - +31.5, +14.6
+   * - Standard cells at global route (mW)
+     - 34.48
+     - 33.46
+
+That is 1.0 mW less at global route, with timing no worse. The smaller
+buffers give less delay each, so the balancing took 321 of them and did
+not settle within its ten rounds (five were still added in the last).
+
+The same build was then taken through detailed route, Vt recovery, the
+ECO and finish (run e2, stage by stage with the committed scripts and
+``NUM_THREADS=8``), and judged by sign-off's timing, clock, electrical,
+placement, routing, power and IR checks, which all passed, and by our own
+clock tree, Vt mix and leakage checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (rel-b2)
+     - Attempt 2 (e2)
+   * - Power over the busy window (mW)
+     - 70.36
+     - 69.35
+   * - Standard cells (mW)
+     - 33.65
+     - 32.64
+   * - Clock (mW)
+     - 7.70
+     - 6.67
+   * - IR drop, VSS
+     - 2.79%
+     - 2.71%
+   * - Setup at SS, TT, FF (ps)
+     - +5.07, +155.3, +220.5
+     - +5.23, +154.5, +218.3
+   * - Hold at SS, TT, FF (ps)
+     - +38.5, +24.9, +14.5
+     - +29.2, +21.6, +15.0
+   * - Port registers' skew at SS (ps)
+     - 14.6
+     - 26.4
+   * - Worst clock pin slew at TT (ps)
+     - 58.4
+     - 56.3
+   * - Register skew at SS, TT, FF (ps, own check)
+     - 37.8, 29.1, 29.4
+     - 41.3, 31.5, 29.9
+   * - Leakage at TT (uW, own check)
+     - 37.3
+     - 37.9
+   * - SLVT and RVT share
+     - 3.4%, 90.7%
+     - 3.6%, 90.0%
+
+Attempt 2 saves 1.01 mW (3.0%) of the 5.05 mW asked and keeps every limit,
+but its leakage is 0.6 uW above release 1.0.1's, which the goal does not
+allow, and its skews are nearer their limits. The extra 82 delay buffers
+are LVT, so the next pass takes them in RVT, which leaks less and gives
+more delay a buffer, so fewer are needed.
+
+Attempt 3, clock gates from synthesis
+-------------------------------------
+
+Yosys's ``clockgate`` pass, after ``opt_dff``, gates registers that share
+an enable. It found one group of at least 8 registers (63 flops), because
+the RTL already gates its enabled registers through its own 59 gates and
+the other registers have no enable. The 1,700 registers with steady data
+would need enables in the RTL, which a later pass can add where the power
+report shows them. The attempt was dropped at synthesis.
+
+Next
+----
+
+The two thirds in flops and datapath do not shrink without RTL enables.
+Grouped by register, the flops that draw 1.0 to 1.5 uW on the routed 1.0
+layout are mostly registers that hold a primitive or a tile while the
+pipeline works on it, clocked every cycle without a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Steady flops
+     - Of
+   * - ``u_walker.g_prefetch[].data``
+     - 431
+     - 464
+   * - ``u_track.g_stage[].stage_fields``
+     - 192
+     - 252
+   * - ``u_rederive.column_span`` (three columns)
+     - 96
+     - 96
+   * - ``u_walker.walk_rows`` and ``walk_columns``
+     - 126
+     - 126
+   * - ``u_rederive.area`` (three columns)
+     - 48
+     - 48
+   * - ``u_out.out_data`` and ``u_raster_pipe.record``
+     - 87
+     - 127
+
+Putting these behind clock gates on their load enables would save up to
+about 1.2 uW a flop, some 1.5 mW for the 1,200 or so above, less the
+gates' own power. Attempt 2 and such enables together still fall short of
+the 5 mW asked, so the clock network and the hold repair need more as
+well. Attempt 2 is committed after release 1.0.1, so a build of the
+current scripts gives run e2's layout, not the release's. The goal stays open until a routed layout with every 1.0.1 figure
+reaches it.
