@@ -191,8 +191,12 @@ clock tree, Vt mix and leakage checks:
 Attempt 2 saves 1.01 mW (3.0%) of the 5.05 mW asked and keeps every limit,
 but its leakage is 0.6 uW above release 1.0.1's, which the goal does not
 allow, and its skews are nearer their limits. The extra 82 delay buffers
-are LVT, so the next pass takes them in RVT, which leaks less and gives
-more delay a buffer, so fewer are needed.
+are LVT. The same tree with RVT delay buffers (run e2b) balanced worse,
+since each gives a larger step: the group means of ``core_clk`` at SS
+spread from 284.2 to 318.0 ps against 284.4 to 309.1 with LVT, and the
+run was stopped after the tree. A mix of sizes, or a floor on each gate's
+size by its cluster's load so that fewer groups need delay, is the next
+thing to try there.
 
 Attempt 3, clock gates from synthesis
 -------------------------------------

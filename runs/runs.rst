@@ -149,3 +149,53 @@ run that decided something is beside this table.
      - 0
      - 11,514
      - Second full pass
+   * - rebuild-1.0
+     - 353ed1d, clean checkout, stopped in Vt recovery
+     - detailed route
+     -
+     -
+     -
+     - 0
+     -
+     - 11,049 at placement
+     - Power recovery (stage estimates of the 1.0 layout)
+   * - rel-b2
+     - 1da361b, clean checkout
+     - sign-off run, failed record and rebuilt
+     - +5.07
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 11,514
+     - Release 1.0.1
+   * - power-1
+     - 1da361b with the placer's buffers not kept
+     - detailed placement
+     - -194.1
+     - -704,110
+     - +13.4
+     -
+     -
+     -
+     - Power recovery, attempt 1
+   * - e2
+     - 6d15df7's clock tree on rebuild-1.0's placement
+     - sign-off timing, clock, power and IR checks
+     - +5.23
+     - 0
+     - +15.0
+     -
+     -
+     -
+     - Power recovery, attempt 2
+   * - e2b
+     - 6d15df7 with RVT delay buffers, on rebuild-1.0's placement
+     - clock tree, stopped
+     - -5.7
+     - -28.0
+     - +10.4
+     -
+     -
+     -
+     - Power recovery, attempt 2

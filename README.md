@@ -137,9 +137,11 @@ sections that it reads. `NUM_THREADS` (default 8) pins the thread count,
 since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
 build. `make signoff` rebuilds everything from a clean checkout to GDS and
 the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
-checks. The first full pass took 2 h 59 min with eight threads, and the
-second 3 h 2 min of stage time up to the views while another build shared
-the machine. `make views-commit` copies the committed views into `views/`,
-`make check-views` and `check-views-case` read the views back, `make
+checks. Build rel-b2 took 1 h 46 min up to the sign-off run, and the
+sign-off run about 20 min more, with eight threads and other runs beside
+it. `make views-commit` copies the committed views into `views/`, `make
+check-views` and `check-views-case` read the views back, `make
 check-cases` runs our own checks on their bad inputs, and `make
-mutant-proofs` proves the surviving mutants.
+mutant-proofs` proves the surviving mutants. `make stage-power
+STAGE=<stage>` estimates the power of any stage's database at the bench's
+workload (runs/power_recovery.rst), which is no sign-off figure.
