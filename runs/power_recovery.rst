@@ -97,7 +97,11 @@ added 1,773 buffers and could not close timing:
      - +13.4
 
 The placer's buffers carry timing that the later repair does not find
-again, so this attempt was dropped at placement. At most their 1.4 mW of
+again, so this attempt was dropped at placement. A probe with the
+resizer's own power recovery (``repair_timing -recover_power 100`` on the
+1.0 placement) removed no buffer, downsized 3,468 cells for 0.2% of the
+cell area, and took the setup TNS at SS from -255 to -2,586 ps, so it was
+not pursued either. At most their 1.4 mW of
 internal power was at stake, since the loads that they drive switch in
 any case.
 
@@ -211,16 +215,20 @@ report shows them. The attempt was dropped at synthesis.
 Next
 ----
 
-The two thirds in flops and datapath do not shrink without RTL enables.
-Grouped by register, the flops that draw 1.0 to 1.5 uW on the routed 1.0
-layout are mostly registers that hold a primitive or a tile while the
-pipeline works on it, clocked every cycle without a gate:
+The two thirds in flops and datapath do not shrink by the flow alone, and
+most of the flops are already gated. The flops that draw 1.0 to 1.5 uW are
+mostly registers that load while the pipeline streams, such as the
+walker's prefetch registers (431 of 464 flops in that band). Their gate
+passed 2,494 of the window's 5,000 clock edges, and their data input,
+``buf_data``, toggled 2,532 times, so they are clocked about every other
+cycle at this workload and their master latch follows the buffer's head
+while the gate is shut. An RTL enable would take little more there.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Steady flops
+     - Flops at 1.0 to 1.5 uW
      - Of
    * - ``u_walker.g_prefetch[].data``
      - 431
@@ -234,17 +242,12 @@ pipeline works on it, clocked every cycle without a gate:
    * - ``u_walker.walk_rows`` and ``walk_columns``
      - 126
      - 126
-   * - ``u_rederive.area`` (three columns)
-     - 48
-     - 48
-   * - ``u_out.out_data`` and ``u_raster_pipe.record``
-     - 87
-     - 127
 
-Putting these behind clock gates on their load enables would save up to
-about 1.2 uW a flop, some 1.5 mW for the 1,200 or so above, less the
-gates' own power. Attempt 2 and such enables together still fall short of
-the 5 mW asked, so the clock network and the hold repair need more as
-well. Attempt 2 is committed after release 1.0.1, so a build of the
-current scripts gives run e2's layout, not the release's. The goal stays open until a routed layout with every 1.0.1 figure
-reaches it.
+What the flow can still take is in the clock network (6.7 mW after
+attempt 2), the placer's buffers (1.4 mW of their own) and the hold
+buffers (0.7 mW), well under the 4 mW still asked. Attempt 2 is committed
+after release 1.0.1, so a build of the current scripts gives run e2's
+layout, not the release's. The goal stays open: the next steps are a
+floor on each clock gate's size by its cluster's load, so that fewer
+groups need delay, delay buffers that keep release 1.0.1's leakage, and
+hold repair with the kit's delay cells.
