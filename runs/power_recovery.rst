@@ -63,9 +63,8 @@ window, estimate):
      - 33.16
 
 The flops and the datapath are two thirds of it. Most flops draw 1.25 to
-3.5 uW, the power of a clock edge every cycle, since the workload keeps
-the pipeline full. About 1,700 of them draw 1.0 to 1.5 uW, which is a
-clock with data that does not change. By unit, the three ``rederive``
+3.5 uW, since the workload keeps the pipeline full, and about 1,700 draw
+1.0 to 1.5 uW (see Next). By unit, the three ``rederive``
 columns take 4.6 to 5.0 mW each (multiplier columns and their registers),
 the three ``stamp_eval`` columns 2.3 to 2.4 mW each, the walker 3.3 mW
 and the primitive buffer's logic 2.2 mW.
@@ -208,9 +207,8 @@ Attempt 3, clock gates from synthesis
 Yosys's ``clockgate`` pass, after ``opt_dff``, gates registers that share
 an enable. It found one group of at least 8 registers (63 flops), because
 the RTL already gates its enabled registers through its own 59 gates and
-the other registers have no enable. The 1,700 registers with steady data
-would need enables in the RTL, which a later pass can add where the power
-report shows them. The attempt was dropped at synthesis.
+the other registers have no enable. The attempt was dropped at
+synthesis.
 
 Next
 ----
