@@ -4,9 +4,9 @@ Power recovery at the sustained workload
 Release 1.0.1 draws 33.65 mW in its standard cells over the bench's busy
 window (see *Release 1.0.1*), and the goal of the next release is
 at most 28.6 mW, 15% less, with every other figure kept. This record
-gives where that power goes and the first three attempts, judged at
-synthesis, placement or global route, and the one that held (attempt 2)
-also on a routed layout. The goal is open.
+gives where that power goes and the attempts so far, judged at
+synthesis, placement or global route, and attempt 2 also on a routed
+layout. The goal is open.
 
 Estimates at a stage
 --------------------
@@ -210,6 +210,40 @@ the RTL already gates its enabled registers through its own 59 gates and
 the other registers have no enable. The attempt was dropped at
 synthesis.
 
+Attempt 4, delay cells for hold at the tree
+-------------------------------------------
+
+Hold repair after the tree added about 2,050 BUFx2 cells, 0.66 mW at the
+clock tree stage. The kit's HB delay cells are in the don't-use list with
+the other xp67 cells, so the tree stage now frees them for its hold repair
+alone. On attempt 2's tree (run e4, from the same placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Attempt 2 (e2)
+     - Attempt 4 (e4)
+   * - Cells added by hold repair at the tree
+     - 2,069 BUFx2
+     - 1,482 HB4xp67 (RVT)
+   * - Hold buffers' power at the tree stage (mW)
+     - 0.66
+     - 0.35
+   * - Setup WNS and TNS at SS after global route (ps)
+     - -2.7, -14.0
+     - -2.7, -22.0
+   * - Hold at SS and FF after global route (ps)
+     - +31.5, +14.6
+     - +32.4, +15.0
+   * - Standard cells at global route (mW)
+     - 33.46
+     - 33.15
+
+Against the 1.0 tree that is 1.33 mW (3.9%) less at global route. The
+hold repairs of the later stages still use BUFx2, and e4 has not been
+routed in detail yet.
+
 Next
 ----
 
@@ -241,11 +275,12 @@ while the gate is shut. An RTL enable would take little more there.
      - 126
      - 126
 
-What the flow can still take is in the clock network (6.7 mW after
-attempt 2), the placer's buffers (1.4 mW of their own) and the hold
-buffers (0.7 mW), well under the 4 mW still asked. Attempt 2 is committed
-after release 1.0.1, so a build of the current scripts gives run e2's
-layout, not the release's. The goal stays open: the next steps are a
-floor on each clock gate's size by its cluster's load, so that fewer
-groups need delay, delay buffers that keep release 1.0.1's leakage, and
-hold repair with the kit's delay cells.
+What the flow can still take is in the clock network (6.6 mW after
+attempt 2), the placer's buffers (1.4 mW of their own) and the rest of
+the hold buffers, well under the 3.7 mW still asked after attempt 4.
+Attempts 2 and 4 are committed after release 1.0.1, so a build of the
+current scripts gives neither the release's layout nor a routed one that
+has been judged. The goal stays open: the next steps are the delay cells
+in the later hold repairs, a floor on each clock gate's size by its
+cluster's load, so that fewer groups need delay, and delay buffers that
+keep release 1.0.1's leakage.

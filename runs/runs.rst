@@ -199,3 +199,13 @@ run that decided something is beside this table.
      -
      -
      - Power recovery, attempt 2
+   * - e4
+     - 6d15df7 with delay cells for hold at the tree, on rebuild-1.0's placement
+     - global route
+     - -2.7
+     - -22.0
+     - +15.0
+     -
+     -
+     - 11,512
+     - Power recovery, attempt 4
