@@ -642,7 +642,8 @@ as written, and so are the clock tree arcs that report the insertion.
 ``make check-views`` reads the views back. A model that is kinder than the
 flat layout at any port by any amount fails, and so does one that is more
 pessimistic by over 0.1 ps. On the release build every corner and interface
-read back between 0.0046 and 0.0156 ps on the safe side (runs/release_1_0_1.rst).
+read back between 0.0046 and 0.0156 ps on the safe side (run record *Release
+1.0.1*).
 
 At the final mix, 3.4% of the block's 63,317 cells are SLVT, 5.9% LVT and
 90.7% RVT, against the limits of at most 28% SLVT

@@ -1,5 +1,5 @@
 Power recovery at the sustained workload
-=======================================
+========================================
 
 Release 1.0.1 draws 33.65 mW in its standard cells over the bench's busy
 window (see *Release 1.0.1*), and the goal of the next release is
@@ -70,7 +70,7 @@ the three ``stamp_eval`` columns 2.3 to 2.4 mW each, the walker 3.3 mW
 and the primitive buffer's logic 2.2 mW.
 
 Attempt 1, placement repair buffers not kept
--------------------------------------------
+--------------------------------------------
 
 The timing-driven global placement rebuffers every net during its first
 timing iteration, at an overflow of 0.63, and keeps the result: 7,765

@@ -24,33 +24,35 @@ Power and IR drop are now judged over the bench's sustained stream, the
 timing models are fitted to the layout so that none is kinder than it, and
 the plan and integration notes give the final floorplan and supply straps.
 
-Figures come from build rel-b2, a `make signoff` from a clean checkout of
-1da361b with an empty build folder and eight threads, whose layout, netlist
-and unfitted models are identical to release 1.0's. Its sign-off run
-failed only the record of `power_mw` (the new window) and the comparison of
-the committed views (the fitted models were not yet committed). Both are
-corrected in the commit that follows 1da361b, and a clean-checkout `make
-signoff` of that commit has not run yet (see Status).
+Release 1.0.1 is commit c58dbad. Its figures come from build rel-b3, a
+`make signoff` from a clean checkout of c58dbad with an empty build folder
+and eight threads (runs/release_1_0_1.rst). It gave **SIGNOFF PASS** (31
+passed, the lock check among them; frozen, antenna and levels not
+applicable), our own checks passed, and `signoff run --release` on the
+same build gave **SIGNOFF PASS** as well, with the release-only fault
+caught (faults 7 of 7). Every sign-off figure of rel-b3 equals that of
+rel-b2, the earlier clean build of 1da361b, whose layout and unfitted
+models are release 1.0's, byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, rel-b2 |
-| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, rel-b2 |
-| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | every run passes on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught, the three survivors proved unobservable | rel-b2; `make mutant-proofs`, b47133c |
-| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | +5.07 ps at SS, +155.3 ps at TT, +220.5 ps at FF in `func`; +578 ps or more in `shift` | rel-b2 |
-| Hold | not negative | +38.5 ps at SS, +24.9 ps at TT, +14.5 ps at FF in both modes | rel-b2 |
-| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 14.6 ps at SS | rel-b2 |
-| Clock pin slew at TT | at most 60 ps | 58.4 ps worst | rel-b2 |
-| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | see runs/release_1_0_1.rst | rel-b2 |
-| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 63,317 placed with scan, tree, repair and taps | rel-b2 |
-| Outline | 4:1 die, at most 20,600 um2, 54% starting utilization | die 285.120 x 71.280 um (4.000:1, 20,323 um2), core 282.960 x 66.960 um | rel-b2 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 3.4%, LVT 5.9%, RVT 90.7% of 63,317 cells (views/rrm_vt_mix.txt) | rel-b2 |
-| Power over the sustained stream | recorded | 70.36 mW, of which 33.65 mW standard cells (clock 7.70, sequential 11.45, combinational 14.51) and 36.71 mW SRAMs (estimate) | rel-b2 |
-| Static IR drop per rail, same window | at most 3% | 2.79% (19.6 mV) on VSS and 2.63% (18.4 mV) on VDD | rel-b2 |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 opens and shorts, wire 296,870 um | rel-b2 |
-| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | rel-b2 |
-| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | models fitted to the flat layout; read back never kinder than it and at most 0.1 ps more pessimistic, measured 0.0046 to 0.0156 ps (doc/integration.rst, Hand-off views) | rel-b2 |
-| Sign-off | SIGNOFF PASS | not yet for the release commit (see Status) | |
+| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, rel-b3 |
+| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, rel-b3 |
+| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | every run passes on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught, the three survivors proved unobservable | rel-b3; `make mutant-proofs`, b47133c |
+| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | +5.07 ps at SS, +155.3 ps at TT, +220.5 ps at FF in `func`; +578 ps or more in `shift` | rel-b3 |
+| Hold | not negative | +38.5 ps at SS, +24.9 ps at TT, +14.5 ps at FF in both modes | rel-b3 |
+| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 14.6 ps at SS | rel-b3 |
+| Clock pin slew at TT | at most 60 ps | 58.4 ps worst | rel-b3 |
+| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | skew 37.8, 29.1 and 29.4 ps at SS, TT and FF; insertion 308.8 ps at SS | rel-b3 |
+| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 63,317 placed with scan, tree, repair and taps | rel-b3 |
+| Outline | 4:1 die, at most 20,600 um2, 54% starting utilization | die 285.120 x 71.280 um (4.000:1, 20,323 um2), core 282.960 x 66.960 um | rel-b3 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 3.4%, LVT 5.9%, RVT 90.7% of 63,317 cells (views/rrm_vt_mix.txt) | rel-b3 |
+| Power over the sustained stream | recorded | 70.36 mW, of which 33.65 mW standard cells (clock 7.70, sequential 11.45, combinational 14.51) and 36.71 mW SRAMs (estimate) | rel-b3 |
+| Static IR drop per rail, same window | at most 3% | 2.79% (19.6 mV) on VSS and 2.63% (18.4 mV) on VDD | rel-b3 |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 opens and shorts, wire 296,870 um | rel-b3 |
+| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | rel-b3 |
+| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | models fitted to the flat layout; read back never kinder than it and at most 0.1 ps more pessimistic, measured 0.0046 to 0.0156 ps (doc/integration.rst, Hand-off views) | rel-b3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and SIGNOFF PASS with `--release` | rel-b3 |
 
 SRAM timing and power rest on the kit's typical-only views, so figures on
 paths through the SRAMs and the power are estimates.
@@ -74,6 +76,9 @@ Closed:
 - A 4:1 die of 285.120 x 71.280 um, with the M9 supply straps running to
   its north and south edges.
 - Stages rebuild by the content of their inputs (runs/content_rebuilds.rst).
+- Release 1.0.1: `make signoff` from a clean checkout of c58dbad gives
+  SIGNOFF PASS, our own checks pass, and so does `signoff run --release`
+  on that build, with runs/signoff.csv recorded from the same layout.
 - Power and IR drop over the bench's sustained stream.
 - Hand-off models fitted to the flat layout at every corner, read back
   one-sided by `make check-views`, which fails on a view with a pin, an arc
@@ -82,18 +87,20 @@ Closed:
   (runs/own_check_cases.rst).
 
 Open, and not checked:
-- The release commit has not yet had its own clean-checkout `make
-  signoff`. Build rel-b2 was the clean checkout of 1da361b; the commit after
-  it adds the fitted views and the new record, moves the unfitted models
-  into a folder of their own so that the views comparison sees only the
-  fitted ones, and adds a report line to the read-back.
+- Power recovery at the sustained workload (runs/power_recovery.rst). The
+  commits after the release (from ce0624b on) add a power estimate for any
+  stage, and two changes to the clock tree stage, smaller delay buffers and
+  the kit's delay cells for its hold repair. Together they save 1.33 mW of
+  the standard cells' power at global route, and the first also 1.01 mW on
+  a routed layout, but that layout's leakage is above the release's. So
+  `make signoff` on the current main builds a layout that is not release
+  1.0.1's and has not been signed off. Release 1.0.1 is built from
+  c58dbad.
 - The IR drop leaves the engine's and the chip's grids 1.4 mV (0.2%) on
   VSS and 2.6 mV (0.37%) on VDD of the 3% limit (doc/integration.rst,
   Power). The share for each level is not agreed yet.
 - The tree builds its gated clusters with gates sized down to delay early
   groups, and the ECO stage then sizes them up again for clock pin slew.
-- Power recovery at the sustained workload has started
-  (runs/power_recovery.rst) and is not part of this release.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
 
@@ -137,8 +144,8 @@ sections that it reads. `NUM_THREADS` (default 8) pins the thread count,
 since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
 build. `make signoff` rebuilds everything from a clean checkout to GDS and
 the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
-checks. Build rel-b2 took 1 h 46 min up to the sign-off run, and the
-sign-off run about 20 min more, with eight threads and other runs beside
+checks. Build rel-b3 took 1 h 39 min up to the sign-off run, and the
+sign-off run about 15 min more, with eight threads and other runs beside
 it. `make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
 check-cases` runs our own checks on their bad inputs, and `make
