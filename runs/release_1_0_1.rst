@@ -323,3 +323,13 @@ Figures of the README against rel-b3
    * - View read-back
      - within 5.0 ps either way, two-sided bound 10 ps
      - 0.0046 to 0.0156 ps on the safe side, never kinder, bound 0.1 ps
+
+Not checked
+-----------
+
+The read-back times the flat layout and the models the same way the fit
+does (port slacks by edge at the SDC's drivers and loads), in fresh
+sessions from the written files. So it catches a view that was changed,
+not rebuilt or not fitted, but a fault common to both methods would pass
+both. The fit holds at the SDC's drivers and loads only, and no other
+driver on the clock ports was tried.

@@ -96,6 +96,10 @@ Open, and not checked:
   `make signoff` on the current main builds a layout that is not release
   1.0.1's and has not been signed off. Release 1.0.1 is built from
   c58dbad.
+- The view read-back times the layout and the models the same way the fit
+  does, so a fault common to both would pass both, and the fit holds at
+  the constraints' drivers and loads only (runs/release_1_0_1.rst, Not
+  checked).
 - The IR drop leaves the engine's and the chip's grids 1.4 mV (0.2%) on
   VSS and 2.6 mV (0.37%) on VDD of the 3% limit (doc/integration.rst,
   Power). The share for each level is not agreed yet.
