@@ -24,6 +24,16 @@ proc open_stage {odb {stage_corners ""}} {
     set_placement_padding -global -left 1 -right 1
 }
 
+# Hold repair
+# The kit's delay cells are kept out of mapping and repair with the other
+# xp67 cells, but for hold they give the delay of several buffers in one
+# cell, at less power. Every hold repair frees them for itself alone.
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin $::hold_margin -verbose
+    set_dont_use $::dont_use_cells
+}
+
 # Wire estimates
 # The kit's clock estimate is 51 ohm/um, but the tree is routed mostly on
 # M5 at about 19, so the clock takes M5's values. M8 and M9 get the

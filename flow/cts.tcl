@@ -519,12 +519,7 @@ report_stage_timing 4_cts_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set buffers_before [llength [$block getInsts]]
-# The kit's delay cells are kept out of mapping and repair with the other
-# xp67 cells, but for hold they give the delay of several buffers in one
-# cell, at less power.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $dont_use_cells
+repair_hold
 set hold_report [open $report_dir/4_cts_hold_buffers.txt w]
 puts $hold_report "hold repair added [expr {[llength [$block getInsts]] - $buffers_before}] cells"
 close $hold_report

@@ -192,7 +192,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     # cloning and buffer removal.
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_hold
 
     # Placement of what changed
     # Cells that the repair left alone are locked, so that only new and

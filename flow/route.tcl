@@ -25,7 +25,7 @@ if {$route_step eq "global"} {
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_hold
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
