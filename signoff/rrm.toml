@@ -49,6 +49,13 @@ sources.VSS = [
     ["M9", 271.880, 0.800], ["M9", 271.880, 70.480]
 ]
 
+# Standard-cell power over the busy window: the power less the SRAMs'
+# estimate. Release 1.1 aims at 15% below release 1.0's 33.65 mW.
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
