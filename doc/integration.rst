@@ -339,9 +339,9 @@ Clock insertion
 The Liberty arcs count from the clock pins and include the block's own
 trees, so the engine balances its tree against them in the usual way. The
 table gives the arrival of the rising edge at the registers' clock pins,
-counted from the block's clock pin, on the final layout with its extraction
-and the 5% derates of the ``func`` constraints. The latest arrival is the
-insertion delay.
+counted from the block's clock pin, on the final layout of release 1.1
+with its extraction and the 5% derates of the ``func`` constraints (our
+clock tree check on build e5). The latest arrival is the insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -352,28 +352,28 @@ insertion delay.
      - Insertion (ps)
    * - ``core_clk``
      - SS
-     - 286.9
-     - 308.8
+     - 288.8
+     - 311.9
    * - ``core_clk``
      - TT
-     - 212.5
-     - 227.6
+     - 214.2
+     - 230.1
    * - ``core_clk``
      - FF
-     - 172.4
-     - 188.4
+     - 173.8
+     - 191.7
    * - ``cfg_clk``
      - SS
-     - 116.6
-     - 127.2
+     - 116.0
+     - 127.1
    * - ``cfg_clk``
      - TT
-     - 84.1
-     - 92.4
+     - 83.6
+     - 91.6
    * - ``cfg_clk``
      - FF
-     - 67.0
-     - 73.9
+     - 66.5
+     - 72.7
 
 Resets and bring-up
 -------------------
@@ -489,16 +489,17 @@ the typical corner). It is measured from the strap ends at the workload's
 power, with 1.5 mW for each SRAM. The drops of the engine's and the chip's
 grids, between the bumps and the strap ends, add to the block's own. The
 share of the 3% limit that the block takes is therefore its measured drop
-below, and the grids above must fit within the rest, which is 1.4 mV (0.2%)
-on ``VSS`` and 2.6 mV (0.37%) on ``VDD``.
+below, and the grids above must fit within the rest, which is 2.6 mV (0.37%)
+on ``VSS`` and 3.4 mV (0.48%) on ``VDD``.
 
 Power and drop come from the testbench's workload on the final netlist with
 its extraction, in ``func`` at the typical corner with ``core_clk`` at
 1.1 GHz. They average the workload's sustained stream, from its
 ``busy_from_ns`` to its ``busy_to_ns`` (18,081 to 22,626 ns of the gate-level
 run), and not the table loading before it, during which the core's clock
-gates are shut. Over the whole run the block averages only 48.87 mW, and a
+gates are shut. Over the whole run the block averages only 47.79 mW, and a
 grid sized for that would be short. Leakage is the static figure at TT.
+The figures are those of release 1.1 (build e5, run record *Release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -506,17 +507,17 @@ grid sized for that would be short. Leakage is the static figure at TT.
    * - Figure
      - Value
    * - Power over the sustained stream
-     - 70.36 mW
+     - 68.98 mW
    * - Of which the standard cells
-     - 33.65 mW (clock 7.70, sequential 11.45, combinational 14.51)
+     - 32.27 mW (clock 6.68, sequential 11.46, combinational 14.13)
    * - Of which the eight SRAMs (estimate)
      - 36.71 mW
    * - Leakage of the standard cells at TT, at the final Vt mix
-     - 37.3 uW
+     - 36.8 uW
    * - Leakage of the SRAMs at TT (estimate)
      - 1,031.2 uW
    * - Static IR drop over the sustained stream
-     - 19.6 mV (2.79%) on ``VSS``, 18.4 mV (2.63%) on ``VDD``
+     - 18.4 mV (2.63%) on ``VSS``, 17.6 mV (2.52%) on ``VDD``
 
 Hand-off views
 --------------
@@ -575,8 +576,8 @@ clock pin nearest the mean arrival as its reference.
 
 The models are fitted to the layout at the constraints' drivers and loads
 (a BUFx4 on every input, 4 fF on most outputs and 10 fF on ``cfg_ack`` and
-``cfg_rdata``). As the writer leaves them, they are up to 5 ps off the flat
-timing of the layout, either way. Liberty gives each pin one lumped
+``cfg_rdata``). As the writer leaves them, they are up to 5.5 ps off the
+flat timing of the layout, either way. Liberty gives each pin one lumped
 capacitance, where the layout's port nets are resistive and have a range of
 capacitance, so the driver times differently into the model's pin. This
 matters most on ``core_clk``, whose pin carries 15.6 fF of wire and root
@@ -585,8 +586,9 @@ the block's own tree into scalar margins at one input slew. The views stage
 then times every port with a budget in the flat layout and in the unfitted
 models, and moves each setup, hold and clock-to-output arc by the
 difference at its port and edge, rounded up to the next 0.01 ps with at
-least 0.005 ps to spare. The moves, by interface, were these (positive
-where the unfitted model was kinder than the layout):
+least 0.005 ps to spare. On the release 1.1 layout the moves, by
+interface, were these (``reports/6_views_<corner>_fit.txt`` of build e5,
+positive where the unfitted model was kinder than the layout):
 
 .. list-table::
    :header-rows: 1
@@ -596,57 +598,80 @@ where the unfitted model was kinder than the layout):
      - TT (ps)
      - FF (ps)
    * - ``prim_`` input setup
-     - +3.9 to +5.1
-     - +3.1 to +4.2
-     - +2.4 to +3.4
+     - +4.4 to +5.3
+     - +3.8 to +4.6
+     - +3.0 to +3.7
    * - ``prim_`` input hold
-     - -3.4 to -1.7
-     - -3.3 to -1.9
-     - -3.3 to -1.6
+     - -3.9 to -1.9
+     - -3.8 to -2.6
+     - -3.7 to -2.1
    * - ``prim_ready`` latest and earliest change
-     - -3.2, +5.0
-     - -3.1, +4.2
-     - -3.0, +3.7
+     - -3.6, +5.4 to +5.5
+     - -3.5, +4.5 to +4.6
+     - -3.3, +4.0
    * - ``stamp_ready`` setup and hold
-     - +0.1 to +1.1
-     - +0.1 to +1.1
-     - -0.3 to +1.1
+     - +0.3 to +1.4, +0.7 to +0.8
+     - +0.5 to +1.4, -0.3 to +0.6
+     - +0.1 to +0.9, -0.1 to +0.7
    * - ``stamp_`` outputs, latest and earliest change
-     - -3.6 to -3.3, +4.5 to +4.9
-     - -3.4 to -3.1, +3.5 to +4.1
-     - -3.3 to -3.0, +2.8 to +3.7
+     - -4.0 to -3.7, +4.8 to +5.4
+     - -3.9 to -3.5, +4.0 to +4.6
+     - -3.7 to -3.3, +3.1 to +4.0
    * - ``cfg_`` input setup and hold
-     - +3.3 to +3.8, -1.5 to -1.0
-     - +2.5 to +2.9, -1.8 to -1.4
-     - +1.9 to +2.2, -1.5 to -1.2
+     - +3.3 to +3.8, -1.4 to -0.8
+     - +2.5 to +2.9, -1.8 to -1.3
+     - +1.8 to +2.2, -1.5 to -1.1
    * - ``cfg_`` outputs, latest and earliest change
-     - -1.4 to -0.6, +2.6 to +3.3
-     - -1.6 to -0.9, +1.6 to +2.6
-     - -1.3 to -0.6, +1.0 to +1.9
+     - -1.4 to -0.5, +2.5 to +3.3
+     - -1.6 to -0.7, +1.4 to +2.6
+     - -1.3 to -0.4, +0.9 to +1.9
    * - ``scan_`` inputs, setup and hold
-     - 0.0 to +5.1, -2.8 to +2.1
-     - -0.7 to +4.2, -3.0 to +1.7
-     - -0.3 to +3.4, -2.5 to +1.1
+     - +0.2 to +5.3, -3.0 to +2.0
+     - -0.3 to +4.6, -3.4 to +1.4
+     - -0.3 to +3.6, -2.8 to +1.0
    * - ``scan_`` outputs, latest and earliest change
-     - -2.9 to -1.2, +3.2 to +4.9
-     - -3.0 to -1.5, +2.5 to +4.0
-     - -2.5 to -0.6, +1.4 to +3.2
+     - -3.1 to -1.4, +3.5 to +5.2
+     - -3.4 to -1.8, +2.7 to +4.5
+     - -2.7 to -0.9, +1.7 to +3.5
 
 The fit holds at those drivers and loads. A different driver on ``core_clk``
-or ``cfg_clk`` moves the clock at the pin by a different amount, so the
-engine should time its own clock driver into the block against the same
-flat netlist and SPEF before it relies on the models within a picosecond.
+or ``cfg_clk`` moves the clock at the pin by a different amount. A
+read-back of the e5 views with BUFx16f_ASAP7_75t_R on both clock pins, and
+the constraints otherwise unchanged (a trial, not committed), found the
+models kinder than the flat layout on every port, by up to these amounts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Input setup
+     - 4.6
+     - 1.5
+     - 0.6
+   * - Output earliest change (hold at the engine)
+     - 6.1
+     - 3.0
+     - 1.1
+
+Input hold and output latest change were more pessimistic than the
+layout there, by 0.7 to 7.9 ps. So the models are safe only for a clock
+driver like the constraints' BUFx4_ASAP7_75t_R. With a stronger one the
+engine must keep those amounts as margin, or time its own clock driver
+into the block against the flat netlist and SPEF.
 The arcs of the resets, which have a maximum delay but no budget, are left
 as written, and so are the clock tree arcs that report the insertion.
 
 ``make check-views`` reads the views back. A model that is kinder than the
 flat layout at any port by any amount fails, and so does one that is more
-pessimistic by over 0.1 ps. On the release build every corner and interface
-read back between 0.0046 and 0.0156 ps on the safe side (run record *Release
-1.0.1*).
+pessimistic by over 0.1 ps. On build e5 every corner and interface read
+back between 0.0049 and 0.0154 ps on the safe side (run record *Release
+1.1*).
 
-At the final mix, 3.4% of the block's 63,317 cells are SLVT, 5.9% LVT and
-90.7% RVT, against the limits of at most 28% SLVT
+At the final mix, 3.5% of the block's 62,510 cells are SLVT, 6.2% LVT and
+90.3% RVT, against the limits of at most 28% SLVT
 and at least 30% RVT.
 
 What the figures rest on

@@ -649,15 +649,17 @@ the mesh can join them only by abutment.
 The power for that analysis is the average over the testbench's sustained
 stream (from ``busy_from_ns`` to ``busy_to_ns`` of its workload run, about
 4.5 us), not over the whole run, most of which loads the tables with the
-core's gates shut. Over that window the routed block draws 70.36 mW, of
-which 33.65 mW in the standard cells and 36.71 mW in the SRAMs (Liberty
-plus the 1.5 mW a macro, an estimate), and the static drop is 19.6 mV
-(2.79%) on ``VSS`` and 18.4 mV (2.63%) on ``VDD``. The power is 1.7 times
-the 42 mW assumed above, since the cells draw 12% more and the SRAMs three
-times more, and the drop is 4.5 times the estimate over a macro. It leaves
-1.4 mV of the 21 mV. The engine's and the
-chip's grids must therefore fit within 0.2% of the supply on each rail, or
-the block's share must be set lower by a denser grid in a later release.
+core's gates shut. Over that window the routed block of release 1.1
+draws 68.98 mW, of which 32.27 mW in the standard cells and 36.71 mW in the
+SRAMs (Liberty plus the 1.5 mW a macro, an estimate), and the static drop
+is 18.4 mV (2.63%) on ``VSS`` and 17.6 mV (2.52%) on ``VDD`` (build e5, run
+record *Release 1.1*; release 1.0.1 drew 70.36 mW and dropped 19.6 mV on
+``VSS``). The power is 1.6 times the 42 mW assumed above, since the cells
+draw 8% more and the SRAMs three times more, and the drop is 4.2 times the
+estimate over a macro. It leaves 2.6 mV of the 21 mV on ``VSS`` and 3.4 mV
+on ``VDD``. The engine's and the chip's grids must therefore fit within
+0.37% of the supply on ``VSS`` and 0.48% on ``VDD``, or the block's share
+must be set lower by a denser grid in a later release.
 
 Clock plan
 ----------
@@ -699,8 +701,16 @@ to the gates:
   gate, and the halves are resized for two more rounds. On the final
   placement 128 groups of ``core_clk`` and one of ``cfg_clk`` were split,
   which brings the gates to 683. A group still early after that, or one
-  without a gate, gets a 12x delay buffer in front of its gate or of its
-  registers per round.
+  without a gate, gets a delay buffer in front of its gate (``BUFx4f`` in
+  LVT) or of its registers (``BUFx6f`` in LVT) per round. Release 1.0
+  used the trunk's 12x buffer there; the smaller ones give less delay
+  each but draw less. Release 1.1 has 321 of them against 239, and its
+  clock network draws 1.0 mW less (run record *Power recovery at the
+  sustained workload*, attempts 2 and 5).
+* Hold repair after the tree, and at global route and in the ECO, may use
+  the kit's HB delay cells, which the rest of the flow keeps out. Release
+  1.1 has 2,316 hold cells, 1,936 of them ``HB4xp67`` in RVT, against
+  3,138 hold buffers in release 1.0.1.
 * The SRAM clock pins are taken off before the tree is built and hung on the
   trunk afterwards, each through a buffer beside its pin, on the leaf net
   that brings it within 10 ps of the registers' mean. Otherwise the builder
@@ -712,7 +722,8 @@ registers, and with every register one gate below a common trunk the port
 registers along both long edges stay within the skew limit of that mean.
 On the first pass's placement the trunk and the balancing gave an estimated
 insertion of about 310 ps at SS against the first pass's 421 ps, and the
-final layout measures 308.8 ps.
+final layout of release 1.1 measures 311.9 ps (308.8 ps in 1.0.1), with a
+register skew of 41.3 ps at SS against the limit of 45.5.
 
 ``cfg_clk`` enters at the west edge and stays at the west end. It clocks
 only the bridge (its captured fields, its request and acknowledge flops, its

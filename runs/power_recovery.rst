@@ -2,11 +2,12 @@ Power recovery at the sustained workload
 ========================================
 
 Release 1.0.1 draws 33.65 mW in its standard cells over the bench's busy
-window (see *Release 1.0.1*), and the goal of the next release is
-at most 28.6 mW, 15% less, with every other figure kept. This record
-gives where that power goes and the attempts so far, judged at
-synthesis, placement or global route, and attempt 2 also on a routed
-layout. The goal is open.
+window (see *Release 1.0.1*), and the goal of release 1.1 was at most
+28.6 mW, 15% less, with every other figure kept. This record gives where
+that power goes and the five attempts, judged at synthesis, placement or
+global route, and attempts 2 and 5 also on routed layouts. Release 1.1
+takes attempts 2, 4 and 5 together, at 32.27 mW (4.1% less), and the goal
+stays open in ``signoff/pending``.
 
 Estimates at a stage
 --------------------
@@ -241,11 +242,190 @@ alone. On attempt 2's tree (run e4, from the same placement):
      - 33.15
 
 Against the 1.0 tree that is 1.33 mW (3.9%) less at global route. The
-hold repairs of the later stages still use BUFx2, and e4 has not been
-routed in detail yet.
+hold repairs of the later stages still used BUFx2 there, and attempt 5
+carries the delay cells to them and routes the result.
 
-Next
-----
+Attempt 5, delay cells in every hold repair
+-------------------------------------------
+
+The hold repairs at global route and in the ECO also take the kit's HB
+delay cells now, through one procedure that the stages share
+(``repair_hold`` in ``flow/back.tcl``), 8894008. Build e5 is that commit
+run by ``make signoff`` from attempt 4's placement and a clock tree
+equal to e4's byte for byte, with ``NUM_THREADS=8``. Global route added
+136 hold cells and the ECO's two rounds 100, against about 2,050 BUFx2
+at release 1.0.1's tree alone. The final layout holds 1,936 HB4xp67 and
+no hold BUFx2, and it routed with no violation.
+
+Its sign-off run passed every check but ``rebuilt``, which compared the
+new views with the committed ones of 1.0.1. Our own checks all passed,
+and so did the view read-back and its four bad cases. By sign-off's
+groups, from its ``power/instances.tsv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (rel-b3)
+     - Attempt 5 (e5)
+   * - Standard cells over the busy window (mW)
+     - 33.65
+     - 32.27
+   * - Clock, sequential, combinational (mW)
+     - 7.70, 11.45, 14.51
+     - 6.68, 11.46, 14.13
+   * - IR drop, VSS and VDD
+     - 2.79%, 2.63%
+     - 2.63%, 2.52%
+   * - Setup at SS, TT, FF in ``func`` (ps)
+     - +5.07, +155.3, +220.5
+     - +5.56, +150.7, +217.8
+   * - Hold at SS, TT, FF (ps)
+     - +38.5, +24.9, +14.5
+     - +33.2, +25.1, +9.9
+   * - Port registers' skew at SS (ps)
+     - 14.6
+     - 24.2
+   * - Worst clock pin slew at TT (ps)
+     - 58.4
+     - 59.3
+   * - Register skew at SS, TT, FF (ps, own check)
+     - 37.8, 29.1, 29.4
+     - 41.3, 31.7, 32.9
+   * - Insertion of ``core_clk`` at SS (ps, own check)
+     - 308.8
+     - 311.9
+   * - Leakage at TT, standard cells (uW, own check)
+     - 37.3
+     - 36.8
+   * - SLVT and RVT share
+     - 3.4%, 90.7%
+     - 3.5%, 90.3%
+   * - Cell area (um2) and wire length (um)
+     - 8,617.0 and 296,874
+     - 8,581.6 and 294,167
+
+Every figure stays within its limit, and the leakage is 0.5 uW below
+release 1.0.1's (the Vt recovery took e5 from 49.0 to 36.1 uW before the
+ECO). Hold at FF (9.9 ps), the clock pin slew (0.7 ps from its limit) and
+the skews are nearer their limits than in 1.0.1, but all pass.
+
+Before and after
+----------------
+
+Sign-off's instance table of rel-b3 and e5, grouped by ``tclsh
+scripts/power_breakdown.tcl -compare`` with the units table of a ``make
+stage-power STAGE=6_final`` run on each layout (mW at TT over the busy
+window; the SRAMs at their Liberty power, without the 1.5 mW a macro that
+sign-off adds):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - rel-b3
+     - e5
+     - Change
+     - Cells
+   * - Clock tree buffers and inverters
+     - 4.791
+     - 3.795
+     - -0.997
+     - +81
+   * - Clock gates
+     - 2.904
+     - 2.885
+     - -0.019
+     - 0
+   * - Flops
+     - 11.445
+     - 11.461
+     - +0.016
+     - 0
+   * - Hold buffers and delay cells
+     - 0.789
+     - 0.429
+     - -0.360
+     - -822
+   * - Placement repair buffers
+     - 4.009
+     - 4.001
+     - -0.008
+     - +5
+   * - Port, design and timing repair buffers
+     - 0.480
+     - 0.471
+     - -0.009
+     - -71
+   * - Other combinational logic
+     - 9.231
+     - 9.231
+     - 0.000
+     - -417
+   * - Standard cells
+     - 33.651
+     - 32.272
+     - -1.378 (-4.1%)
+     -
+
+By unit, with each unit's SRAMs (the units without SRAMs change by the
+same amounts as their standard cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - rel-b3
+     - e5
+     - Change
+   * - ``u_prim_buffer`` (four SRAM banks)
+     - 14.435
+     - 14.272
+     - -0.162
+   * - ``u_raster_pipe.u_out`` (two SRAM banks)
+     - 6.529
+     - 6.527
+     - -0.003
+   * - ``u_col_table`` and ``u_row_table`` (one SRAM each)
+     - 6.254
+     - 6.247
+     - -0.007
+   * - ``u_raster_pipe.g_edge[0..2].u_rederive``
+     - 14.579
+     - 14.016
+     - -0.565
+   * - ``u_raster_pipe.g_edge[0..2].u_eval``
+     - 7.179
+     - 7.100
+     - -0.079
+   * - ``u_raster_pipe.u_walker``
+     - 3.488
+     - 3.260
+     - -0.227
+   * - ``u_raster_pipe`` own registers
+     - 3.620
+     - 3.573
+     - -0.047
+   * - ``u_raster_pipe.u_track``
+     - 0.842
+     - 0.759
+     - -0.083
+   * - Register port, loader, input, step, merge and the rest
+     - 1.434
+     - 1.227
+     - -0.207
+
+The largest changes are in the three re-derivation columns (-0.57 mW),
+the walker (-0.23 mW) and the primitive buffer (-0.16 mW). The table's
+rules are printed with it by ``power_breakdown.tcl``.
+
+Where the goal stands
+---------------------
+
+Five attempts, each judged at the stage where it acts, give 1.38 mW of
+the 5.05 mW asked, and the goal is listed in ``signoff/pending`` with that
+figure. What limits it:
+
 
 The two thirds in flops and datapath do not shrink by the flow alone, and
 most of the flops are already gated. The flops that draw 1.0 to 1.5 uW are
@@ -275,12 +455,11 @@ while the gate is shut. An RTL enable would take little more there.
      - 126
      - 126
 
-What the flow can still take is in the clock network (6.6 mW after
-attempt 2), the placer's buffers (1.4 mW of their own) and the rest of
-the hold buffers, well under the 3.7 mW still asked after attempt 4.
-Attempts 2 and 4 are committed after release 1.0.1, so a build of the
-current scripts gives neither the release's layout nor a routed one that
-has been judged. The goal stays open: the next steps are the delay cells
-in the later hold repairs, a floor on each clock gate's size by its
-cluster's load, so that fewer groups need delay, and delay buffers that
-keep release 1.0.1's leakage.
+What the flow can still take is in the clock network (6.7 mW in e5), the
+placer's buffers (1.4 mW of their own, which attempt 1 showed carry timing
+that the later repair does not find again) and the rest of the hold cells
+(0.43 mW), well under the 3.7 mW still asked. A floor on each clock gate's
+size by its cluster's load, so that fewer groups need delay, is the flow
+step left. The rest of the 28.6 mW would need RTL changes to the flops'
+and the datapath's activity, which this workload keeps busy, and those
+were not made for this release.

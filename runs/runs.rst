@@ -209,3 +209,13 @@ run that decided something is beside this table.
      -
      - 11,512
      - Power recovery, attempt 4
+   * - e5
+     - 8894008 on e4's placement
+     - sign-off (all but the views' comparison)
+     - +5.56
+     - 0
+     - +9.9
+     -
+     - 0
+     - 11,575
+     - Power recovery, attempt 5
