@@ -59,8 +59,15 @@ shift and its broken-chain case, four-state reset on the RTL and the
 final netlist, utilization, Vt mix, leakage and clock tree), and so did
 ``make check-views``, between 0.0049 and 0.0154 ps on the safe side at
 every corner and interface, and ``make check-views-case``, which failed
-each of its four bad views as expected. ``make views-commit`` then copied
-the fitted views (the LEF came out unchanged), and ``signoff run
+each of its four bad views as expected. ``make check-cases`` on the same
+build caught all seven bad inputs of our own checks, for example:
+
+.. code-block:: text
+
+   CAUGHT leakage: FAIL leakage: final not below the recorded figure before recovery, 36.8 uW against 4.9 uW
+   CAUGHT clock_tree: FAIL clock_tree: core_clk at fast, insertion 491.0 ps (limit 409.1)
+
+``make views-commit`` then copied the fitted views (the LEF came out unchanged), and ``signoff run
 signoff/rrm.toml --only size,slack,power,routing,goals --record`` and
 ``--only placement --record`` renewed ``runs/signoff.csv``. The goal
 printed there:
@@ -76,11 +83,91 @@ configuration without ``from_ns`` and ``to_ns``, not committed), e5 draws
 The release build
 -----------------
 
-A ``make signoff`` from a clean checkout of 4197ef8, with an empty build
-folder and ``NUM_THREADS=8``, is recorded here once it has run.
+rel-11 is a clean checkout of 4197ef8, with an empty build folder and
+``NUM_THREADS=8``, built by ``make -j4 signoff`` in a folder where the
+lock check had its locked files to compare. Its placement, clock tree,
+routed, Vt-recovered, ECO and final databases are equal byte for byte to
+e5's, and so are its Liberty views, LEF and Vt mix report (the SPEF
+copies differ in their date line, and the GDS in its header). Every
+figure of its sign-off report equals e5's but the RTL simulation's run
+time. Its sign-off run gave:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail std_cell_power_mw: 32.272 (at most 28.6) [open: 32.27 mW over the busy window at release 1.1 ...]
+   PASS  faults       6 of 6 items passed, 124 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN rrm (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, levels
+
+Our own checks all passed: scan shift and its broken-chain case,
+four-state reset on the RTL and the final netlist, utilization, Vt mix
+(SLVT 3.5%, RVT 90.3%), leakage (36.8 uW at TT), clock tree (skew 41.3 ps
+at SS, insertion 311.9 ps) and the view read-back, between 0.0049 and
+0.0154 ps on the safe side at every corner and interface. ``make
+check-views-case`` failed each of its four bad views, with this line in
+the new case's log:
+
+.. code-block:: text
+
+   FAIL ff_output_min prim_ready: model 275.3386 ps, flat 274.3515 ps, kinder by 0.9871 ps
+
+``signoff run signoff/rrm.toml --release`` on the same build caught every
+planted fault, the release-only one too, and failed on the open goal
+alone, since a release allows no pending row:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 192 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL rrm (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+So release 1.1 is not signed off at its power goal. It is released under
+the rule that a goal missed by three well-founded attempts is listed as
+pending, with the best layout that keeps every figure of 1.0.1.
+
+Stage times of rel-11, in seconds (the machine also ran a CI trial and
+own checks on e5 beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - Synthesis and its database
+     - 54
+   * - Floorplan
+     - 44
+   * - Global placement
+     - 189
+   * - Placement
+     - 131
+   * - Clock tree
+     - 596
+   * - Global route
+     - 373
+   * - Detailed route
+     - 571
+   * - Vt recovery
+     - 702
+   * - ECO
+     - 1,014
+   * - Finish
+     - 193
+   * - Extraction, views and fits (make -j4)
+     - about 190
+   * - Up to the sign-off run
+     - 4,059 (1 h 8 min)
+   * - Sign-off run
+     - about 720
 
 Figures of the README against release 1.0.1
 -------------------------------------------
+
+rel-11's figures equal e5's, which the table gives.
 
 .. list-table::
    :header-rows: 1

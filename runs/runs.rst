@@ -219,3 +219,13 @@ run that decided something is beside this table.
      - 0
      - 11,575
      - Power recovery, attempt 5
+   * - rel-11
+     - 4197ef8, clean checkout
+     - sign-off, SIGNOFF OPEN (power goal)
+     - +5.56
+     - 0
+     - +9.9
+     -
+     - 0
+     - 11,575
+     - Release 1.1

@@ -28,33 +28,37 @@ Each release builds with `make signoff` from a clean checkout of its commit
 
 ## Release 1.1
 
-Release 1.1 is commit 4197ef8. Its figures come from build e5 of 8894008,
-whose flow equals 4197ef8's (runs/power_recovery.rst, attempt 5). Its
-sign-off run passed every check but the comparison of the views with
-those of 1.0.1, which 4197ef8 then committed.
-The clean-checkout build of 4197ef8 itself is recorded in
-runs/release_1_1.rst once it has run.
+Release 1.1 is commit 4197ef8. Its figures come from build rel-11, a
+`make signoff` from a clean checkout of 4197ef8 with an empty build folder
+and eight threads (runs/release_1_1.rst). Every database and view of
+rel-11 equals that of build e5 of 8894008, whose flow is the same and
+whose records 4197ef8 holds. rel-11 gave **SIGNOFF OPEN**: 30 checks
+passed, the lock check among them, and the power goal failed as listed in
+`signoff/pending`. Our own checks passed. `signoff run --release` on the
+same build caught all 7 planted faults and failed on that goal alone, so
+release 1.1 is not signed off at its power goal: it is released with the
+best layout that keeps every figure of 1.0.1 and the goal listed as open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, e5 |
-| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, e5 |
-| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | every run passes on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught, the three survivors proved unobservable | e5; `make mutant-proofs`, b47133c |
-| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | +5.56 ps at SS, +150.7 ps at TT, +217.8 ps at FF in `func`; +578 ps or more in `shift` | e5 |
-| Hold | not negative | +33.2 ps at SS, +25.1 ps at TT, +9.9 ps at FF in both modes | e5 |
-| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 24.2 ps at SS | e5 |
-| Clock pin slew at TT | at most 60 ps | 59.3 ps worst | e5 |
-| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | skew 41.3, 31.7 and 32.9 ps at SS, TT and FF; insertion 311.9 ps at SS | e5 |
-| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 62,510 placed with scan, tree, repair and taps | e5 |
-| Outline | 4:1 die, at most 20,600 um2, 54% starting utilization | die 285.120 x 71.280 um (4.000:1, 20,323 um2), core 282.960 x 66.960 um | e5 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 3.5%, LVT 6.2%, RVT 90.3% of 62,510 cells (views/rrm_vt_mix.txt) | e5 |
-| Leakage of the standard cells at TT (own check) | not above release 1.0.1's 37.3 uW | 36.8 uW | e5 |
-| Power over the sustained stream | standard cells at most 28.6 mW (goal of this release) | 68.98 mW, of which 32.27 mW standard cells (clock 6.68, sequential 11.46, combinational 14.13) and 36.71 mW SRAMs (estimate); **goal not met**, listed in `signoff/pending` | e5 |
-| Static IR drop per rail, same window | at most 3%, and below release 1.0.1's 2.79% | 2.63% (18.4 mV) on VSS and 2.52% (17.6 mV) on VDD | e5 |
-| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 opens and shorts, wire 294,167 um | e5 |
-| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | e5 |
-| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | models fitted to the flat layout at the constraints' drivers; read back never kinder than it and at most 0.1 ps more pessimistic, measured 0.0049 to 0.0154 ps (doc/integration.rst, Hand-off views) | e5 |
-| Sign-off | SIGNOFF PASS | e5: every check passed but the comparison of the views with release 1.0.1's, which 4197ef8 replaced; the power goal, added in 4197ef8, fails and is pending, so a full run ends in SIGNOFF OPEN | e5 |
+| Fill rate | at least 17.6 Gsamples/s | 17.602 Gsamples/s | bench `workload`, rel-11 |
+| Latency, accepted primitive to first record | at most 18 core cycles | 12 cycles | bench `latency`, rel-11 |
+| Bench, coverage and mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants caught | every run passes on the RTL and both netlists; 100% of lines and branches; 28 of 30 and 19 of 20 caught, the three survivors proved unobservable | rel-11; `make mutant-proofs`, b47133c |
+| Setup, core_clk 909 ps, extracted, 5% OCV | slack not negative in both modes at SS, TT and FF | +5.56 ps at SS, +150.7 ps at TT, +217.8 ps at FF in `func`; +578 ps or more in `shift` | rel-11 |
+| Hold | not negative | +33.2 ps at SS, +25.1 ps at TT, +9.9 ps at FF in both modes | rel-11 |
+| Port registers' clock skew | within 5% of the period (45.45 ps) of their mean | 24.2 ps at SS | rel-11 |
+| Clock pin slew at TT | at most 60 ps | 59.3 ps worst | rel-11 |
+| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | skew 41.3, 31.7 and 32.9 ps at SS, TT and FF; insertion 311.9 ps at SS | rel-11 |
+| Cells | about 50,000 (limit 100,000) | 50,916 after synthesis, 62,510 placed with scan, tree, repair and taps | rel-11 |
+| Outline | 4:1 die, at most 20,600 um2, 54% starting utilization | die 285.120 x 71.280 um (4.000:1, 20,323 um2), core 282.960 x 66.960 um | rel-11 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | SLVT 3.5%, LVT 6.2%, RVT 90.3% of 62,510 cells (views/rrm_vt_mix.txt) | rel-11 |
+| Leakage of the standard cells at TT (own check) | not above release 1.0.1's 37.3 uW | 36.8 uW | rel-11 |
+| Power over the sustained stream | standard cells at most 28.6 mW (goal of this release) | 68.98 mW, of which 32.27 mW standard cells (clock 6.68, sequential 11.46, combinational 14.13) and 36.71 mW SRAMs (estimate); **goal not met**, listed in `signoff/pending` | rel-11 |
+| Static IR drop per rail, same window | at most 3%, and below release 1.0.1's 2.79% | 2.63% (18.4 mV) on VSS and 2.52% (17.6 mV) on VDD | rel-11 |
+| Routing | M1 to M7 signals, M8 and M9 power | 0 router violations, 0 opens and shorts, wire 294,167 um | rel-11 |
+| DRC and LVS | no error beyond a stock block's classes | drc and lvs pass | rel-11 |
+| Hand-off views | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | models fitted to the flat layout at the constraints' drivers; read back never kinder than it and at most 0.1 ps more pessimistic, measured 0.0049 to 0.0154 ps (doc/integration.rst, Hand-off views) | rel-11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, only the power goal open; with `--release`, SIGNOFF FAIL on that goal alone | rel-11 |
 
 SRAM timing and power rest on the kit's typical-only views, so figures on
 paths through the SRAMs and the power are estimates.
@@ -157,8 +161,8 @@ sections that it reads. `NUM_THREADS` (default 8) pins the thread count,
 since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
 build. `make signoff` rebuilds everything from a clean checkout to GDS and
 the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
-checks. Build rel-b3 took 1 h 39 min up to the sign-off run, and the
-sign-off run about 15 min more, with eight threads and other runs beside
+checks. Build rel-11 took 1 h 8 min up to the sign-off run, and the
+sign-off run about 12 min more, with eight threads and other runs beside
 it. `make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
 check-cases` runs our own checks on their bad inputs, and `make
