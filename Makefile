@@ -22,7 +22,7 @@ define timed
 	if [ $$status -ne 0 ]; then tail -20 $(LOG_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan global place ci-flow check-floorplan check-floorplan-case early clean-flow ci model-test bench bench-eco1
+.PHONY: synth floorplan global place ci-flow check-floorplan check-floorplan-case early clean-flow ci model-test bench
 
 synth: $(BUILD_DIR)/1_synth.odb
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -94,26 +94,12 @@ model-test:
 bench:
 	signoff run signoff/rrm.toml --only lock,design,bench,mutants,coverage
 
-# Release 1.2's patched copy: its bench, coverage and mutants, and its
-# patched bench on release 1.1's RTL, which must fail
-bench-eco1:
-	python3 eco/eco1/make_copy.py --dest build/eco1/src
-	signoff run signoff/rrm_eco1.toml --only lock,design,bench,mutants,coverage
-	python3 eco/eco1/make_copy.py --no-rtl-patch --dest build/eco1/base
-	@if signoff run signoff/rrm_eco1.toml -D copy=build/eco1/base --only design,bench --out build/eco1/base_bench \
-		> build/eco1/base_bench.log 2>&1; then \
-		echo "the patched bench passed on release 1.1's RTL"; exit 1; fi
-	@grep -q "BENCH FAIL.*last 0.*last 1" build/eco1/base_bench.log build/eco1/base_bench -r || \
-		{ echo "the patched bench failed on release 1.1's RTL without a LAST miss"; exit 1; }
-	@echo "the patched bench fails on release 1.1's RTL for want of LAST, as it must"
-
-ci: model-test bench bench-eco1 ci-flow
+ci: model-test bench ci-flow
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
 -include flow/*.mk
--include eco/*/*.mk
 
 # Stamps
 # Every run of make brings the stamps up to date with the inputs before
@@ -129,7 +115,7 @@ $(STAMP_DIR)/%:
 
 $(foreach stage,$(STAGES),$(eval $(STAMP_DIR)/$(stage): $(filter $(BUILD_DIR)/%,$($(stage)_inputs))))
 
-ifneq ($(filter-out model-test bench bench-eco1 clean-flow,$(or $(MAKECMDGOALS),synth)),)
+ifneq ($(filter-out model-test bench clean-flow,$(or $(MAKECMDGOALS),synth)),)
 $(shell $(STAMP))
 ifneq ($(.SHELLSTATUS),0)
 $(error the stage stamps could not be brought up to date)

@@ -74,7 +74,8 @@
       "+test=extreme",
       "+test=random",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=last"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,7 +17,7 @@ HIGH = rrm.VERTEX_MAX
 
 
 class Case:
-    def __init__(self, seed, first_id=0, last=False):
+    def __init__(self, seed, first_id=0, last=True):
         self.random = random.Random(seed)
         self.last = last
         self.writes = []
@@ -137,7 +137,7 @@ EXTREME_POOL = [0] * 3 + [4] * 3 + [17] * 3 + [255] + [1, 2, 3, 8, 16, 32, 33, 6
 EXTREME_EDGES = ((4, 255, 17, 4), (0, 17, 255, 0), (255, 4, 4, 255), (17, 0, 0, 17))
 
 
-def extreme(last=False):
+def extreme(last=True):
     case = Case(seed=1, first_id=(1 << 17) - 40, last=last)
     generator = case.random
 
@@ -248,7 +248,7 @@ def random_codes(generator):
     return codes
 
 
-def random_case(last=False):
+def random_case(last=True):
     case = Case(seed=2, first_id=1000, last=last)
     generator = case.random
 
@@ -282,7 +282,7 @@ def uniform_case(seed, view, code, last):
     return case
 
 
-def fullrate(last=False):
+def fullrate(last=True):
     case = uniform_case(seed=3, view=0, code=32, last=last)
     generator = case.random
 
@@ -300,7 +300,7 @@ def fullrate(last=False):
     return case
 
 
-def single(last=False):
+def single(last=True):
     case = uniform_case(seed=4, view=1, code=4, last=last)
     generator = case.random
 
@@ -312,7 +312,7 @@ def single(last=False):
     return case
 
 
-def write_cases(root, last=False):
+def write_cases(root, last=True):
     builders = {"extreme": extreme, "random": random_case, "fullrate": fullrate, "single": single}
     for name in CASES:
         builders[name](last).write(Path(root) / name)
@@ -320,8 +320,8 @@ def write_cases(root, last=False):
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
-    parser.add_argument("--last", action="store_true",
-                        help="set LAST, bit 63, on the final record of each primitive (release 1.2)")
+    parser.add_argument("--no-last", dest="last", action="store_false",
+                        help="leave LAST, bit 63, clear on every record, as release 1.1 did")
     parser.add_argument("--out", default=Path(__file__).resolve().parents[1] / "tests" / "cases",
                         help="folder for the cases, default tests/cases")
     arguments = parser.parse_args()

@@ -138,7 +138,7 @@ class Record:
         return put_field(word, int(self.last), 63, 1)
 
     @classmethod
-    def unpack(cls, word, last=False):
+    def unpack(cls, word, last=True):
         if word >> 63 and not last:
             raise ValueError("bit 63 of a record is set")
         return cls(
@@ -175,8 +175,8 @@ def covered(primitive, ox, oy, kx, ky, u, v):
     return True
 
 
-def rasterize(primitive, loader, last=False):
-    """Records of a primitive, with LAST on its final one when last is set (release 1.2)."""
+def rasterize(primitive, loader, last=True):
+    """Records of a primitive, with LAST on its final one unless last is cleared (release 1.1's records)."""
     records = []
     view = primitive.view
     for ty in range(primitive.ty0, primitive.ty1 + 1):

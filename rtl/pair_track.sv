@@ -9,6 +9,7 @@ module pair_track
   input  logic                      read_valid,
   input  logic [1:0]                read_view,
   input  logic [PRIM_ID_WIDTH-1:0]  read_prim_id,
+  input  logic                      read_last,
   input  logic [ENTRY_WIDTH-1:0]    tbl_col_q,
   input  logic [ENTRY_WIDTH-1:0]    tbl_row_q,
   output logic                      load_capture,
@@ -23,6 +24,7 @@ module pair_track
   output logic [OFFSET_WIDTH-1:0]   level_offset_y,
   output logic [1:0]                level_view,
   output logic [PRIM_ID_WIDTH-1:0]  level_prim_id,
+  output logic                      level_last,
   output logic                      held
 );
 
@@ -49,7 +51,12 @@ module pair_track
 
   // Tile fields
   // Captured from the tables next to the read stage, then carried along.
+  // The last-pair flag travels beside them in a register of its own in
+  // each stage, outside the packed fields.
   logic [FIELDS_WIDTH-1:0] fields [STAGES+1];
+  logic                    last [STAGES+1];
+
+  assign last[0] = read_last;
 
   assign fields[0] = {tbl_col_q[CODE_LSB +: 8],
                       tbl_row_q[CODE_LSB +: 8],
@@ -73,7 +80,14 @@ module pair_track
       stage_fields <= fields[stage];
     end
 
+    logic stage_last;
+
+    always_ff @(posedge stage_clk) begin
+      stage_last <= last[stage];
+    end
+
     assign fields[stage + 1] = stage_fields;
+    assign last[stage + 1] = stage_last;
   end
 
   assign load_capture = load[0];
@@ -83,6 +97,7 @@ module pair_track
   assign tree_valid = valid[2];
   assign level_valid = valid[3];
   assign {level_code_x, level_code_y, level_offset_x, level_offset_y, level_view, level_prim_id} = fields[STAGES];
+  assign level_last = last[STAGES];
   assign held = |valid;
 
 endmodule

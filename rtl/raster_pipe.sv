@@ -50,6 +50,7 @@ module raster_pipe
   logic [3:0]               issue_y_double;
   logic [1:0]               read_view;
   logic [PRIM_ID_WIDTH-1:0] read_prim_id;
+  logic                     read_last;
   logic                     walker_held;
 
   tile_walker u_walker (
@@ -76,6 +77,7 @@ module raster_pipe
     .read_valid(read_valid),
     .read_view(read_view),
     .read_prim_id(read_prim_id),
+    .read_last(read_last),
     .tables_free(tables_free),
     .held(walker_held)
   );
@@ -93,6 +95,7 @@ module raster_pipe
   logic [OFFSET_WIDTH-1:0]  level_offset_y;
   logic [1:0]               level_view;
   logic [PRIM_ID_WIDTH-1:0] level_prim_id;
+  logic                     level_last;
   logic                     track_held;
 
   pair_track u_track (
@@ -103,6 +106,7 @@ module raster_pipe
     .read_valid(read_valid),
     .read_view(read_view),
     .read_prim_id(read_prim_id),
+    .read_last(read_last),
     .tbl_col_q(tbl_col_q),
     .tbl_row_q(tbl_row_q),
     .load_capture(load_capture),
@@ -117,6 +121,7 @@ module raster_pipe
     .level_offset_y(level_offset_y),
     .level_view(level_view),
     .level_prim_id(level_prim_id),
+    .level_last(level_last),
     .held(track_held)
   );
 
@@ -133,6 +138,7 @@ module raster_pipe
   logic [13:0]              stamp_y;
   logic [1:0]               sample_view;
   logic [PRIM_ID_WIDTH-1:0] sample_prim_id;
+  logic                     sample_last;
   logic                     step_held;
 
   stamp_step u_step (
@@ -149,6 +155,7 @@ module raster_pipe
     .level_offset_y(level_offset_y),
     .level_view(level_view),
     .level_prim_id(level_prim_id),
+    .level_last(level_last),
     .advance(advance),
     .load_tile(load_tile),
     .step_column(step_column),
@@ -162,6 +169,7 @@ module raster_pipe
     .stamp_y(stamp_y),
     .sample_view(sample_view),
     .sample_prim_id(sample_prim_id),
+    .sample_last(sample_last),
     .held(step_held),
     .tile_busy(tile_busy)
   );
@@ -239,6 +247,7 @@ module raster_pipe
     .stamp_y(stamp_y),
     .view(sample_view),
     .prim_id(sample_prim_id),
+    .last(sample_last),
     .record_valid(record_valid),
     .record(record)
   );

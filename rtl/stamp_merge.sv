@@ -14,6 +14,7 @@ module stamp_merge
   input  logic [13:0]              stamp_y,
   input  logic [1:0]               view,
   input  logic [PRIM_ID_WIDTH-1:0] prim_id,
+  input  logic                     last,
   output logic                     record_valid,
   output logic [RECORD_WIDTH-1:0]  record
 );
@@ -48,8 +49,9 @@ module stamp_merge
     end
   end
 
+  // Bit 63 is LAST: set on the last stamp of the primitive's last tile
   always_ff @(posedge record_clk) begin
-    record <= {1'b0, prim_id, view, stamp_y, stamp_x, mask};
+    record <= {last, prim_id, view, stamp_y, stamp_x, mask};
   end
 
 endmodule

@@ -21,6 +21,7 @@ module stamp_step
   input  logic [OFFSET_WIDTH-1:0]   level_offset_y,
   input  logic [1:0]                level_view,
   input  logic [PRIM_ID_WIDTH-1:0]  level_prim_id,
+  input  logic                      level_last,
   output logic                      advance,
   output logic                      load_tile,
   output logic                      step_column,
@@ -34,6 +35,7 @@ module stamp_step
   output logic [13:0]               stamp_y,
   output logic [1:0]                sample_view,
   output logic [PRIM_ID_WIDTH-1:0]  sample_prim_id,
+  output logic                      sample_last,
   output logic                      held,
   output logic                      tile_busy
 );
@@ -160,6 +162,13 @@ module stamp_step
     tile_prim_id <= level_prim_id;
   end
 
+  // Last tile of its primitive
+  logic tile_last;
+
+  always_ff @(posedge tile_clk) begin
+    tile_last <= level_last;
+  end
+
   // Second evaluator stage
   logic [7:0] sample_u [4];
   logic [7:0] sample_v [4];
@@ -199,6 +208,11 @@ module stamp_step
     stamp_y <= tile_offset_y + {6'd0, stamp_row, 2'b00};
     sample_view <= tile_view;
     sample_prim_id <= tile_prim_id;
+  end
+
+  // Last stamp of its primitive: the last stamp of the last tile
+  always_ff @(posedge sample_clk) begin
+    sample_last <= tile_last && stamp_column == last_column && stamp_row == last_row;
   end
 
   assign held = current_valid || sample_valid;

@@ -36,6 +36,7 @@ module tile_walker
   output logic                       read_valid,
   output logic [1:0]                 read_view,
   output logic [PRIM_ID_WIDTH-1:0]   read_prim_id,
+  output logic                       read_last,
   output logic                       tables_free,
   output logic                       held
 );
@@ -272,6 +273,12 @@ module tile_walker
     read_tile_y <= issue_y;
     read_view <= issue_view;
     read_prim_id <= prefetch_data[issue_slot][PRIM_ID_LSB +: PRIM_ID_WIDTH];
+  end
+
+  // Last pair of its primitive, a register of its own so that the read
+  // stage's fields keep their names
+  always_ff @(posedge read_clk) begin
+    read_last <= issue_last;
   end
 
   // Table port

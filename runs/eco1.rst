@@ -1,6 +1,12 @@
 ECO 1: the LAST flag on release 1.1
 ====================================
 
+This record is that of release 1.2. The files that it names under
+``eco/eco1/``, the configuration ``signoff/rrm_eco1.toml`` and the make
+targets ``eco1`` and ``bench-eco1`` are those of its commit, 9dea52e, which
+builds it. Release 2.0 holds the change in its RTL (runs/release_2_0.rst)
+and no longer carries them.
+
 Release 1.2 sets bit 63 of ``stamp_data``, LAST, on the last record of each
 primitive (doc/interface.rst, Coverage records). Release 1.1 had been handed
 to chip integration, so the change is made as an ECO on its routed database,

@@ -117,7 +117,7 @@ package rrm_tb_pkg;
   endclass
 
   function automatic string record_text(record_t record);
-    return $sformatf("%016h (mask %04h x %0d y %0d view %0d id %0d top %0d)", record, record[15:0], record[29:16],
+    return $sformatf("%016h (mask %04h x %0d y %0d view %0d id %0d last %0d)", record, record[15:0], record[29:16],
                      record[43:30], record[45:44], record[62:46], record[63]);
   endfunction
 
@@ -195,7 +195,9 @@ package rrm_tb_pkg;
       longint c [3];
       bit owns [3];
       int view;
+      int first;
       logic [16:0] id;
+      first = records.size();
       view = prim_view(prim);
       id = prim[ID_LSB +: 17];
       for (int e = 0; e < 3; e++) begin
@@ -246,6 +248,9 @@ package rrm_tb_pkg;
           end
         end
       end
+
+      // LAST on the primitive's final record
+      if (records.size() > first) records[records.size() - 1][63] = 1'b1;
     endfunction
   endclass
 

@@ -187,7 +187,7 @@ def test_pixel_centre_on_edge(name, points, sample, mask):
     values = [rrm.edge_value(edge, 0, 0, 4, 4, *sample) for edge in primitive.edges]
     assert 0 in values
 
-    assert rrm.rasterize(primitive, loader) == [Record(mask, 0, 0, 0, 0)]
+    assert rrm.rasterize(primitive, loader) == [Record(mask, 0, 0, 0, 0, last=True)]
 
 
 # tiles and stamps
@@ -202,7 +202,7 @@ def test_code_4_tile_gives_one_record():
     load(loader, ROW, 2, [4, 255] + [4] * 62)
 
     records = rrm.rasterize(full_cover((3, 3, 2, 2), 2, 777), loader)
-    assert records == [Record(0xFFFF, 49, 259, 2, 777)]
+    assert records == [Record(0xFFFF, 49, 259, 2, 777, last=True)]
 
 
 def test_code_17_masks_last_stamp_column_and_row():
@@ -225,7 +225,7 @@ def test_code_0_tiles_are_skipped():
     load(loader, ROW, 3, [4, 0] + [4] * 62)
 
     records = rrm.rasterize(full_cover((0, 4, 0, 1), 3, 9), loader)
-    assert records == [Record(0xFFFF, 0, 0, 3, 9), Record(0xFFFF, 4, 0, 3, 9), Record(0xFFFF, 8, 0, 3, 9)]
+    assert records == [Record(0xFFFF, 0, 0, 3, 9), Record(0xFFFF, 4, 0, 3, 9), Record(0xFFFF, 8, 0, 3, 9, last=True)]
 
     assert rrm.rasterize(full_cover((2, 2, 0, 1), 3, 9), loader) == []
     assert rrm.rasterize(full_cover((0, 4, 1, 1), 3, 9), loader) == []
@@ -241,8 +241,8 @@ def test_zero_area_covers_nothing():
     loader = uniform_tables(0, 4)
     collinear = triangle(*corners((4, -100), (4, 200), (4, 50)), box=(0, 0, 0, 0))
     point = triangle(*corners((12, 12), (12, 12), (12, 12)), box=(0, 0, 0, 0))
-    assert rrm.rasterize(collinear, loader) == [Record(0, 0, 0, 0, 0)]
-    assert rrm.rasterize(point, loader) == [Record(0, 0, 0, 0, 0)]
+    assert rrm.rasterize(collinear, loader) == [Record(0, 0, 0, 0, 0, last=True)]
+    assert rrm.rasterize(point, loader) == [Record(0, 0, 0, 0, 0, last=True)]
 
 
 def test_review_r1_empty_stamps_give_records():
@@ -312,7 +312,7 @@ def test_case_files_are_current(tmp_path):
             assert (ROOT / "tests" / "cases" / name / file).read_bytes() == generated, f"{name}/{file}"
 
 
-# LAST, bit 63, on the final record of a primitive (release 1.2)
+# LAST, bit 63, on the final record of a primitive (release 1.2 on, the default)
 
 def lasts(records):
     return [index for index, record in enumerate(records) if record.last]
@@ -323,8 +323,9 @@ def test_last_bit_position():
     assert record.pack() == 0xFFFFF00080018001
     assert Record.unpack(0xFFFFF00080018001, last=True) == record
     assert Record.unpack(0x7FFFF00080018001, last=True).last is False
+    assert Record.unpack(0xFFFFF00080018001) == record
     with pytest.raises(ValueError):
-        Record.unpack(0xFFFFF00080018001)
+        Record.unpack(0xFFFFF00080018001, last=False)
 
 
 def test_last_on_single_stamp_primitive():
@@ -394,10 +395,10 @@ def test_flag_off_leaves_bit_63_clear():
     load(loader, ROW, 0, [4, 0, 17] + [8] * 61)
     for box in ((0, 0, 0, 0), (0, 3, 0, 2), (1, 2, 2, 2), (2, 2, 1, 1)):
         primitive = full_cover(box, 0, 1)
-        records = rrm.rasterize(primitive, loader)
+        records = rrm.rasterize(primitive, loader, last=False)
         assert not any(record.last for record in records)
         assert all(record.pack() >> 63 == 0 for record in records)
-        assert [replace(record, last=False) for record in rrm.rasterize(primitive, loader, last=True)] == records
+        assert [replace(record, last=False) for record in rrm.rasterize(primitive, loader)] == records
 
 
 def test_case_files_with_last_mark_each_final_record(tmp_path):
@@ -413,9 +414,9 @@ def test_case_files_with_last_mark_each_final_record(tmp_path):
             loader.write(word >> 20, word & 0x3FFFF)
         wanted = []
         for word in primitives:
-            plain = [record.pack() for record in rrm.rasterize(Primitive.unpack(word), loader)]
+            plain = [record.pack() for record in rrm.rasterize(Primitive.unpack(word), loader, last=False)]
             if plain:
                 plain[-1] |= 1 << 63
             wanted += plain
         assert records == wanted, name
-        assert read_hex(ROOT / "tests" / "cases" / name / "records.hex") == [word & ~(1 << 63) for word in records]
+        assert read_hex(ROOT / "tests" / "cases" / name / "records.hex") == records

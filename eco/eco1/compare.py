@@ -1,54 +1,0 @@
-"""Registers whose input logic differs between two synthesized netlists of rrm:
-python3 eco/eco1/compare.py OLD.v NEW.v REPORT"""
-
-import os
-import sys
-from pathlib import Path
-
-sys.path.insert(0, str(Path(__file__).parent))
-from netlist import Library, Netlist, Simulation, kit_libraries  # noqa: E402
-
-LIB_DIR = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
-MACROS = ("fakeram7_128x64", "fakeram7_256x34", "fakeram7_256x32")
-
-# Functional mode, as sign-off compares it
-HELD = {"scan_en": 0, "scan_mode": 0}
-
-
-def library():
-    return Library(kit_libraries(LIB_DIR) + [LIB_DIR / f"{macro}.lib" for macro in MACROS])
-
-
-def compare(old_path, new_path, cells):
-    old = Simulation(Netlist(old_path), cells, held=HELD)
-    new = Simulation(Netlist(new_path), cells, held=HELD)
-    old_ends = old.endpoints()
-    new_ends = new.endpoints()
-    changed = []
-    for key in sorted(set(old_ends) & set(new_ends)):
-        if old.value(old_ends[key][2]) != new.value(new_ends[key][2]):
-            changed.append(key)
-    added = sorted(set(new_ends) - set(old_ends))
-    removed = sorted(set(old_ends) - set(new_ends))
-    return old, new, old_ends, new_ends, changed, added, removed
-
-
-def main():
-    old_path, new_path, report_path = sys.argv[1:4]
-    cells = library()
-    old, new, old_ends, new_ends, changed, added, removed = compare(old_path, new_path, cells)
-    lines = [
-        f"# Input logic of each register, macro input and output port, {old_path} against {new_path}",
-        f"# {len(old_ends)} and {len(new_ends)} endpoints, {old.words} random patterns on each boundary, in groups of eight chances of a 1",
-    ]
-    for kind, keys in (("changed", changed), ("added", added), ("removed", removed)):
-        for key in keys:
-            lines.append(f"{kind} {key}")
-    Path(report_path).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-    if not (changed or added):
-        sys.exit("compare: the netlists do not differ, so there is nothing to patch")
-
-
-if __name__ == "__main__":
-    main()
