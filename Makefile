@@ -55,7 +55,7 @@ $(2_floorplan_outputs): $(STAMP_DIR)/2_floorplan
 	$(call timed,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 3_1_global_outputs := $(BUILD_DIR)/3_1_global.odb
-3_1_global_inputs := $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
+3_1_global_inputs := $(BUILD_DIR)/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl constraints/func.sdc
 $(3_1_global_outputs): $(STAMP_DIR)/3_1_global
 	$(call timed,3_1_global,PLACE_STEP=global $(OPENROAD) flow/place.tcl)
 

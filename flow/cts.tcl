@@ -27,6 +27,24 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 101 "took [llength $macro_clocks] macro clock pins off the clock nets"
 
+# Spare flop clock pins off the tree
+# The spare flops stand two to a cluster over the whole core, on the core
+# clock's port net. Left to the tree builder, its sink clustering strung
+# up to 16 of them along one row band on a leaf net 110 um long, at 148 ps
+# of slew at SS. Their clock pins, found by the names that flow/spares.tcl
+# gives them, are taken off now and put back once the tree is balanced.
+set spare_flop_pattern spare_*_flop_*
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_flop_pattern [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend spare_clocks [list $iterm [$net getName]]
+    $iterm disconnect
+}
+utl::info FLW 106 "took [llength $spare_clocks] spare flop clock pins off the clock nets"
+
 # Gates at their registers
 # Each clock gate drives registers spread over up to 245 um, which left a
 # deep subtree behind every gate and only the port in common between
@@ -152,6 +170,67 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
     -macro_clustering_size 8 -macro_clustering_max_diameter 20 \
     -repair_clock_nets -apply_ndr none
 
+# Nets of the register tree below a clock net: those that drive a clock
+# gate or a register, and the tree's buffers' nets that lead to them
+proc register_tree_nets {net} {
+    set found {}
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(S?DFF|SDF|ICG)} $master]} {
+            set drives_register 1
+        }
+        if {![string match "BUF*" $master]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[register_tree_nets [$output getNet]]
+            }
+        }
+    }
+    if {$drives_register || [llength $found]} {
+        lappend found $net
+    }
+    return $found
+}
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return ""
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return {0 0}
+}
+
+proc register_mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {[$master isBlock] || ![regexp {^(S?DFF|SDF)} [$master getName]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e20} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
 # Leaf groups balanced
 # Registers are grouped by the net that clocks them, and every group is
 # brought to within the tolerance of one target, the upper quartile of the
@@ -171,9 +250,10 @@ proc leaf_groups {} {
         set inst [sta::sta_to_db_inst [$pin instance]]
         set master [$inst getMaster]
         if {[$master isBlock] || ![regexp {^(S?DFF|SDF)} [$master getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival > 1e20} continue
-        set net [[$inst findITerm CLK] getNet]
         set clock [get_name [lindex [get_property $pin clocks] 0]]
         dict lappend groups [list $clock [$net getName]] [list $inst $arrival]
     }
@@ -286,6 +366,115 @@ foreach net [$block getNets] {
     }
 }
 
+# Spare flops back on the tree
+# Each cluster's spare flops share one delay cell of the kit, named
+# spare_clock_<cluster> and counted with the spares, whose input joins a
+# net of the register tree that drives a clock gate or a register. They
+# stand behind no clock gate. A net in front of gates arrives about a
+# gate's delay, some 50 ps at SS, before the gated registers, which one HB2
+# delay cell gives a pair of flops; a 6x buffer or a chain of small ones
+# would draw several times its power. Of the nets whose drivers lie within
+# the reach below of the nearest one, the cell takes the net whose arrival
+# plus the cell's delay, about 40 ps, comes closest to the balancing
+# target; the nearest net alone left some pairs 27 ps late even behind the
+# smallest cell. The cell is then sized within the HB family, a step a
+# round, until its flops' mean arrival is within the tolerance of the
+# target.
+proc hang_spare_flops {spare_clocks target} {
+    set block $::block
+    set db $::db
+    set dbu $::dbu
+    set spare_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set spare_clock_delay 40.0
+    set spare_clock_reach 20.0
+    set spare_groups [dict create]
+    estimate_parasitics -placement
+    foreach entry $spare_clocks {
+        lassign $entry iterm net_name
+        regexp {^spare_([0-9]+)_} [[$iterm getInst] getName] -> cluster
+        dict lappend spare_groups $cluster $entry
+    }
+    set spare_cells {}
+    dict for {cluster entries} $spare_groups {
+        set net_name [lindex $entries 0 1]
+        set xs {}
+        set ys {}
+        foreach entry $entries {
+            lassign [[lindex $entry 0] getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set ranked {}
+        foreach net [register_tree_nets [$block findNet $net_name]] {
+            set sinks_gate_or_register 0
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && [regexp {^(S?DFF|SDF|ICG)} [[[$sink getInst] getMaster] getName]]} {
+                    set sinks_gate_or_register 1
+                }
+            }
+            if {!$sinks_gate_or_register} continue
+            lassign [driver_location $net] x y
+            lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+        }
+        set best ""
+        if {[llength $ranked]} {
+            set ranked [lsort -integer -index 0 $ranked]
+            set reach [expr {[lindex $ranked 0 0] + $spare_clock_reach * $dbu}]
+            foreach item $ranked {
+                lassign $item distance net
+                if {$distance > $reach} break
+                set miss [expr {abs([get_property [driver_pin $net] arrival_max_rise] + $spare_clock_delay - $target)}]
+                if {$best eq "" || $miss < $best_miss} {
+                    set best $net
+                    set best_miss $miss
+                }
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 107 "no register tree net below $net_name for spare cluster $cluster"
+        }
+        set cell [odb::dbInst_create $block [$db findMaster [lindex $spare_delay_cells 1]] "spare_clock_$cluster"]
+        $cell setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+        $cell setPlacementStatus PLACED
+        set cell_net [odb::dbNet_create $block "spare_clock_${cluster}_net"]
+        $cell_net setSigType CLOCK
+        [$cell findITerm Y] connect $cell_net
+        [$cell findITerm A] connect $best
+        foreach entry $entries {
+            [lindex $entry 0] connect $cell_net
+        }
+        lappend spare_cells $cell
+    }
+    global_connect
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        set offsets {}
+        foreach cell $spare_cells {
+            set arrivals {}
+            foreach sink [[[$cell findITerm Y] getNet] getITerms] {
+                if {![$sink isInputSignal]} continue
+                lappend arrivals [get_property [sta::find_pin "[[$sink getInst] getName]/CLK"] arrival_max_rise]
+            }
+            set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+            lappend offsets $offset
+            if {abs($offset) <= $::balance_tolerance} continue
+            set size [lsearch $spare_delay_cells [[$cell getMaster] getName]]
+            set size [expr {$size + ($offset < 0 ? 1 : -1)}]
+            if {$size < 0 || $size >= [llength $spare_delay_cells]} continue
+            $cell swapMaster [$db findMaster [lindex $spare_delay_cells $size]]
+            incr resized
+        }
+        utl::info FLW 108 [format "spare clocks, round %d: %d delay cells, offsets %.1f to %.1f ps, %d resized" \
+            $round [llength $spare_cells] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $resized]
+        if {!$resized} break
+    }
+
+}
+hang_spare_flops $spare_clocks $target(core_clk)
+
 # SRAM clock pins back on the register tree
 # Each SRAM clock pin loads 25 fF, which would slow the leaf that it joins,
 # so it gets a buffer of its own beside the pin. That buffer's input joins
@@ -299,64 +488,6 @@ foreach net [$block getNets] {
 # every candidate. Each buffer starts on its nearest net, the pin's arrival
 # is taken as a fixed offset from the arrival at its net's driver, and
 # each candidate is judged by its own driver's arrival plus that offset.
-proc register_tree_nets {net} {
-    set found {}
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(S?DFF|SDF|ICG)} $master]} {
-            set drives_register 1
-        }
-        if {![string match "BUF*" $master]} continue
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend found {*}[register_tree_nets [$output getNet]]
-            }
-        }
-    }
-    if {$drives_register || [llength $found]} {
-        lappend found $net
-    }
-    return $found
-}
-
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        return [list [$box xMin] [$box yMin]]
-    }
-    return {0 0}
-}
-
-proc register_mean_arrival {clock} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins -clock $clock] {
-        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-        if {[$master isBlock] || ![regexp {^(S?DFF|SDF)} [$master getName]]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival > 1e20} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    return [expr {$count ? $sum / $count : 0.0}]
-}
-
-proc driver_pin {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    return ""
-}
 
 proc rise_arrival {pin} {
     return [get_property $pin arrival_max_rise]

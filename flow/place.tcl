@@ -48,10 +48,13 @@ proc report_stage {name} {
 }
 
 if {$step eq "global"} {
-    # Scan chains
-    # A rough first placement without timing gives the flops their places,
-    # the chains are stitched by those, and the real placement then sees them.
+    # Spare cells and scan chains
+    # A rough first placement without timing gives the flops their places
+    # and the logic's density, by which the spare clusters are placed. The
+    # chains, spare flops included, are stitched by those places, and the
+    # real placement then sees them.
     global_placement -density $place_density -pad_left 1 -pad_right 1 -overflow 0.3
+    source $root_dir/flow/spares.tcl
     source $root_dir/flow/scan_stitch.tcl
 
     # Port buffers, then global placement driven by timing and routability

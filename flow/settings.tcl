@@ -109,12 +109,32 @@ set place_density 0.62
 set setup_margin 0.0
 set hold_margin 15.0
 
+# spare cells
+# Clusters of spare gates and scan flops for later metal-only changes
+# (flow/spares.tcl). The core is cut into bins, each bin with at least the
+# free share below gets one cluster, and the rest follow the cell area.
+# The gates are what a late change of a pipeline flag or a select needs:
+# inverters, a buffer, NAND2 and NOR2, AOI21 and OAI21, an AO22 (the kit
+# has no MUX2, so a mux is the AO22 with one of the inverters) and an XOR2,
+# in RVT at the smallest drive with a full-width pin. Two scan flops a
+# cluster make 128, about 0.2 mW at the workload (the spares' power
+# allowance is 0.3 mW).
+set spare_clusters 64
+set spare_bins_x 12
+set spare_bins_y 4
+set spare_min_free_share 0.3
+set spare_gate_mix {INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1}
+set spare_flops_per_cluster 2
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_tie {TIELOx1_ASAP7_75t_R L}
+
 # ECO
 # Each round is judged on its own extraction with the sign-off
 # constraints, so the margin only has to cover the router's noise.
 set eco_setup_margin 5.0
 set eco_rounds 2
-set eco_clock_slew_ps 80.0
+set eco_clock_slew_ps 74.0
 set eco_clock_tolerance_ps 12.0
 set eco_clock_delay_buffer BUFx4f_ASAP7_75t_L
 

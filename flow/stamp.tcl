@@ -40,6 +40,7 @@ set section_stage {
     floorplan 2_floorplan
     layers 2_floorplan
     placement 3_1_global
+    {spare cells} 3_1_global
     ECO 5_4_eco
     {Kit and design loading for the OpenROAD stages} 1_synth_odb
 }
