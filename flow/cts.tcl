@@ -281,7 +281,11 @@ set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP
 # A delay buffer in front of a gate drives one clock pin, and one in front
 # of registers a leaf of at most 16, so neither needs the trunk's 12x
 # buffer, whose 239 copies drew 1.9 mW at the workload on the 1.0 tree.
-set gate_delay_buffer BUFx4f_ASAP7_75t_L
+# In front of a gate the smallest buffer serves: 441 delay buffers, most of
+# them 4x in front of gates, drew 1.56 mW on release 2.0's first pass, and
+# a 2x buffer into one clock pin takes about half the 4x one's power for
+# the same delay.
+set gate_delay_buffer BUFx2_ASAP7_75t_L
 set leaf_delay_buffer BUFx6f_ASAP7_75t_L
 set balance_tolerance 6.0
 set balance_percentile 0.75

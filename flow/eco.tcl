@@ -37,24 +37,8 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Clock pin slew and leaf groups
-# The worst slew at the registers behind each clock gate, and the mean
-# arrival of every leaf group, at the slow corner
-proc gate_slews {} {
-    set slews [dict create]
-    foreach inst [$::block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set worst 0.0
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        dict set slews $inst $worst
-    }
-    return $slews
-}
-
+# Leaf groups: the registers of each clock net with their arrivals, at
+# the slow corner
 proc leaf_groups {} {
     set groups [dict create]
     foreach pin [all_registers -clock_pins -clock core_clk] {
@@ -72,65 +56,111 @@ proc leaf_groups {} {
 # on the first 4:1 pass 583 register clock pins behind ICGx1 and ICGx2
 # gates had 61 to 81 ps of slew at TT against sign-off's 60 ps. At SS the
 # same pins read 1.48 times as much, so every gate whose registers see more
-# than the SS limit below is sized up a step at a time. That brings its
-# group earlier, so afterwards every leaf group that arrives more than the
-# tolerance before the upper quartile of the group means gets a delay
-# buffer in front of its gate, or of its registers where it has no gate.
-proc mend_clock_gates {} {
-    set sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-    set resized 0
-    for {set step 0} {$step < 4} {incr step} {
-        set changed 0
-        dict for {gate slew} [gate_slews] {
-            set size [lsearch $sizes [[$gate getMaster] getName]]
-            if {$slew <= $::eco_clock_slew_ps || $size < 0 || $size == [llength $sizes] - 1} continue
-            $gate swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
-            incr changed
-        }
-        incr resized $changed
-        if {!$changed} break
-    }
-    set worst [tcl::mathfunc::max {*}[dict values [gate_slews]]]
-    utl::info FLW 504 [format "%d clock gate steps up, worst register clock slew %.1f ps at SS" $resized $worst]
+# than the SS limit below is sized up a step at a time, and so is a clock
+# buffer that drives registers itself. That brings its group earlier, so
+# afterwards every leaf group that arrives more than the tolerance before
+# the upper quartile of the group means gets a delay buffer in front of its
+# gate, or of its registers where it has no gate. At a bar of 74 ps one
+# buffer a group left a register group 52 ps early, so the groups are
+# measured again and buffered again, up to three passes, against the
+# target of the first. A buffer in front of more than four registers is
+# the 6x one: a 4x buffer in front of 14 gave them 94 ps of slew at SS.
+set clock_sizes [list \
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} \
+    {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
+set eco_clock_delay_count 0
 
-    # The resizer inserts only into a design whose parasitics match its
-    # masters (EST-0104), so they are read again first.
-    estimate_parasitics -placement
-    read_extracted $::checkpoint
-    set groups [leaf_groups]
-    set means [lsort -real [lmap {net members} $groups {
-        expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}
-    }]]
-    set target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
-    set dbu [$::block getDbUnitsPerMicron]
-    set delays 0
-    dict for {net members} $groups {
-        set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-        if {$target - $mean <= $::eco_clock_tolerance_ps} continue
+proc clock_driver_slews {} {
+    set slews [dict create]
+    foreach pin [all_registers -clock_pins -clock core_clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-            set load_pins [list "[$driver getName]/CLK"]
-        } else {
-            set driver [lindex $members 0 0]
-            set load_pins [lmap member $members {format "%s/CLK" [[lindex $member 0] getName]}]
+        if {$driver eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {![dict exists $slews $driver] || $slew > [dict get $slews $driver]} {
+            dict set slews $driver $slew
         }
-        lassign [$driver getLocation] x y
-        insert_buffer -load_pins $load_pins -buffer_cell $::eco_clock_delay_buffer \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_clock_delay_$delays -net_name eco_clock_delay_${delays}_net
-        [[$driver findITerm CLK] getNet] setSigType CLOCK
-        incr delays
     }
-    utl::info FLW 505 [format "leaf groups from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" \
-        [lindex $means 0] [lindex $means end] $target $delays]
+    return $slews
 }
 
-if {![violations] && [tcl::mathfunc::max {*}[dict values [gate_slews]]] <= $eco_clock_slew_ps} {
+proc mend_clock_gates {} {
+    set resized 0
+    for {set step 0} {$step < 4} {incr step} {
+        set changed 0
+        dict for {driver slew} [clock_driver_slews] {
+            if {$slew <= $::eco_clock_slew_ps} continue
+            set master [[$driver getMaster] getName]
+            foreach sizes $::clock_sizes {
+                set size [lsearch $sizes $master]
+                if {$size < 0 || $size == [llength $sizes] - 1} continue
+                $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+                incr changed
+            }
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    set worst [tcl::mathfunc::max {*}[dict values [clock_driver_slews]]]
+    utl::info FLW 504 [format "%d clock gate and buffer steps up, worst register clock slew %.1f ps at SS" $resized $worst]
+
+    set dbu [$::block getDbUnitsPerMicron]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        # The resizer inserts only into a design whose parasitics match its
+        # masters (EST-0104), so they are read again first.
+        estimate_parasitics -placement
+        read_extracted $::checkpoint
+        set groups [leaf_groups]
+        set means [lsort -real [lmap {net members} $groups {
+            expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}
+        }]]
+        if {$pass == 0} {
+            set target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
+        }
+        set delays 0
+        dict for {net members} $groups {
+            set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+            if {$target - $mean <= $::eco_clock_tolerance_ps} continue
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set buffer $::eco_clock_delay_buffer
+            if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+                set load_pins [list "[$driver getName]/CLK"]
+            } else {
+                set driver [lindex $members 0 0]
+                set load_pins [lmap member $members {format "%s/CLK" [[lindex $member 0] getName]}]
+                if {[llength $load_pins] > 4} {
+                    set buffer $::eco_leaf_delay_buffer
+                }
+            }
+            lassign [$driver getLocation] x y
+            set name eco_clock_delay_$::eco_clock_delay_count
+            insert_buffer -load_pins $load_pins -buffer_cell $buffer \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            [[$driver findITerm CLK] getNet] setSigType CLOCK
+            incr ::eco_clock_delay_count
+            incr delays
+        }
+        utl::info FLW 505 [format "pass %d: leaf groups from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" \
+            $pass [lindex $means 0] [lindex $means end] $target $delays]
+        if {!$delays} break
+    }
+}
+
+if {![violations] && [tcl::mathfunc::max {*}[dict values [clock_driver_slews]]] <= $eco_clock_slew_ps} {
     utl::info FLW 501 "no violations on extracted parasitics, the routed design stands"
     write_db $build_dir/5_4_eco.odb
     exit

@@ -20,11 +20,13 @@ set block [ord::get_db_block]
 # much slack. A round of swaps stands only if the design's worst setup
 # slack stays at its value before recovery (or at zero, if that was met)
 # and its total negative slack grows by at most 2% or 10 ps, whichever is
-# more.
+# more. Release 2.0's first pass stopped at 40 rounds with rounds of 100 to
+# 200 swaps still standing, and 39.3 uW of leakage against 37.3, so
+# recovery may take up to 80.
 set slack_floor 40.0
 set first_round 2000
 set last_round 50
-set max_rounds 40
+set max_rounds 80
 
 proc flavour {master_name} {
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt]} {
