@@ -6,8 +6,12 @@ requirements and the plan and worked concrete cases through it.
 Every finding below was confirmed and the plan was changed for it. Rows R1
 to R7 come from the first review and rows S1 to S3 from the second. Rows
 E1 to E4 come from the review of release 1.2's change, the LAST flag, which
-is made as an ECO on release 1.1. The
-runs named in the last column are runs of the testbench unless stated.
+is made as an ECO on release 1.1, and rows B1 to B5 from the review of
+release 2.0, the next base-layer revision with that change in its RTL and
+spare cells in its layout. The runs named in the last column are runs of
+the testbench unless stated. Release 1.2's ECO files and its configuration
+``rrm_eco1`` are at its own commit, 9dea52e; at release 2.0 the E rows are
+covered by the tests named for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +147,8 @@ runs named in the last column are runs of the testbench unless stated.
      - ``equiv`` of ``rrm_eco1`` against the patched resynthesis, and the
        patched bench's ``last`` run (single-stamp and back-to-back
        primitives with ``stamp_ready`` high, and stalls through the skid
-       register and the banks)
+       register and the banks); at release 2.0, ``equiv`` of ``rrm`` and
+       the bench's ``last`` run
    * - E2
      - The locked testbench compares all 64 record bits against a zero bit
        63, so it fails on the first LAST record. A bench change written
@@ -154,9 +159,10 @@ runs named in the last column are runs of the testbench unless stated.
        written from the revised specification by another engineer than the
        RTL patch's. It must fail on release 1.1's RTL and pass on the
        patched copy, whose vector sets come from the model with LAST.
-     - ``make bench-eco1``, which runs the patched bench on release 1.1's
-       RTL (every run fails on a missing LAST) and on the patched copy
-       (every run passes)
+     - ``make bench-eco1`` at release 1.2, which ran the patched bench on
+       release 1.1's RTL (every run failed on a missing LAST) and on the
+       patched copy (every run passed); at release 2.0 the same bench is
+       ``tb/`` with its vector path restored (runs/release_2_0.rst)
    * - E3
      - A primitive of two records whose core reset falls between them loses
        its second record, which carries LAST, with every held record, and
@@ -177,7 +183,65 @@ runs named in the last column are runs of the testbench unless stated.
      - Release 1.2's views go in ``eco/eco1/views/``, held by the
        ``rebuilt`` entries of ``rrm_eco1``, which also hold its LEF equal to
        release 1.1's.
-     - ``rebuilt`` of ``rrm`` and of ``rrm_eco1`` in ``make signoff``
+     - ``rebuilt`` of ``rrm`` and of ``rrm_eco1`` in ``make signoff`` at
+       release 1.2; at release 2.0 ``views/`` holds 2.0's views and the
+       ``rebuilt`` check of ``rrm`` holds them, the LEF equal to release
+       1.1's
+   * - B1
+     - ``signoff/rrm.toml`` keeps release 1.1's 28.6 mW goal on
+       ``std_cell_power_mw``, which stays pending, so release 2.0 ends
+       SIGNOFF OPEN. A 32.6 mW bar on the same figure is covered by the same
+       pending row, so a build at 33 mW would still read OPEN and never fail.
+     - high
+     - Release 2.0's power bar is a goal on a figure of its own,
+       ``std_cell_power_2_0_mw`` at most 32.9 mW. Release 2.0 ends OPEN on
+       the 28.6 mW goal alone and ``--release`` fails on it.
+     - the goals of the release run, which list the new goal with its
+       figure and no pending row for it (runs/release_2_0.rst)
+   * - B2
+     - The chains are stitched inside the global placement step, so spare
+       flops added after it are in no chain and the scan shift check fails.
+       Stitching again stops at the driven ``scan_out``, and a flop with a
+       tied clock stops the step's constrained-endpoint check.
+     - high
+     - Spare flops are placed after the rough placement and before the
+       stitching (``flow/spares.tcl``, sourced by ``flow/place.tcl``), fixed,
+       with their clock pins on the core clock's port net.
+     - the scan shift check through every chain with the spare flops
+       counted, and ``--early`` and the floorplan check on the global
+       placement that holds them (``make ci-flow``)
+   * - B3
+     - At 1 to 2% of the cells and ECO 1's share of flops, 90 to 175 spare
+       flops at 1.1 GHz take roughly 0.09 to 0.26 mW against 0.31 mW of
+       headroom under 32.6 mW, and load the leaves that must come down to
+       57 ps.
+     - medium
+     - The spares get 0.3 mW of their own (32.9 mW in all), reported
+       apart, and the number of spare flops, 128, is set from it. Spare
+       flops sit on the trunk, behind no clock gate.
+     - the own check ``spare_power`` on sign-off's power run, with and
+       without the spares, and the goal on ``clock_slew_ps`` at most 57 ps
+   * - B4
+     - "At least as good as release 1.2" fails on ordinary variation (IR
+       drop rises to about 2.64%) or is met by the spares themselves (RVT
+       spares lower the SLVT share and hide extra SLVT logic cells).
+     - medium
+     - IR drop and Vt mix are held to the specification's limits. Vt mix,
+       leakage and power are reported with and without the spares, and
+       compared with release 1.2 only without them.
+     - the own checks ``vt_mix``, ``leakage`` and ``spare_power``, and the
+       before-and-after table of runs/release_2_0.rst
+   * - B5
+     - The sufficiency check counted spares within 15 um of release 1.2's ECO
+       sites, which release 2.0 does not build, and ignored timing, while
+       ECO 1 reached -22.8 ps at SS even with resizing, moves and Vt swaps.
+     - medium
+     - The check runs on release 2.0's own placement around the eight flag
+       registers' input cones, and a timed trial reconnects one cone to its
+       nearest spares in metal only on a scratch copy, routes it and reports
+       setup at SS.
+     - ``make spare-reach``, which fails on the bad input of ``make
+       spare-reach-case``, and ``make spare-trial`` (runs/release_2_0.rst)
 
 The reviews left three questions to measurement, and the runs answer them:
 the cell count and die size, the timing of the stage enable across the

@@ -3,7 +3,7 @@
 VIEW_DIR := $(BUILD_DIR)/views
 BACK_DEPS := flow/back.tcl constraints/func.sdc
 
-.PHONY: cts grt route vt-recover eco finish views views-commit check-views check-views-case signoff-scripts signoff picture
+.PHONY: cts grt route vt-recover eco finish views views-commit check-views check-views-case signoff-scripts signoff picture picture-spares
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -147,14 +147,21 @@ $(6_views_vt_mix_outputs): $(STAMP_DIR)/6_views_vt_mix
 	@{ echo "# Vt mix of rrm from its final layout, written by make views"; cat $@.body; } > $@
 	@rm $@.body
 
+# Spare cells for a chip-level ECO: names, kinds, places and inputs
+STAGES += 6_views_spares
+6_views_spares_outputs := $(VIEW_DIR)/rrm_spares.txt
+6_views_spares_inputs := $(BUILD_DIR)/6_final.odb scripts/spare_list.tcl
+$(6_views_spares_outputs): $(STAMP_DIR)/6_views_spares
+	$(call timed,6_views_spares,SPARE_LIST=$@ $(OPENROAD) scripts/spare_list.tcl)
+
 VIEWS := $(foreach stage,$(filter 6_views_%,$(STAGES)),$($(stage)_outputs))
 
 views: $(VIEWS)
 
 # Committed views
-# The LEF, the Liberty models and the Vt mix report are kept in views/ as
-# built. The GDS, netlist and SPEF are never committed.
-COMMITTED_VIEWS := rrm.lef rrm_ss.lib rrm_tt.lib rrm_ff.lib rrm_ss_min.lib rrm_tt_min.lib rrm_ff_min.lib rrm_vt_mix.txt
+# The LEF, the Liberty models, the Vt mix report and the spare list are
+# kept in views/ as built. The GDS, netlist and SPEF are never committed.
+COMMITTED_VIEWS := rrm.lef rrm_ss.lib rrm_tt.lib rrm_ff.lib rrm_ss_min.lib rrm_tt_min.lib rrm_ff_min.lib rrm_vt_mix.txt rrm_spares.txt
 
 views-commit: $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
@@ -211,6 +218,7 @@ define own_checks
 	$(call run_check,leakage,$(OPENROAD) scripts/leakage.tcl)
 	$(call run_check,clock_tree,$(OPENROAD) scripts/clock_tree.tcl)
 	$(call run_check,view_readback,READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_DIR) tclsh scripts/view_readback.tcl)
+	$(call run_check,spare_power,python3 scripts/spare_power.py build/signoff/rrm)
 endef
 
 signoff-scripts: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(VIEWS)
@@ -219,17 +227,19 @@ signoff-scripts: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(VIEWS)
 	$(own_checks)
 	@test ! -s $(LOG_DIR)/checks_failed
 
-# Each ECO adds its layout to the prerequisites and its sign-off and own
-# checks to eco_signoff, after release 1.1's.
+# The spare power check reads sign-off's power run, so it runs after it.
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.spef $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(LOG_DIR)/checks_failed
 	@signoff run signoff/rrm.toml || echo signoff >> $(LOG_DIR)/checks_failed
 	$(own_checks)
-	$(eco_signoff)
 	@test ! -s $(LOG_DIR)/checks_failed
 
 # Layout picture of the finished block, full size; the README's copy is
 # scaled down to 1,000 pixels wide
 picture: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	$(call timed,6_picture,$(OPENROAD) flow/picture.tcl)
+
+# The same block with the spare cells highlighted, under the GUI
+picture-spares: $(BUILD_DIR)/6_final.odb flow/picture_spares.tcl
+	$(call timed,6_picture_spares,openroad -gui -no_init flow/picture_spares.tcl)

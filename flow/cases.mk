@@ -8,7 +8,7 @@
 # folder with its bad file under the usual name, and the good files that
 # its check also reads come from the build through CHECK_ODB or CHECK_SPEF.
 CASE_DIR := $(BUILD_DIR)/cases
-CASES := vt_mix leakage utilization clock_tree reset_states_rtl reset_states_netlist scan_shift
+CASES := vt_mix leakage utilization clock_tree reset_states_rtl reset_states_netlist scan_shift spare_power
 comma := ,
 
 .PHONY: check-cases $(addprefix check-case-,$(CASES))
@@ -76,6 +76,13 @@ case_scan_shift = $(call run_case,scan_shift,\
 	BUILD_DIR=$(CASE_DIR)/scan_shift tclsh scripts/scan_shift.tcl tests/cases/scan_chain_broken.v,\
 	SCAN FAIL: chains hold)
 
+# Spare cells at fifty times their power at the workload, from sign-off's
+# power run of the good build
+case_spare_power = $(call run_case,spare_power,\
+	python3 tests/cases/spare_power_high.py build/signoff/rrm $(CASE_DIR)/spare_power/signoff,\
+	python3 scripts/spare_power.py $(CASE_DIR)/spare_power/signoff,\
+	spare cells draw)
+
 check-cases:
 	@mkdir -p $(CASE_DIR)
 	@rm -f $(CASE_DIR)/missed
@@ -86,6 +93,7 @@ check-cases:
 	$(case_reset_states_rtl)
 	$(case_reset_states_netlist)
 	$(case_scan_shift)
+	$(case_spare_power)
 	@test ! -s $(CASE_DIR)/missed
 
 $(addprefix check-case-,$(CASES)): check-case-%:

@@ -1,5 +1,6 @@
 # Leakage of the final design at the typical corner, against the figure
-# that the Vt recovery recorded before its swaps
+# that the Vt recovery recorded before its swaps, with the spare cells'
+# share taken apart
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/6_final.odb"}]
@@ -56,9 +57,24 @@ set macro_uw [expr {1e6 * [lindex $power 18]}]
 set cells_uw [expr {$total_uw - $macro_uw}]
 set saved [expr {100.0 * ($before - $cells_uw) / $before}]
 
+# Spare cells (release 2.0): their own leakage, by instance, and the
+# standard cells without them. Release 2.0's bars are 1 uW for the spares
+# and 37.3 uW for the rest, release 1.2's logic.
+set spare_limit_uw 1.0
+set logic_limit_uw 37.3
+set spare_uw 0.0
+set spares 0
+foreach inst [get_cells -quiet spare_*] {
+    set spare_uw [expr {$spare_uw + 1e6 * [lindex [sta::instance_power $inst [sta::find_scene typical]] 2]}]
+    incr spares
+}
+set logic_uw [expr {$cells_uw - $spare_uw}]
+
 set lines [list "Leakage at TT in uW, final design [file tail $odb]" ""]
 lappend lines [format "%-26s %16s %16s %10s" "" "before recovery" "after recovery" final]
 lappend lines [format "%-26s %16.1f %16.1f %10.1f" "standard cells" $before $after $cells_uw]
+lappend lines [format "%-26s %16s %16s %10.3f" "of which $spares spare cells" - - $spare_uw]
+lappend lines [format "%-26s %16s %16s %10.1f" "standard cells, no spares" - - $logic_uw]
 lappend lines [format "%-26s %16s %16s %10.1f" "SRAM macros (estimate)" - - $macro_uw]
 lappend lines [format "%-26s %16s %16s %10.1f" "total (estimate)" - - $total_uw]
 lappend lines ""
@@ -80,4 +96,13 @@ if {!($cells_uw < $before)} {
         $cells_uw $before]
     exit 1
 }
-puts [format "PASS leakage: %.1f uW at TT, %.1f%% below the %.1f uW before recovery" $cells_uw $saved $before]
+if {!$spares || $spare_uw > $spare_limit_uw} {
+    puts [format "FAIL leakage: %d spare cells leak %.3f uW (at most %.1f)" $spares $spare_uw $spare_limit_uw]
+    exit 1
+}
+if {$logic_uw > $logic_limit_uw} {
+    puts [format "FAIL leakage: %.1f uW without the spares (at most %.1f)" $logic_uw $logic_limit_uw]
+    exit 1
+}
+puts [format "PASS leakage: %.1f uW at TT, %.1f%% below the %.1f uW before recovery; spares %.3f uW, the rest %.1f uW" \
+    $cells_uw $saved $before $spare_uw $logic_uw]

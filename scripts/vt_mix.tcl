@@ -19,8 +19,8 @@ set block [ord::get_db_block]
 # every clock gate and every other cell on a clock net, the tree's dummy
 # loads included. Hold buffers are found by the instance name hold<N>
 # that repair_timing -hold gives each buffer it inserts.
-set kinds {flops clock_tree hold_buffers logic}
-array set kind_label {flops flops clock_tree "clock tree" hold_buffers "hold buffers" logic logic}
+set kinds {spares flops clock_tree hold_buffers logic}
+array set kind_label {spares "spare cells" flops flops clock_tree "clock tree" hold_buffers "hold buffers" logic logic}
 set counts [dict create]
 foreach kind $kinds {
     foreach vt {R L SL} {
@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     if {![regexp {^(\w+?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> cell vt]} continue
-    if {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+    if {[string match spare_* [$inst getName]]} {
+        set kind spares
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
         set kind flops
     } elseif {[string match ICG* $cell] || [on_clock_net $inst]} {
         set kind clock_tree
@@ -80,8 +82,20 @@ foreach kind $kinds {
 }
 lappend lines [format "%-14s %8d %8d %8d %8d" all [dict get $totals R] [dict get $totals L] [dict get $totals SL] $total]
 lappend lines [format "%-14s %7.1f%% %7.1f%% %7.1f%% %7.1f%%" share $rvt $lvt $slvt 100.0]
+# Without the spare cells, all RVT, for comparison with releases before 2.0
+set spare_row [dict get $counts spares]
+set rest [dict create]
+foreach vt {R L SL} {
+    dict set rest $vt [expr {[dict get $totals $vt] - [dict get $spare_row $vt]}]
+}
+set rest_total [expr {[dict get $rest R] + [dict get $rest L] + [dict get $rest SL]}]
+if {$rest_total > 0} {
+    lappend lines [format "%-14s %7.1f%% %7.1f%% %7.1f%% %8d" "no spares" \
+        [expr {100.0 * [dict get $rest R] / $rest_total}] [expr {100.0 * [dict get $rest L] / $rest_total}] \
+        [expr {100.0 * [dict get $rest SL] / $rest_total}] $rest_total]
+}
 lappend lines ""
-lappend lines [format "SLVT %.1f%% of cells (at most 28%%), RVT %.1f%% (at least 30%%)" $slvt $rvt]
+lappend lines [format "SLVT %.1f%% of cells (at most 28%%), RVT %.1f%% (at least 30%%), spare cells counted" $slvt $rvt]
 
 file mkdir [file dirname $report_file]
 set report [open $report_file w]

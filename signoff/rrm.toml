@@ -56,6 +56,20 @@ figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 28.6
 
+# Release 2.0's own power bar: release 1.2's 32.6 mW for the logic and
+# 0.3 mW for the spare cells. It has a figure name of its own, so that the
+# pending row of the 28.6 mW goal above does not cover it.
+[[goal]]
+figure = "std_cell_power_2_0_mw"
+value = "power_mw - macro_power_mw"
+max = 32.9
+
+# Worst clock pin slew at TT at most 57 ps against the limit of 60, to
+# leave room for later changes on the tree's leaves
+[[goal]]
+figure = "clock_slew_ps"
+max = 57.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -115,6 +129,10 @@ built = "build/flow/views/rrm_*.lib"
 committed = "views/rrm_vt_mix.txt"
 built = "build/flow/views/rrm_vt_mix.txt"
 
+[[rebuilt]]
+committed = "views/rrm_spares.txt"
+built = "build/flow/views/rrm_spares.txt"
+
 # Faults of the own sign-off scripts
 # Each build step damages one built file in the copy, from the good build
 # there, and the command is the own check as flow/back.mk runs it. Paths
@@ -158,6 +176,14 @@ build = "cp tests/cases/scan_chain_broken.v build/flow/6_final.v"
 command = "tclsh scripts/scan_shift.tcl"
 says = "SCAN FAIL: chains hold"
 needs = ["build/flow/6_final.v"]
+
+# LAST on each primitive's first record instead of its last, in the model
+# and in the vectors that it writes: the bench must fail
+[[fault]]
+name = "last_on_first_record"
+patch = "tests/cases/last_first.patch"
+build = "python3 model/make_cases.py"
+fails = "bench"
 
 # The clock tree check runs three sessions with parasitics, so its fault
 # is planted only at a release.

@@ -14,6 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
     if {![regexp {^(\w+?)_ASAP7_75t_(R|L)$} [$master getName] -> cell]} continue
+    # A dont_touch cell (a spare) keeps its master
+    if {[$inst isDoNotTouch]} continue
     set on_clock 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -1,0 +1,36 @@
+# Layout picture of the finished block with the spare cells highlighted:
+# spare gates and tie cells in the first colour, spare flops and their
+# clock delay cells in the second. Selection works only with the GUI, so
+# this runs under openroad -gui (make picture-spares).
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $report_dir
+
+read_db [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "$build_dir/6_final.odb"}]
+
+set gates 0
+set flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {[regexp {^spare_[0-9]+_flop_|^spare_clock_} $name]} {
+        select -type Inst -name $name -highlight 1
+        incr flops
+    } else {
+        select -type Inst -name $name -highlight 0
+        incr gates
+    }
+}
+if {!$gates || !$flops} {
+    utl::error FLW 60 "no spare cells to highlight: $gates gates, $flops flops"
+}
+utl::info FLW 61 "highlighted $gates spare gates and tie cells, $flops spare flops and clock cells"
+
+# Without wires, over the whole die (save_image under the GUI wants the area)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+save_image -resolution 0.1 -area $area \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "$report_dir/6_final_spares.png"}]
+exit
