@@ -1,6 +1,7 @@
 # rrm back end: clock tree, routing, Vt recovery, ECO, finish, hand-off views and sign-off
 
 VIEW_DIR := $(BUILD_DIR)/views
+REPORT_DIR := $(BUILD_DIR)/reports
 BACK_DEPS := flow/back.tcl constraints/func.sdc
 
 .PHONY: cts grt route vt-recover eco finish views views-commit check-views check-views-case signoff-scripts signoff picture picture-spares
@@ -219,6 +220,7 @@ define own_checks
 	$(call run_check,clock_tree,$(OPENROAD) scripts/clock_tree.tcl)
 	$(call run_check,view_readback,READBACK_VIEWS=$(VIEW_DIR) READBACK_DIR=$(READBACK_DIR) tclsh scripts/view_readback.tcl)
 	$(call run_check,spare_power,python3 scripts/spare_power.py build/signoff/rrm)
+	$(call run_check,spare_reach,SPARE_ODB=$(BUILD_DIR)/6_final.odb SPARE_REPORT=$(REPORT_DIR)/spare_reach.txt $(OPENROAD) scripts/spare_reach.tcl)
 endef
 
 signoff-scripts: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(VIEWS)

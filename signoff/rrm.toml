@@ -185,6 +185,15 @@ patch = "tests/cases/last_first.patch"
 build = "python3 model/make_cases.py"
 fails = "bench"
 
+# Every spare gate within 40 um of the LAST flag registers' input cones
+# removed: the spare reach check must fail
+[[fault]]
+name = "spare_reach_far"
+build = "env CASE_SOURCE=build/flow/6_final.odb CASE_ODB=build/flow/6_final.odb openroad -no_init -exit -threads 4 tests/cases/spare_reach_far.tcl"
+command = "env SPARE_REPORT=build/flow/reports/spare_reach.txt openroad -no_init -exit -threads 4 scripts/spare_reach.tcl"
+says = "FAIL spare_reach: cone cells out of reach"
+needs = ["build/flow/6_final.odb"]
+
 # The clock tree check runs three sessions with parasitics, so its fault
 # is planted only at a release.
 [[fault]]
