@@ -24,6 +24,98 @@ proc violations {} {
     return $count
 }
 
+# The detailed router can stop with DRT-1231 (a pin without an access
+# point), also on a cell that the repair left alone. The wires of every net
+# on each cell that it names go, and routing runs again; a cell named a
+# second time also moves over by a site, and placement is legalized. Up to
+# three retries.
+proc access_failures {messages} {
+    set block [ord::get_db_block]
+    set insts {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $messages] {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 510 "the router names $pin, whose cell is not in the design"
+        }
+        lappend insts $inst
+    }
+    return [lsort -unique $insts]
+}
+
+proc route_with_access_retry {} {
+    global report_dir
+    set block [ord::get_db_block]
+    set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+    set named {}
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} error]
+        set messages [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set insts [access_failures $messages]
+        set named_before $named
+        if {$insts eq {} || $attempt == 3} {
+            utl::error FLW 511 "detailed routing failed after $attempt access retries: $error"
+        }
+        set places [dict create]
+        foreach inst [$block getInsts] {
+            dict set places [$inst getName] [$inst getLocation]
+        }
+        global_route -start_incremental
+        set statuses {}
+        set nets {}
+        foreach inst $insts {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend nets $net
+                }
+            }
+            if {[lsearch -exact $named_before $inst] < 0} {
+                utl::info FLW 514 "no access point on [$inst getName], its nets are routed again"
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set step [expr {($attempt % 2 == 0 ? 1 : -1) * ($attempt / 2 + 1) * $site_width}]
+            utl::info FLW 512 "no access point on [$inst getName], moved by [expr {double($step) / [$block getDbUnitsPerMicron]}] um"
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x + $step}] $y
+            lappend statuses $inst $status
+        }
+        detailed_placement
+        foreach {inst status} $statuses {
+            $inst setPlacementStatus $status
+        }
+        check_placement -verbose
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend nets $net
+                }
+            }
+        }
+        set nets [lsort -unique $nets]
+        utl::info FLW 513 "rerouting [llength $nets] nets of named and moved cells"
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        set named [lsort -unique [concat $named $insts]]
+    }
+}
+
 # Each net's pins and each cell's master and place, to find what the
 # repair touches
 proc net_pins {net} {
@@ -274,7 +366,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
 
-    detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    route_with_access_retry
     if {![design_is_routed]} {
         utl::error FLW 503 "some nets are left unrouted after the ECO"
     }
