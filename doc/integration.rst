@@ -466,7 +466,8 @@ edge. The reset synchronizers are not scanned.
    * - ``scan_in[0]``, ``scan_out[0]``
      - Chain 0, on ``cfg_clk``, of 69 flops
    * - ``scan_in[15:1]``, ``scan_out[15:1]``
-     - Chains 1 to 15, on ``core_clk``, of 459 to 460 flops
+     - Chains 1 to 15, on ``core_clk``, of 468 to 469 flops, the 128 spare
+       flops among them (release 2.0)
 
 In functional operation the engine holds ``scan_en`` and ``scan_mode`` low.
 In the ``shift`` mode both are high and both clocks run at 100 MHz, and each
@@ -521,34 +522,42 @@ the typical corner). It is measured from the strap ends at the workload's
 power, with 1.5 mW for each SRAM. The drops of the engine's and the chip's
 grids, between the bumps and the strap ends, add to the block's own. The
 share of the 3% limit that the block takes is therefore its measured drop
-below, and the grids above must fit within the rest, which is 2.6 mV (0.37%)
-on ``VSS`` and 3.4 mV (0.48%) on ``VDD``.
+below, and the grids above must fit within the rest, which is 1.5 mV
+(0.21%) on ``VSS`` and 4.2 mV (0.60%) on ``VDD`` for the release 2.0
+candidate.
 
 Power and drop come from the testbench's workload on the final netlist with
 its extraction, in ``func`` at the typical corner with ``core_clk`` at
 1.1 GHz. They average the workload's sustained stream, from its
 ``busy_from_ns`` to its ``busy_to_ns`` (18,081 to 22,626 ns of the gate-level
 run), and not the table loading before it, during which the core's clock
-gates are shut. Over the whole run the block averages only 47.79 mW, and a
-grid sized for that would be short. Leakage is the static figure at TT.
-The figures are those of release 1.1 (build e5, run record *Release 1.1*).
+gates are shut. Leakage is the static figure at TT. The figures are those
+of the release 2.0 candidate, build rel-20 (run record *Release 2.0*), with
+release 1.2's beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 2.0 candidate (rel-20)
+     - Release 1.2 (rel-12)
    * - Power over the sustained stream
-     - 68.98 mW
+     - 68.96 mW
+     - 69.00 mW
    * - Of which the standard cells
-     - 32.27 mW (clock 6.68, sequential 11.46, combinational 14.13)
+     - 32.25 mW (clock 6.45, sequential 11.65, combinational 14.15)
+     - 32.29 mW (clock 6.68, sequential 11.47, combinational 14.13)
+   * - Of which the spare cells
+     - 0.250 mW
+     -
    * - Of which the eight SRAMs (estimate)
      - 36.71 mW
+     - 36.71 mW
    * - Leakage of the standard cells at TT, at the final Vt mix
+     - 35.9 uW, of which the spares 0.118 uW
      - 36.8 uW
-   * - Leakage of the SRAMs at TT (estimate)
-     - 1,031.2 uW
    * - Static IR drop over the sustained stream
+     - 19.5 mV (2.79%) on ``VSS``, 16.8 mV (2.40%) on ``VDD``
      - 18.4 mV (2.63%) on ``VSS``, 17.6 mV (2.52%) on ``VDD``
 
 Hand-off views
@@ -706,54 +715,234 @@ At the final mix, 3.5% of the block's 62,510 cells are SLVT, 6.2% LVT and
 90.3% RVT, against the limits of at most 28% SLVT
 and at least 30% RVT.
 
-Views of release 1.2
+Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds ``LAST`` as an ECO on the routed database of release 1.1.
-Its views are written by the same scripts from the ECO's final database,
-and they differ from those of release 1.1 in the timing models and the Vt
-mix, not in the LEF. ``views/`` keeps the views of release 1.1, and the
-committed views of release 1.2 have a folder of their own.
+Release 2.0 is the next base-layer revision of ``rrm``: it builds from RTL
+that holds ``LAST`` and closes its layout again from synthesis, with spare
+cells in it (section Spare cells). It keeps the outline, the pins and their
+order, the macro places, the halos and the supply straps of releases 1.1
+and 1.2, and sign-off holds the LEF built from it equal to ``views/rrm.lef``,
+the LEF of release 1.1. It replaces either release without a change at the
+chip level, but its Liberty models, netlist, SPEF and GDS are its own and
+must never be mixed with those of release 1.1 or 1.2. ``views/`` holds the
+views of release 2.0. Those of release 1.1 are at its commit, 4197ef8, and
+those of release 1.2 under ``eco/eco1/views/`` at its commit, 9dea52e.
+
+``stamp_data[63]`` carries ``LAST`` from release 1.2 on. Its arcs are a real
+path from ``core_clk`` through the output register, like those of the other
+record bits, and the engine times it with the rest of ``stamp_data``
+against the dispatch link's budget.
+
+Where the models of release 2.0 differ from those of release 1.2
+(``python3 scripts/compare_liberty.py`` on each pair of files, tolerance
+0.5 ps).
+
+Both releases have the same 454 pins and the same 738 arcs in each of the
+six models, with no pin or arc only in one of them, and the same timing
+types and related pins. What differs is the numbers: the layout is new, so
+nearly every arc moves. At 0.5 ps, 732 of the 738 arcs differ in the setup
+model at SS, 728 at TT and 731 at FF, and 730, 721 and 716 in the hold
+models; 428 pins change their capacitance. The largest changes are on
+``cfg_rdata`` (clock-to-output 174.5 ps earlier at SS) and on the scan
+ports. The two tables below group the changes by port for the setup model
+at SS and the hold model at FF, written by ``scripts/compare_liberty.py
+--rst --by-bus`` with release 1.2's model as the old file. Each range is
+the spread, over the port's bits, of each arc's largest signed change
+(new minus old) anywhere in its tables.
+
+Setup model at SS (``rrm_ss.lib``):
+
+.. Generated by scripts/compare_liberty.py --rst --by-bus
+   (release 1.2's rrm_ss.lib at 9dea52e against views/rrm_ss.lib)
+
+   ===============  ===========  ===================  ================  ========================  ============
+   Port             Related pin  Timing type          Arcs that differ  Largest differences (ps)  Other
+   ===============  ===========  ===================  ================  ========================  ============
+   ``cfg_ack``      cfg_clk      rising_edge          1                 -53.5 to -53.5            -
+   ``cfg_addr``     cfg_clk      hold_rising          16                -13.9 to +24.3            -
+   ``cfg_addr``     cfg_clk      setup_rising         15                -21.7 to +10.1            -
+   ``cfg_clk``      -            max_clock_tree_path  1                 +7.0 to +7.0              -
+   ``cfg_clk``      -            min_clock_tree_path  1                 +1.1 to +1.1              -
+   ``cfg_rdata``    cfg_clk      rising_edge          32                -174.5 to +109.8          -
+   ``cfg_req``      cfg_clk      hold_rising          1                 -4.2 to -4.2              -
+   ``cfg_req``      cfg_clk      setup_rising         1                 -20.2 to -20.2            -
+   ``cfg_rst_n``    cfg_clk      setup_rising         1                 +1.1 to +1.1              -
+   ``cfg_wdata``    cfg_clk      hold_rising          16                -31.3 to +24.5            -
+   ``cfg_wdata``    cfg_clk      setup_rising         16                -23.6 to +32.3            -
+   ``cfg_write``    cfg_clk      hold_rising          1                 -8.4 to -8.4              -
+   ``cfg_write``    cfg_clk      setup_rising         1                 +6.2 to +6.2              -
+   ``core_clk``     -            max_clock_tree_path  1                 -11.7 to -11.7            -
+   ``core_clk``     -            min_clock_tree_path  1                 -8.9 to -8.9              -
+   ``core_rst_n``   cfg_clk      setup_rising         1                 -23.9 to -23.9            -
+   ``core_rst_n``   core_clk     setup_rising         1                 -5.4 to -5.4              -
+   ``prim_data``    core_clk     hold_rising          254               -85.0 to +76.5            -
+   ``prim_data``    core_clk     setup_rising         254               -74.6 to +93.2            -
+   ``prim_ready``   core_clk     rising_edge          1                 -70.2 to -70.2            -
+   ``prim_valid``   core_clk     hold_rising          1                 -30.3 to -30.3            -
+   ``prim_valid``   core_clk     setup_rising         1                 -6.7 to -6.7              -
+   ``scan_in``      cfg_clk      hold_rising          1                 -34.6 to -34.6            -
+   ``scan_in``      cfg_clk      setup_rising         1                 +34.7 to +34.7            -
+   ``scan_in``      core_clk     hold_rising          15                -43.7 to +29.4            -
+   ``scan_in``      core_clk     setup_rising         14                -30.6 to +47.1            -
+   ``scan_out``     cfg_clk      rising_edge          1                 +20.6 to +20.6            -
+   ``scan_out``     core_clk     rising_edge          15                -104.6 to +105.6          2 not tables
+   ``stamp_data``   core_clk     rising_edge          64                -43.6 to +62.9            -
+   ``stamp_ready``  core_clk     hold_rising          1                 -17.0 to -17.0            -
+   ``stamp_ready``  core_clk     setup_rising         1                 +7.1 to +7.1              -
+   ``stamp_valid``  core_clk     rising_edge          1                 -34.8 to -34.8            -
+   ===============  ===========  ===================  ================  ========================  ============
+
+   ===============  ================  =======================  =====
+   Port             Pins that differ  Capacitance change (fF)  Other
+   ===============  ================  =======================  =====
+   ``cfg_ack``      1                 -0.0359 to -0.0359       -
+   ``cfg_addr``     16                -0.2488 to +0.2376       -
+   ``cfg_clk``      1                 +0.8615 to +0.8615       -
+   ``cfg_rdata``    31                -0.3922 to +0.1333       -
+   ``cfg_req``      1                 -0.0038 to -0.0038       -
+   ``cfg_rst_n``    1                 +0.0256 to +0.0256       -
+   ``cfg_wdata``    16                -1.3442 to +0.4304       -
+   ``cfg_write``    1                 +0.0165 to +0.0165       -
+   ``core_clk``     1                 -0.5537 to -0.5537       -
+   ``core_rst_n``   1                 -1.8653 to -1.8653       -
+   ``prim_data``    256               -1.8578 to +2.2465       -
+   ``prim_ready``   1                 +3.0664 to +3.0664       -
+   ``prim_valid``   1                 +0.4141 to +0.4141       -
+   ``scan_en``      1                 +7.1993 to +7.1993       -
+   ``scan_in``      16                -5.9348 to +6.4849       -
+   ``scan_mode``    1                 -0.1301 to -0.1301       -
+   ``scan_out``     16                -6.6915 to +20.0275      -
+   ``stamp_data``   64                -0.9324 to +1.0109       -
+   ``stamp_ready``  1                 +0.2439 to +0.2439       -
+   ``stamp_valid``  1                 +1.8028 to +1.8028       -
+   ===============  ================  =======================  =====
+
+Hold model at FF (``rrm_ff_min.lib``):
+
+.. Generated by scripts/compare_liberty.py --rst --by-bus
+   (release 1.2's rrm_ff_min.lib at 9dea52e against views/rrm_ff_min.lib)
+
+   ===============  ===========  ===================  ================  ========================  ============
+   Port             Related pin  Timing type          Arcs that differ  Largest differences (ps)  Other
+   ===============  ===========  ===================  ================  ========================  ============
+   ``cfg_ack``      cfg_clk      rising_edge          1                 -10.2 to -10.2            -
+   ``cfg_addr``     cfg_clk      hold_rising          16                -10.4 to +12.6            -
+   ``cfg_addr``     cfg_clk      setup_rising         16                -11.3 to +8.0             -
+   ``cfg_clk``      -            max_clock_tree_path  1                 +4.0 to +4.0              -
+   ``cfg_clk``      -            min_clock_tree_path  1                 +0.7 to +0.7              -
+   ``cfg_rdata``    cfg_clk      rising_edge          17                -1.0 to +2.6              -
+   ``cfg_req``      cfg_clk      hold_rising          1                 -1.9 to -1.9              -
+   ``cfg_req``      cfg_clk      setup_rising         1                 -5.5 to -5.5              -
+   ``cfg_wdata``    cfg_clk      hold_rising          15                -13.1 to +8.4             -
+   ``cfg_wdata``    cfg_clk      setup_rising         16                -8.4 to +14.2             -
+   ``cfg_write``    cfg_clk      hold_rising          1                 -7.2 to -7.2              -
+   ``cfg_write``    cfg_clk      setup_rising         1                 +4.1 to +4.1              -
+   ``core_clk``     -            max_clock_tree_path  1                 +3.7 to +3.7              -
+   ``core_clk``     -            min_clock_tree_path  1                 -4.5 to -4.5              -
+   ``core_rst_n``   cfg_clk      setup_rising         1                 -12.5 to -12.5            -
+   ``core_rst_n``   core_clk     setup_rising         1                 -5.0 to -5.0              -
+   ``prim_data``    core_clk     hold_rising          253               -43.9 to +31.8            -
+   ``prim_data``    core_clk     setup_rising         254               -31.4 to +46.8            -
+   ``prim_ready``   core_clk     rising_edge          1                 -29.8 to -29.8            -
+   ``prim_valid``   core_clk     hold_rising          1                 -12.2 to -12.2            -
+   ``prim_valid``   core_clk     setup_rising         1                 +7.0 to +7.0              -
+   ``scan_in``      cfg_clk      hold_rising          1                 -26.6 to -26.6            -
+   ``scan_in``      cfg_clk      setup_rising         1                 +28.3 to +28.3            -
+   ``scan_in``      core_clk     hold_rising          15                -42.4 to +16.1            -
+   ``scan_in``      core_clk     setup_rising         15                -18.0 to +46.5            -
+   ``scan_out``     cfg_clk      rising_edge          1                 +10.7 to +10.7            -
+   ``scan_out``     core_clk     rising_edge          15                -36.7 to +48.7            2 not tables
+   ``stamp_data``   core_clk     rising_edge          64                -56.5 to +29.5            -
+   ``stamp_ready``  core_clk     hold_rising          1                 -7.2 to -7.2              -
+   ``stamp_ready``  core_clk     setup_rising         1                 -4.9 to -4.9              -
+   ``stamp_valid``  core_clk     rising_edge          1                 -41.7 to -41.7            -
+   ===============  ===========  ===================  ================  ========================  ============
+
+   ===============  ================  =======================  =====
+   Port             Pins that differ  Capacitance change (fF)  Other
+   ===============  ================  =======================  =====
+   ``cfg_ack``      1                 -0.0359 to -0.0359       -
+   ``cfg_addr``     16                -0.2488 to +0.2376       -
+   ``cfg_clk``      1                 +0.8615 to +0.8615       -
+   ``cfg_rdata``    31                -0.3922 to +0.1333       -
+   ``cfg_req``      1                 -0.0039 to -0.0039       -
+   ``cfg_rst_n``    1                 +0.0256 to +0.0256       -
+   ``cfg_wdata``    16                -1.3442 to +0.4304       -
+   ``cfg_write``    1                 +0.0166 to +0.0166       -
+   ``core_clk``     1                 -0.5537 to -0.5537       -
+   ``core_rst_n``   1                 -1.8653 to -1.8653       -
+   ``prim_data``    256               -1.8578 to +2.2465       -
+   ``prim_ready``   1                 +3.0664 to +3.0664       -
+   ``prim_valid``   1                 +0.4142 to +0.4142       -
+   ``scan_en``      1                 +7.1994 to +7.1994       -
+   ``scan_in``      16                -5.9348 to +6.4849       -
+   ``scan_mode``    1                 -0.1301 to -0.1301       -
+   ``scan_out``     16                -6.6915 to +20.0275      -
+   ``stamp_data``   64                -0.9324 to +1.0109       -
+   ``stamp_ready``  1                 +0.2321 to +0.2321       -
+   ``stamp_valid``  1                 +1.8028 to +1.8028       -
+   ===============  ================  =======================  =====
+
+At the chip level, the ports that need a fresh look are those whose
+budget was tight with release 1.2: ``stamp_ready``'s setup at SS rises by
+7.1 ps, and the ``stamp_data`` clock-to-output arcs move between 43.6 ps
+earlier and 62.9 ps later at SS. A chip timed with release 1.2's models must
+be timed again with these.
+
+The models of release 2.0 are fitted to its layout as those of 1.0.1 and
+1.1 were, and ``make signoff`` reads them back with the same check and
+limits.
+
+Spare cells
+-----------
+
+Release 2.0 holds spare cells for a later change in metal alone: 64
+clusters over the standard-cell area, none in a macro's halo or in the
+channel on a macro's pin side, which is kept for the hold buffers on the
+SRAM inputs. Every standard-cell bin of the core holds at least one
+cluster, and the rest follow the logic's density. ``views/rrm_spares.txt``,
+written by ``scripts/spare_list.tcl`` from the final layout (``make
+views``), lists every spare with its cluster, instance name, cell, kind,
+lower-left corner in the block's coordinates, orientation, status and the
+nets on its inputs.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Release 1.1
-     - Release 1.2
-   * - LEF
-     - ``views/rrm.lef``
-     - ``views/rrm.lef``, unchanged
-   * - Liberty for setup and hold at SS, TT and FF
-     - ``views/``, the six files named above
-     - ``eco/eco1/views/``, the same six names
-   * - Vt mix report
-     - ``views/rrm_vt_mix.txt``
-     - ``eco/eco1/views/rrm_vt_mix.txt``
-   * - Netlist, SPEF and SDC
-     - Written by ``make views`` into ``build/flow/views``
-     - Written by ``make eco1-views`` into ``build/eco1/flow/views``
-   * - GDS
-     - ``build/flow/6_final.gds``
-     - ``build/eco1/flow/6_final.gds``
+   * - In each cluster
+     - Cells
+     - Connections
+   * - Gates, RVT, fixed and ``dont_touch``
+     - 2 ``INVx1``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``AO22x1``, ``XOR2x1``
+     - every input on the cluster's tie net, outputs open
+   * - Tie cell, fixed and ``dont_touch``
+     - ``TIELOx1``
+     - drives the net ``spare_<n>_tie_net``, also ``dont_touch``
+   * - Scan flops, RVT, fixed
+     - 2 ``SDFHx1``
+     - D on the tie net, SE on ``scan_en``, SI and QN in a scan chain,
+       clock through the cluster's delay cell
+   * - Clock delay cell, LVT
+     - one of ``HB1xp67`` to ``HB4xp67``, named ``spare_clock_<n>``
+     - from a net of the register tree that drives clock gates, behind no
+       clock gate; sized so that the flops' clock arrives with the gated
+       registers'
 
-``make eco1-views-commit`` copies the Liberty models and the Vt mix report
-of release 1.2 into ``eco/eco1/views/``. The ECO keeps the outline, the pins
-and their order, so the LEF is that of release 1.1, and sign-off holds the
-LEF built from the ECO equal to ``views/rrm.lef``.
+The kit has no MUX2, so a multiplexer is the ``AO22x1`` with one of the
+inverters on its select. The spare flops are part of the scan chains, so a
+change that uses one keeps its SI and QN in the chain, or stitches the chain
+around it in metal. Their clocks are balanced with the gated registers',
+so a spare flop can take the place of a register of any stage.
 
-In releases 1.0.1 and 1.1 ``stamp_data[63]`` never changes from 0,
-although the models of release 1.1 carry a clock-to-output arc for it. In
-release 1.2 it carries ``LAST``, and its arcs are a real path from
-``core_clk`` through the output register, like those of the other record
-bits. The engine must time it with the rest of ``stamp_data`` against the
-dispatch link's budget, and read the models of release 1.2 with its own
-netlist and SPEF, never mixed with those of release 1.1.
-
-The models of release 1.2 are fitted to its layout in the same way, and
-``make signoff`` reads them back with the same check and limits. Its Vt mix
-is held to the same limits. The figures for clock insertion, power, the fit
-and the Vt mix given above are those of release 1.1.
+A change in metal alone reconnects spare inputs from the tie net to the
+logic, and spare outputs to their loads, and reroutes those nets; no cell
+is added, moved or resized. ``make spare-reach`` maps the input logic of
+the eight ``LAST`` flag registers onto the spares and reports the nearest
+free spare of each kind, and ``make spare-trial`` rebuilds one such cone
+from spares on a copy of the routed layout and times it (run record
+*Release 2.0*).
 
 What the figures rest on
 ------------------------

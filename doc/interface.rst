@@ -285,7 +285,7 @@ Coverage record
    * - 62:46
      - Primitive ID
    * - 63
-     - ``LAST``, 1 on the last record of a primitive (release 1.2)
+     - ``LAST``, 1 on the last record of a primitive (release 1.2 on)
 
 Bit 63 depends on the release. Everything else in this document holds for
 every release.
@@ -297,7 +297,7 @@ every release.
      - Bit 63 of ``stamp_data``
    * - 1.0.1 and 1.1
      - Always 0
-   * - 1.2
+   * - 1.2 and 2.0
      - ``LAST``
 
 ``LAST`` is 1 on the last record of each primitive and 0 on every other

@@ -744,6 +744,71 @@ scan logic, and the hold buffers, which are RVT from the start. Leakage at
 TT is recorded before and after the recovery, and sign-off runs at the final
 mix.
 
+Spare cells
+-----------
+
+From release 2.0 the base layers hold spare cells, so that a late change
+can be made in metal alone. ``flow/spares.tcl`` places them after the rough
+global placement, before the scan chains are stitched, so the spare flops
+join the chains, and the later placement, repair and tree see them as
+fixed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Why
+   * - Count
+     - 64 clusters of 14 cells, 896 cells in all (about 1.4% of the placed
+       cells), 116.6 um2
+     - 1 to 2% of the cells, as is usual for a block of this size
+   * - Gates in a cluster
+     - 2 ``INVx1``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,
+       ``OAI21x1``, ``AO22x1``, ``XOR2x1``, all RVT
+     - what a change to a pipeline flag or a select needs: inversion,
+       AND and OR in either sense, an and-or for a multiplexer (the kit has
+       no MUX2, so a multiplexer is the AO22 with an inverter on its
+       select) and a compare bit. The smallest drive whose pins are full
+       width, since the cells in ``*xp*`` are kept out of the flow; RVT for
+       the least leakage
+   * - Tie
+     - one ``TIELOx1`` a cluster drives every gate input and flop D pin
+     - a floating input leaks and switches; one tie a cluster keeps the
+       cluster's inputs on one net that a change cuts pin by pin
+   * - Flops in a cluster
+     - 2 ``SDFHx1`` RVT, SE on ``scan_en``, in the scan chains
+     - 128 spare flops at about 2 uW each with their clock cells stay
+       within the spares' allowance of 0.3 mW of standard-cell power
+       (release 2.0's bar of 32.9 mW is release 1.2's 32.6 mW plus 0.3 mW)
+   * - Flop clock
+     - one HB delay cell a cluster, ``spare_clock_<n>``, from a net of the
+       register tree in front of clock gates, behind no clock gate, sized
+       so that the pair's clock arrives with the gated registers'
+     - a spare flop must serve a register of any stage through a spare
+       multiplexer, so its clock runs free and is balanced like the rest.
+       A delay cell draws a fraction of a buffer chain's power
+   * - Grid
+     - the core in 12 by 4 bins of 23.6 by 16.7 um; each bin with at least
+       30% free room gets one cluster, and the other clusters go to the
+       bins in proportion to the cell area of the rough placement there
+     - every part of the logic has spares within about one bin, and dense
+       logic, where changes land, has more
+   * - Place in a bin
+     - a bin's clusters side by side across it, at the height of its cells'
+       centre of area, each on two stacked rows at the nearest free sites
+     - close to the logic, on legal sites that later placement leaves alone
+   * - Keep-out
+     - no spare in a macro's halo or in the channel on a macro's pin side,
+       which holds the hold buffers on its inputs; two sites between cells
+     - the SRAM inputs need that room for hold repair, and detailed
+       placement pads every cell by a site on each side
+   * - Status
+     - gates, ties and tie nets fixed and ``dont_touch``; flops fixed but
+       not ``dont_touch``
+     - repair must not size or remove a spare gate; the tree builder must
+       reach the flops' clock pins
+
 Stamp size parameter
 --------------------
 

@@ -163,25 +163,29 @@ Running the bench
 -----------------
 
 ``signoff run signoff/rrm.toml --only design,bench`` builds the bench with
-Verilator and runs all eleven runs (about 4 s of simulation together). Its
+Verilator and runs all twelve runs (about 4 s of simulation together). Its
 log folder keeps the Verilator command line and one command file per run,
 from which a single run can be repeated. A run is chosen with
 ``+test=NAME``, and ``+seed=N`` and ``+watchdog_ns=T`` change the seed and
 the watchdog.
 
-Release 1.2's bench
--------------------
+The LAST flag
+-------------
 
-Release 1.2 adds the LAST flag in bit 63 of each record and is made as an
-ECO on release 1.1, so the bench above stays as it is and keeps signing
-release 1.1 off. The change to it is a patch, ``eco/eco1/tb.patch``, written
-from the revised specification by another engineer than the RTL patch's.
-``make bench-eco1`` applies it to a copy under ``build/eco1/src`` with the
-patched RTL and vector sets that the model writes with LAST.
+Release 1.2 added the LAST flag in bit 63 of each record as an ECO on
+release 1.1. Its bench change was a patch on a copy of the bench, written
+from the revised specification by another engineer than the RTL patch's,
+and release 1.2 ran it on the patched copy with ``make bench-eco1`` (at its
+commit, 9dea52e). Release 2.0 holds the change in its RTL, and ``tb/`` is
+that patched bench with only the vector path returned from the copy's
+``build/eco1/src/tests/cases/`` to ``tests/cases/``. The model writes LAST
+by default, and the vector sets in ``tests/cases`` are written again by
+``model/make_cases.py`` from it; only their ``records.hex`` files change,
+in bit 63.
 
-In the patched bench every record's LAST bit is compared in every run, and
-each primitive is counted to have exactly one LAST, on its final record, or
-none when it gives no record. One run is added, which makes twelve.
+Every record's LAST bit is compared in every run, and each primitive is
+counted to have exactly one LAST, on its final record, or none when it
+gives no record. The run ``last`` makes twelve.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +204,12 @@ none when it gives no record. One run is added, which makes twelve.
        by a new primitive in the first cycle after the reset, which must get
        exactly one LAST
 
-``make bench-eco1`` also runs the patched bench on release 1.1's RTL, and
-requires it to fail on a missing LAST. Every run fails there, the ``last``
-run first at record 1 of its first single-stamp primitive.
+At release 1.2, ``make bench-eco1`` also ran the patched bench on release
+1.1's RTL and required it to fail on a missing LAST; every run failed there,
+the ``last`` run first at record 1 of its first single-stamp primitive
+(run record *ECO 1*). From release 2.0 sign-off plants the fault
+``last_on_first_record``, a model that puts LAST on each primitive's first
+record, with vector sets written from it, and the bench must fail on it.
 
 Mutants
 -------
@@ -323,4 +330,5 @@ these changes, written into a copy of the RTL, also fails the bench.
        cycles without a record.
    * - ``mutant_99``
      - ``capture`` stuck at 0 instead of inverted
-     - ``pdr`` finds a difference in frame 12. All eleven runs fail.
+     - ``pdr`` finds a difference in frame 12. All eleven runs of release
+       1.1's bench fail.

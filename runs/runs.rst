@@ -279,3 +279,43 @@ run that decided something is beside this table.
      - 0
      - 11,581
      - ECO 1, Release 1.2
+   * - r2-1
+     - 7deb769, spares and change 1
+     - sign-off, failed on clock slew and the power goal
+     - +4.7
+     - 0
+     - +14.6
+     -
+     - 0
+     -
+     - Release 2.0
+   * - r2-2
+     - spare clocks on delay cells
+     - stopped in the ECO stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
+   * - r2-3
+     - d50d46f
+     - ECO stage, stopped by DRT-1231
+     - -18.5 (flow, before the ECO)
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0
+   * - rel-20
+     - 00a6b32, clean checkout; views and records f3e77e9
+     - sign-off, SIGNOFF OPEN (power goal); own clock_tree check fails
+     - +2.1
+     - 0
+     - +9.2
+     - 0
+     - 0 (sign-off); 158 checker markers
+     - 11,700
+     - Release 2.0

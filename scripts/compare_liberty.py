@@ -621,6 +621,62 @@ def table_rows(result):
     return rows
 
 
+def bus_rows(result):
+    """Differing arcs grouped by port bus, related pin and timing type, with
+    the smallest and largest signed difference of each group."""
+    groups = {}
+    order = []
+    for key, state, largest, problems in result["arc_rows"]:
+        pin, related, timing_type = key[:3]
+        bus = re.sub(r"\[[0-9]+\]$", "", pin)
+        group = (bus, related or "-", timing_type)
+        if group not in groups:
+            groups[group] = {"count": 0, "low": None, "high": None, "other": 0}
+            order.append(group)
+        entry = groups[group]
+        entry["count"] += 1
+        if state != "differs" or problems or largest is None:
+            entry["other"] += 1
+            continue
+        entry["low"] = largest[0] if entry["low"] is None else min(entry["low"], largest[0])
+        entry["high"] = largest[0] if entry["high"] is None else max(entry["high"], largest[0])
+    rows = []
+    for group in order:
+        entry = groups[group]
+        if entry["low"] is None:
+            spread = "-"
+        else:
+            spread = f"{entry['low']:+.1f} to {entry['high']:+.1f}"
+        other = f"{entry['other']} not tables" if entry["other"] else ""
+        rows.append(group + (str(entry["count"]), spread, other or "-"))
+    return rows
+
+
+def bus_pin_rows(result):
+    """Differing pins grouped by port bus, with the range of their capacitance change."""
+    groups = {}
+    order = []
+    for name, state, before, after in result["pin_rows"]:
+        bus = re.sub(r"\[[0-9]+\]$", "", name)
+        if bus not in groups:
+            groups[bus] = {"count": 0, "changes": [], "other": 0}
+            order.append(bus)
+        entry = groups[bus]
+        entry["count"] += 1
+        if state != "differs" or before[1] != after[1] or before[2] is None or after[2] is None:
+            entry["other"] += 1
+        else:
+            entry["changes"].append(after[2] - before[2])
+    rows = []
+    for bus in order:
+        entry = groups[bus]
+        changes = entry["changes"]
+        spread = f"{min(changes):+.4f} to {max(changes):+.4f}" if changes else "-"
+        other = f"{entry['other']} in direction or presence" if entry["other"] else "-"
+        rows.append((bus, str(entry["count"]), spread, other))
+    return rows
+
+
 def pin_table_rows(result):
     rows = []
     for name, state, before, after in result["pin_rows"]:
@@ -653,13 +709,22 @@ def print_grid(header, rows, style):
     print(rule)
 
 
-def print_table(result, style):
-    rows = table_rows(result)
-    if rows:
+def print_table(result, style, by_bus=False):
+    rows = bus_rows(result) if by_bus else table_rows(result)
+    if rows and by_bus:
+        print_grid(("Port", "Related pin", "Timing type", "Arcs that differ", "Largest differences (ps)",
+                    "Other"), rows, style)
+    elif rows:
         print_grid(("Pin", "Related pin", "Timing type", "Table", "Largest difference (ps)"), rows, style)
     else:
         print("No arc differs.")
 
+    if by_bus:
+        pins = bus_pin_rows(result)
+        if pins:
+            print()
+            print_grid(("Port", "Pins that differ", "Capacitance change (fF)", "Other"), pins, style)
+        return
     pins = pin_table_rows(result)
     if pins:
         print()
@@ -681,7 +746,12 @@ def main():
                        help="print a Markdown table of the differing arcs")
     style.add_argument("--rst", action="store_const", const="rst", dest="style",
                        help="print a reStructuredText table of the differing arcs")
+    parser.add_argument("--by-bus", action="store_true",
+                        help="in a table, one row for each bus, related pin and timing type, with the range "
+                             "of the arcs' largest differences")
     arguments = parser.parse_args()
+    if arguments.by_bus and not arguments.style:
+        parser.error("--by-bus needs --markdown or --rst")
 
     models = []
     for path in (arguments.old, arguments.new):
@@ -700,7 +770,7 @@ def main():
                 print(f"note {label}: {note}", file=sys.stderr)
             for group in model.unparsed:
                 print(f"unparsed {label}: {group}", file=sys.stderr)
-        print_table(result, arguments.style)
+        print_table(result, arguments.style, arguments.by_bus)
     else:
         print_lines(result, old, new, arguments.tolerance_ps)
     return 0

@@ -181,6 +181,27 @@ def test_markdown_table_lists_the_differing_arc(tmp_path):
     ]
 
 
+def test_bus_table_groups_arcs_and_pins(tmp_path):
+    new = model(row_1="105, 115, 132.5").replace("capacitance : 2.5000;", "capacitance : 2.5200;")
+    code, lines, _ = run(tmp_path, model(), new, "--markdown", "--by-bus")
+    assert code == 0
+    assert lines == [
+        "| Port | Related pin | Timing type | Arcs that differ | Largest differences (ps) | Other |",
+        "|---|---|---|---|---|---|",
+        "| `data_out` | clk | rising_edge | 1 | -2.5 to -2.5 | - |",
+        "",
+        "| Port | Pins that differ | Capacitance change (fF) | Other |",
+        "|---|---|---|---|",
+        "| `clk` | 1 | +0.0200 to +0.0200 | - |",
+    ]
+
+
+def test_bus_table_needs_a_table_style(tmp_path):
+    code, _, error = run(tmp_path, model(), model(), "--by-bus")
+    assert code == 2
+    assert "--by-bus needs --markdown or --rst" in error
+
+
 # arcs in one file only
 
 def test_arc_in_new_file_only(tmp_path):

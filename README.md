@@ -9,24 +9,71 @@ cycle and sends one 64-bit coverage record per stamp to pixel dispatch. The
 driver loads the rate tables through a request/acknowledge register port on
 its own clock.
 
-![Finished rrm, release 1.1, built from commit 4197ef8](runs/final_4197ef8.png)
+![Release 2.0 candidate, finished, spare cells highlighted, built from commit 00a6b32](runs/final_00a6b32_spares.png)
 
-The picture is the finished block of release 1.1 (commit 4197ef8), without
-its supply and signal wires: four primitive buffer banks along the north
-edge, the column and row tables west of the second bank, the two output
-FIFO banks at the south edge, and the clock tree's routing.
+The picture is the finished block of the release 2.0 candidate (build
+rel-20 of commit 00a6b32), without its wires: four primitive buffer banks along
+the north edge, the column and row tables west of the second bank, the two
+output FIFO banks at the south edge, and the 64 clusters of spare cells
+highlighted over the standard-cell area (the SRAMs in the same colour).
 
 ## Releases
 
 | Release | Commit | What it is |
 |---|---|---|
-| 1.2 | 9dea52e | ECO 1 on release 1.1's routed database: bit 63 of `stamp_data` is LAST, set on the last record of each primitive. Eight flops, 27 gates and 22 tap buffers added, four gates removed, no start cell moved or resized, the LEF unchanged. SIGNOFF PASS, also with `--release`. |
-| 1.1 | 4197ef8 | Power recovery at the sustained workload: smaller delay buffers in the clock tree and the kit's delay cells in every hold repair. Standard cells draw 32.27 mW over the busy window, 4.1% less than 1.0.1; the goal of 28.6 mW is not met and stands in `signoff/pending`. |
+| 2.0 (candidate, not released) | f3e77e9 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. Sign-off gives SIGNOFF OPEN on the 28.6 mW goal alone, but our own clock tree check fails (register skew 54.4 ps at SS, limit 45.5), so it is not released. | |
+| 1.2 | 9dea52e | ECO 1 on release 1.1's routed database: bit 63 of `stamp_data` is LAST, set on the last record of each primitive. SIGNOFF PASS, also with `--release`. |
+| 1.1 | 4197ef8 | Power recovery at the sustained workload. Standard cells draw 32.27 mW over the busy window; the goal of 28.6 mW is not met and stands in `signoff/pending`. |
 | 1.0.1 | c58dbad | The layout of release 1.0, with power and IR drop over the sustained stream, timing models fitted to the layout, and the as-built floorplan in the docs. |
 
-Each release builds with `make signoff` from a clean checkout of its commit
-(runs/eco1.rst, runs/release_1_1.rst, runs/release_1_0_1.rst). From 1.2 on,
-that rebuilds release 1.1 first and then the ECO on its database.
+Each release builds with `make signoff` from a clean checkout of its own
+commit: 1.0.1, 1.1 and 1.2 from theirs (runs/release_1_0_1.rst,
+runs/release_1_1.rst, runs/eco1.rst), and the head builds and runs sign-off on
+release 2.0 alone, which is not yet released. Release 1.2's ECO scripts, patches and views are at
+9dea52e; its RTL change is in `rtl/` from 2.0 on.
+
+## Release 2.0
+
+Release 2.0 is the next base-layer revision of `rrm`: release 1.1's RTL
+with change 1 (LAST) in it, spare cells in its base layers for a later
+change in metal alone, and the layout closed again from synthesis at the
+specification's limits, with release 1.1's outline, pins, pin order,
+macros, halos and supply straps (runs/release_2_0.rst).
+
+Its candidate is build rel-20: a clean clone of 00a6b32, `make views` from
+an empty build folder with eight threads (95 min), whose views and
+sign-off records were committed as f3e77e9; `make signoff` in that clone at
+f3e77e9 then rebuilt nothing. It gave **SIGNOFF OPEN** for `rrm`, on the
+28.6 mW goal of release 1.1 alone (29 checks passed), but our own
+`clock_tree` check **failed**: the register clock skew of `core_clk` at SS
+is 54.4 ps against 45.5 ps. `signoff run --release` on the same build
+failed on the goal and also on the planted fault `clock_tree_weak`, whose
+check fails without the fault. So **release 2.0 is not released**: every
+bar that sign-off judges is met, and the own skew check is not. After the
+build, only `signoff/pending`'s reason text changed (to release 2.0's
+figure) with docs and the Liberty comparison script.
+
+| Target | Specification or bar | Measured | Run |
+|---|---|---|---|
+| LAST in bit 63 | 1 on the last record of each primitive | the bench's twelve runs pass on the RTL and both netlists, `last` among them | rel-20 |
+| Bench, coverage, mutants | as release 1.2: 100% lines and branches, 28 of 30 and 19 of 20 | every run passes; 100% and 100%; 28 of 30 and 19 of 20, survivors 6, 27 and 99 (release 1.1's three, proved by `make mutant-proofs`) | rel-20; mutant proofs on 4e965c2 |
+| Setup, 909 ps, extracted, 5% OCV | not negative at SS, TT and FF | +2.1 / +146.8 / +217.5 ps in `func` (1.2: +5.56 / +141.5 / +208.1) | rel-20 |
+| Hold | not negative | +33.9 / +23.8 / +9.2 ps (1.2: +33.2 / +24.0 / +9.7) | rel-20 |
+| Clock pin slew at TT | at most 57 ps (goal), limit 60 | 56.0 ps | rel-20 |
+| Port registers' clock skew | within 45.45 ps | 14.8 ps at SS | rel-20 |
+| Register clock skew (own check) | at most 45.5 ps | **54.4 ps at SS, fails**; 44.8 at TT, 41.7 at FF | rel-20 |
+| Standard-cell power, busy window | at most 32.9 mW (goal `std_cell_power_2_0_mw`) | 32.25 mW; 32.00 mW without the spares (1.2: 32.29) | rel-20 |
+| Spares' own power and leakage | at most 0.3 mW and 1 uW | 0.250 mW, 0.118 uW | rel-20, own check `spare_power`, `leakage` |
+| Leakage at TT (own check) | at most 37.3 uW plus the spares' | 35.8 uW without the spares, 35.9 with | rel-20 |
+| Static IR drop | at most 3% | 2.79% on VSS, 2.40% on VDD | rel-20 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | without spares SLVT 3.3%, RVT 90.7% of 62,838 cells; with them 3.2% and 90.7% of 63,798 | rel-20 (`views/rrm_vt_mix.txt`) |
+| Spare cells | about 1 to 2% of placed cells | 896 in 64 clusters (1.40% of placed cells), 128 of them scan flops in the chains | rel-20 |
+| Spare reach | every flag-cone cell has a free spare of its kind near it | 13 cells in 8 cones, worst 15.1 um, 1 flagged beyond 15 um | rel-20, `make spare-reach` |
+| Metal-only trial | a cone rebuilt from spares, routed, timed | `sample_last`'s cone from 37 spare gates, proved equal, 67 nets rerouted, 0 DRC, +318.4 ps setup at SS through it | rel-20, `make spare-trial` |
+| Fill rate, latency | at least 17.6 Gsamples/s, at most 18 cycles | 17.602 Gsamples/s, 12 cycles | rel-20 |
+| Outline and LEF | release 1.1's | LEF equal to release 1.1's (`rebuilt`) | rel-20 |
+| Routing, DRC, LVS | the specification's | sign-off: 0 router violations, drc and lvs pass, wire 298,265 um; the router's own checker counts 158 markers | rel-20 |
+| Sign-off | SIGNOFF OPEN on the 28.6 mW goal alone, `--release` failing on it alone | SIGNOFF OPEN on the goal alone; `--release` fails on the goal and on `faults` | rel-20 |
 
 ## Release 1.2
 
@@ -34,11 +81,12 @@ Release 1.2 is commit 9dea52e. It makes one functional change, the LAST
 flag in bit 63 of each coverage record (doc/interface.rst, Coverage
 record), as ECO 1 on release 1.1's routed database, so that release 1.1's
 RTL, flow and database stay as they were and `make` still rebuilds them
-exactly. `eco/eco1/` holds the RTL and testbench patches, the netlist
-comparison, the patch generator and the ECO script, and `make eco1` builds
-the patched copy and the ECO under `build/eco1/` (runs/eco1.rst).
-`signoff/rrm_eco1.toml` signs it off against the same limits, with a frozen
-table against release 1.1's final database and a power goal of its own.
+exactly. At 9dea52e, `eco/eco1/` holds the RTL and testbench patches, the
+netlist comparison, the patch generator, the ECO script and release 1.2's
+views, `make eco1` builds the patched copy and the ECO under `build/eco1/`,
+and `signoff/rrm_eco1.toml` signs it off against the same limits
+(runs/eco1.rst). From release 2.0 on, the RTL holds the change and those
+files are gone from the head; release 1.2 builds from its own commit.
 
 ![Release 1.2, cells added by ECO 1 highlighted, built from commit 9dea52e](runs/eco1_9dea52e.png)
 
@@ -127,19 +175,29 @@ gave SIGNOFF PASS, also with `--release`, at 70.36 mW over the busy window
 ## Status
 
 Closed:
-- Release 1.2, the LAST flag as ECO 1 on release 1.1's routed database:
-  the RTL patch, the patched bench with its run `last` (written from the
-  revised specification), the model's option and tests, the netlist
-  comparison that gave the register list, the ECO script, release 1.2's
-  views in `eco/eco1/views/`, and rows E1 to E4 of the review table with
-  their tests (doc/design_review.rst, runs/eco1.rst).
+- Release 2.0's RTL: release 1.1's with release 1.2's LAST patch, the flag
+  registers' names kept; the model writes LAST by default and the vector
+  sets are written again by their generator; `tb/` is release 1.2's
+  patched bench with the vector path back at `tests/cases/`
+  (runs/release_2_0.rst, RTL, model, vectors and bench).
+- Spare cells as a committed step of global placement (`flow/spares.tcl`),
+  their flops in the scan chains, their clocks balanced after the tree
+  (`flow/cts.tcl`), their list as a committed view (`views/rrm_spares.txt`)
+  and in the integration notes, the reach check with its failing case and
+  the timed metal-only trial (runs/release_2_0.rst, Spare cells).
+- Rows B1 to B5 of the review table with their tests and runs
+  (doc/design_review.rst).
+- Build rel-20 of release 2.0 with its views in `views/` and its sign-off
+  records (runs/release_2_0.rst).
+- Release 1.2, the LAST flag as ECO 1 on release 1.1's routed database,
+  built from 9dea52e (runs/eco1.rst).
+- Release 1.1, with the power goal open as below (runs/release_1_1.rst),
+  and release 1.0.1 (runs/release_1_0_1.rst), each from its own commit.
 - The specification (`doc/interface.rst`), the plan with its floorplan,
-  power grid and clocking (`doc/plan.rst`), the review table, the
-  integration notes and the test plan, with the floorplan, pins, macros
-  and supply straps given as built.
+  power grid, clocking and spare cells (`doc/plan.rst`), the review table,
+  the integration notes and the test plan.
 - The Python reference model with its tests, and the four vector sets.
-- The full-size RTL, frozen at b820a87, with `STAMP_SAMPLES` fixed at 16.
-- The self-checking bench of eleven runs, written from the specification,
+- The self-checking bench of twelve runs, written from the specification,
   with 100% line and branch coverage. The three mutants that survive the
   mutants check are proved by `make mutant-proofs` to change no output
   (doc/verification.rst, Mutants).
@@ -149,48 +207,45 @@ Closed:
 - A 4:1 die of 285.120 x 71.280 um, with the M9 supply straps running to
   its north and south edges.
 - Stages rebuild by the content of their inputs (runs/content_rebuilds.rst).
-- Release 1.0.1: `make signoff` from a clean checkout of c58dbad gives
-  SIGNOFF PASS, our own checks pass, and so does `signoff run --release`
-  on that build, with runs/signoff.csv recorded from the same layout.
-- Release 1.1, with the power goal open as below (runs/release_1_1.rst).
 - Power by kind of cell and by unit for any stage (`make stage-power`), and
-  the before-and-after tables of release 1.1 (runs/power_recovery.rst).
-- Power and IR drop over the bench's sustained stream.
+  power and IR drop over the bench's sustained stream.
 - Hand-off models fitted to the flat layout at every corner, read back
-  one-sided by `make check-views`, which fails on a view with a pin, an arc
-  or the hold model's correction removed, or with one output's hold model
-  1 ps kinder than the layout. Our own checks each fail on a bad input
-  (runs/own_check_cases.rst).
+  one-sided by `make check-views`. Our own checks each fail on a bad input
+  (runs/own_check_cases.rst, `make check-cases`).
 
 Open, and not checked:
-- ECO 1's register list and the nets that it reuses come from simulation
-  on random patterns; only sign-off's `equiv` proves them, and it does.
-  No mutant of the sign-off draw fell in the new logic, so only the run
-  `last` and the compared LAST bit of every run test it; three changes
-  to it written by hand were each caught (runs/eco1.rst), but they are no
-  draw and no make target runs them.
-- Release 1.2's worst clock pin at TT is 59.51 ps of the 60 ps limit, on a
-  leaf that the ECO did not touch, and a later ECO near the pair stages
-  can move it further through coupling. Its setup at TT and FF is 9 ps
-  below release 1.1's on the path from `stamp_ready` into the skid
-  register.
+- Release 2.0 is not released: the own `clock_tree` check fails on
+  rel-20 with a register clock skew of 54.4 ps at SS (limit 45.5), after
+  the ECO left leaf groups between 274.6 and 321.0 ps against a target of
+  286.6 ps; for the same reason `--release` errors on the planted fault
+  `clock_tree_weak`. The cause was not read; a fix needs another full
+  pass from the clock tree.
+- The router's own checker counts 158 markers in rel-20's final layout
+  (99 of them end-of-line keep-out), and the ECO's
+  detailed routing ended at 56 violations; sign-off's routing, drc (47 of
+  232 windows) and lvs checks pass. They were not cleared by an ECO.
+- Setup at SS is +2.1 ps, 3.5 ps below release 1.2, on `stamp_ready` into
+  the output register.
 - The power goal of release 1.1: standard cells at most 28.6 mW over the
-  busy window. Release 1.1 draws 32.27 mW, 1.38 mW below 1.0.1, and the
-  goal is listed in `signoff/pending`, so the sign-off verdict is SIGNOFF
-  OPEN. Five attempts in the flow gave that much (runs/power_recovery.rst);
-  flops and datapath are two thirds of the rest and keep their activity
-  at this workload, and no RTL change was made.
+  busy window, listed in `signoff/pending` with release 2.0's figure, so
+  the sign-off verdict of `rrm` is SIGNOFF OPEN. Flops and datapath are two
+  thirds of the power and keep their activity at this workload, and no
+  RTL change was made for power (runs/power_recovery.rst).
+- The spare reach check and the metal-only trial cover the input cones of
+  the eight LAST flag registers and one rebuilt cone; another change may
+  need kinds or places that they did not try. A spare flop used by a
+  change stays in its scan chain only if the change keeps its SI and QN
+  there; no make target checks a chain after a metal-only change.
 - The view read-back times the layout and the models the same way the fit
   does, so a fault common to both would pass both. The fit holds at the
-  constraints' drivers and loads only: with a BUFx16f on the clock pins
-  the models read up to 4.6 ps kinder for input setup and 6.1 ps for
-  output hold at SS (doc/integration.rst, Hand-off views). No read-back
-  with other drivers is part of `make check-views`.
-- The IR drop leaves the engine's and the chip's grids 2.6 mV (0.37%) on
-  VSS and 3.4 mV (0.48%) on VDD of the 3% limit (doc/integration.rst,
-  Power). The share for each level is not agreed yet.
+  constraints' drivers and loads only (doc/integration.rst, Hand-off
+  views). No read-back with other drivers is part of `make check-views`.
+- The IR drop's share for the engine's and the chip's grids of the 3%
+  limit is not agreed yet (doc/integration.rst, Power).
 - The tree builds its gated clusters with gates sized down to delay early
   groups, and the ECO stage then sizes them up again for clock pin slew.
+- The SRAMs have only typical views, so their timing and power are
+  estimates.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
 
@@ -202,31 +257,31 @@ Open, and not checked:
 | `rtl/` | SystemVerilog, one module per file, top `rrm` |
 | `model/` | Python reference model and the generator of the vector sets |
 | `tb/` | Self-checking testbench and the simulation model of `fakeram7_128x64` |
-| `tests/` | Model tests, vector sets, the bad inputs of our own checks (`tests/cases/`) and the mutant proofs (`tests/formal/`) |
-| `views/` | Committed hand-off views of release 1.1: LEF, Liberty for setup and hold at SS, TT and FF, and the Vt mix report |
-| `eco/eco1/` | ECO 1 (release 1.2): RTL and bench patches, the patched copy's builder, the netlist comparison and patch, the ECO script, and release 1.2's Liberty and Vt mix in `views/` |
+| `tests/` | Model and script tests, vector sets, the bad inputs of our own checks (`tests/cases/`) and the mutant proofs (`tests/formal/`) |
+| `views/` | Committed hand-off views of release 2.0: LEF, Liberty for setup and hold at SS, TT and FF, the Vt mix report and the spare list |
+| `eco/spare_trial/` | The metal-only trial on the spare cells, the start of the metal-only flow |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | Our own checks: floorplan and scan targets, scan shift, four-state reset, Vt mix, leakage, utilization, clock tree, view read-back |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules of the later stages |
+| `scripts/` | Our own checks: floorplan and scan targets, scan shift, four-state reset, Vt mix, leakage, utilization, clock tree, view read-back, spare power and spare reach, and the Liberty comparison |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
 | `runs/` | Table of runs, a record of each run that decided something, and layout pictures |
 
 ## Tools
 
 The flow needs the `signoff` command (the project's sign-off), OpenROAD with
-OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU
-make, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. Nothing from the kit is copied into this repository.
+OpenSTA and its GUI (for the spare picture), Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout, GNU make, Python 3 with pytest, and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Nothing from the
+kit is copied into this repository.
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs the model's tests, `signoff run signoff/rrm.toml --only
-lock,design,bench,mutants,coverage`, the same for release 1.2's patched copy
-with `signoff/rrm_eco1.toml` and the patched bench's failure on release
-1.1's RTL (`make bench-eco1`), and the flow through global placement with
-the floorplan and scan check (and its failure on a spoiled placement) and
-`signoff run --early` on the placed database.
+packages. It runs the model's and scripts' tests, `signoff run
+signoff/rrm.toml --only lock,design,bench,mutants,coverage`, and the flow
+through global placement, spare cells included, with the floorplan and
+scan check (and its failure on a spoiled placement) and `signoff run
+--early` on the placed database.
 
 Stages can be run alone, each saving a database under `build/flow/`:
 `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`,
@@ -234,18 +289,18 @@ Stages can be run alone, each saving a database under `build/flow/`:
 when the content of one of its inputs changes, including the settings
 sections that it reads. `NUM_THREADS` (default 8) pins the thread count,
 since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
-build. `make signoff` rebuilds everything from a clean checkout to GDS and
+build. `make signoff` builds everything from a clean checkout to GDS and
 the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
-checks, then the same for release 1.2 with `signoff/rrm_eco1.toml`. Build
-rel-12 took 1 h 24 min up to the sign-off runs (7 min of it the ECO
-script) and 38 min more for both sign-off runs and our own checks, with eight threads
-and a CI run beside it. `make eco1` builds ECO 1 on release 1.1's database under `build/eco1/`,
-`make eco1-views`, `eco1-views-commit` and `eco1-picture` write, commit and
-draw release 1.2's views and layout, and `make signoff` runs
-`signoff/rrm_eco1.toml` and our own checks on release 1.2 after release
-1.1's. `make views-commit` copies the committed views into `views/`, `make
+checks. Build rel-20 took 95 min up to the views with eight threads, and 18 min more for sign-off and our own checks.
+
+`make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
 check-cases` runs our own checks on their bad inputs, and `make
-mutant-proofs` proves the surviving mutants. `make stage-power
-STAGE=<stage>` estimates the power of any stage's database at the bench's
-workload (runs/power_recovery.rst), which is no sign-off figure.
+mutant-proofs` proves the surviving mutants. `make spare-reach` maps the
+LAST flag registers' input cones onto the free spares, `make
+spare-reach-case` shows it failing on a layout without spares near them,
+`make spare-trial` rebuilds one cone from spares in metal only on a copy
+of the routed database under `build/spare/`, and `make picture-spares`
+draws the spares. `make stage-power STAGE=<stage>` estimates the power of
+any stage's database at the bench's workload (runs/power_recovery.rst),
+which is no sign-off figure.
