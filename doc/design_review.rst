@@ -1,8 +1,8 @@
 Design review of rrm
 ====================
 
-The plan was reviewed twice, each time by reviewers who had only the
-requirements and the plan and worked concrete cases through it.
+The plan was reviewed twice, each time from the requirements and the plan
+alone, with concrete cases worked through it.
 Every finding below was confirmed and the plan was changed for it. Rows R1
 to R7 come from the first review and rows S1 to S3 from the second. Rows
 E1 to E4 come from the review of release 1.2's change, the LAST flag, which
@@ -156,8 +156,8 @@ covered by the tests named for release 2.0.
        the RTL's author.
      - medium
      - The bench change is a patch on a copy of the locked testbench,
-       written from the revised specification by another engineer than the
-       RTL patch's. It must fail on release 1.1's RTL and pass on the
+       written from the revised specification apart from the RTL patch. It
+       must fail on release 1.1's RTL and pass on the
        patched copy, whose vector sets come from the model with LAST.
      - ``make bench-eco1`` at release 1.2, which ran the patched bench on
        release 1.1's RTL (every run failed on a missing LAST) and on the

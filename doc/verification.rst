@@ -174,8 +174,7 @@ The LAST flag
 
 Release 1.2 added the LAST flag in bit 63 of each record as an ECO on
 release 1.1. Its bench change was a patch on a copy of the bench, written
-from the revised specification by another engineer than the RTL patch's,
-and release 1.2 ran it on the patched copy with ``make bench-eco1`` (at its
+from the revised specification, apart from the RTL patch, and release 1.2 ran it on the patched copy with ``make bench-eco1`` (at its
 commit, 9dea52e). Release 2.0 holds the change in its RTL, and ``tb/`` is
 that patched bench with only the vector path returned from the copy's
 ``build/eco1/src/tests/cases/`` to ``tests/cases/``. The model writes LAST
