@@ -17,7 +17,7 @@ finish: $(BUILD_DIR)/6_final.gds
 STAGES += 4_cts 5_1_grt 5_2_route 5_3_vt 5_4_eco 6_final 6_extract
 
 4_cts_outputs := $(BUILD_DIR)/4_cts.odb
-4_cts_inputs := $(BUILD_DIR)/3_place.odb flow/cts.tcl $(BACK_DEPS)
+4_cts_inputs := $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(BACK_DEPS)
 $(4_cts_outputs): $(STAMP_DIR)/4_cts
 	$(call timed,4_cts,$(OPENROAD) flow/cts.tcl)
 
@@ -37,7 +37,7 @@ $(5_3_vt_outputs): $(STAMP_DIR)/5_3_vt
 	$(call timed,5_3_vt,$(OPENROAD) flow/vt_recover.tcl)
 
 5_4_eco_outputs := $(BUILD_DIR)/5_4_eco.odb
-5_4_eco_inputs := $(BUILD_DIR)/5_3_vt.odb flow/eco.tcl flow/extract.tcl $(BACK_DEPS)
+5_4_eco_inputs := $(BUILD_DIR)/5_3_vt.odb flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl $(BACK_DEPS)
 $(5_4_eco_outputs): $(STAMP_DIR)/5_4_eco
 	$(call timed,5_4_eco,$(OPENROAD) flow/eco.tcl)
 

@@ -171,7 +171,8 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $root_buffer \
     -repair_clock_nets -apply_ndr none
 
 # Nets of the register tree below a clock net: those that drive a clock
-# gate or a register, and the tree's buffers' nets that lead to them
+# gate or a register, and the tree's buffers' nets that lead to them. A
+# spare pair's delay cell, which may be a 2x buffer, is not followed.
 proc register_tree_nets {net} {
     set found {}
     set drives_register 0
@@ -182,7 +183,7 @@ proc register_tree_nets {net} {
         if {[regexp {^(S?DFF|SDF|ICG)} $master]} {
             set drives_register 1
         }
-        if {![string match "BUF*" $master]} continue
+        if {![string match "BUF*" $master] || [string match spare_clock_* [$inst getName]]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend found {*}[register_tree_nets [$output getNet]]
@@ -240,10 +241,10 @@ proc register_mean_arrival {clock} {
 # after which a few gates only toggled between two sizes. A group still
 # late then is split in two, each half on its own gate of the starting
 # size, and the halves are resized for two more rounds. A group that is
-# early after that, or that has no gate, gets a delay buffer in front of
-# its gate or of its registers. Buffers wait for a round without
-# resizing, since the resizer cannot insert into a design whose masters
-# changed after the last estimate (EST-0104).
+# early after that, or that has no gate, gets a delay element in front of
+# its gate or of its registers, and an element that overshoots is resized
+# or taken out in the next round. Elements wait for a round without gate
+# changes, so that each is chosen on arrivals of the final gates.
 proc leaf_groups {} {
     set groups [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -278,22 +279,26 @@ proc net_driver {net} {
 }
 
 set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-# A delay buffer in front of a gate drives one clock pin, and one in front
-# of registers a leaf of at most 16, so neither needs the trunk's 12x
-# buffer, whose 239 copies drew 1.9 mW at the workload on the 1.0 tree.
-# In front of a gate the smallest buffer serves: 441 delay buffers, most of
-# them 4x in front of gates, drew 1.56 mW on release 2.0's first pass, and
-# a 2x buffer into one clock pin takes about half the 4x one's power for
-# the same delay.
-set gate_delay_buffer BUFx2_ASAP7_75t_L
-set leaf_delay_buffer BUFx6f_ASAP7_75t_L
+# Delay elements in front of gates and registers are chosen by the delay
+# that they add (flow/clock_balance.tcl). On release 2.0's first candidate
+# a 2x buffer went in front of every group more than the tolerance early,
+# and each added about 28 ps: the group means went from 250.2 to 301.8 ps
+# before the buffers to 279.0 to 309.4 ps after four rounds of them,
+# against a target of 288.8 ps.
+source $root_dir/flow/clock_balance.tcl
 set balance_tolerance 6.0
 set balance_percentile 0.75
 set resize_rounds 3
 set split_gates {}
 set balance_count 0
 set_propagated_clock [all_clocks]
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 14} {incr round} {
+    # New gates and elements stand where they were put, over other cells,
+    # until they are legalized, so from the first split on each round is
+    # measured on a legal placement.
+    if {$round > $resize_rounds} {
+        detailed_placement
+    }
     estimate_parasitics -placement
     set groups [leaf_groups]
     set means [dict create]
@@ -310,32 +315,31 @@ for {set round 0} {$round < 10} {incr round} {
             $round $clock [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $median $target($clock)]
     }
     set resizes {}
-    set delays {}
     set splits {}
+    set late_gates {}
     dict for {key members} $groups {
         lassign $key clock net_name
         set offset [expr {[group_mean $members] - $target($clock)}]
         if {abs($offset) <= $balance_tolerance} continue
         set driver [net_driver [$block findNet $net_name]]
         set gated [expr {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]}]
-        if {$gated && $round == $resize_rounds && $offset > 0 && [llength $members] > 1} {
+        if {!$gated} continue
+        if {$round == $resize_rounds && $offset > 0 && [llength $members] > 1} {
             lappend splits $driver
             continue
         }
-        if {$gated && ($round < $resize_rounds || ($round <= $resize_rounds + 2 && $driver in $split_gates))} {
+        if {$round < $resize_rounds || ($round <= $resize_rounds + 2 && $driver in $split_gates)} {
             set size [lsearch $gate_sizes [[$driver getMaster] getName]]
             set step [expr {$offset > 0 ? 1 : -1}]
             if {$size >= 0 && $size + $step >= 0 && $size + $step < [llength $gate_sizes]} {
                 lappend resizes $driver [lindex $gate_sizes [expr {$size + $step}]]
-                continue
             }
-        }
-        if {$offset > 0} continue
-        if {$gated} {
-            lappend delays $driver [list "[$driver getName]/CLK"] $gate_delay_buffer
-        } else {
-            lappend delays [lindex $members 0 0] [lmap member $members {format "%s/CLK" [[lindex $member 0] getName]}] \
-                $leaf_delay_buffer
+        } elseif {$round > $resize_rounds + 2 && $offset > 0 && [group_element [$block findNet $net_name]] eq ""} {
+            # Late once the elements go in: the gate a size up
+            set size [lsearch $gate_sizes [[$driver getMaster] getName]]
+            if {$size >= 0 && $size + 1 < [llength $gate_sizes]} {
+                lappend late_gates $driver [lindex $gate_sizes [expr {$size + 1}]]
+            }
         }
     }
     foreach {gate master} $resizes {
@@ -349,20 +353,31 @@ for {set round 0} {$round < 10} {incr round} {
         set clone [copy_gate $gate [lindex $halves 1]]
         lappend split_gates $gate $clone
     }
-    if {[llength $resizes] || [llength $splits]} {
-        set delays {}
-    }
-    foreach {anchor load_pins delay_buffer} $delays {
-        lassign [$anchor getLocation] x y
-        insert_buffer -load_pins $load_pins -buffer_cell $delay_buffer \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name clock_balance_$balance_count -net_name clock_balance_${balance_count}_net
-        incr balance_count
-    }
     set resized [expr {[llength $resizes] / 2}]
-    set inserted [expr {[llength $delays] / 3}]
-    utl::info FLW 103 "balancing round $round: $resized gates resized, [llength $splits] split, $inserted delay buffers added"
-    if {!$resized && ![llength $splits] && !$inserted && $round > $resize_rounds} break
+    set changes {0 0 0}
+    set late_sized 0
+    if {!$resized && ![llength $splits] && $round > $resize_rounds} {
+        # Delay elements once no gate changes any more, each clock against
+        # its own target
+        set by_clock [dict create]
+        dict for {key members} $groups {
+            lassign $key clock net_name
+            dict set by_clock $clock [$block findNet $net_name] $members
+        }
+        dict for {clock clock_groups} $by_clock {
+            set counts [balance_elements $block $clock_groups $target($clock) $balance_tolerance \
+                clock_balance balance_count]
+            set changes [lmap total $changes count $counts {expr {$total + $count}}]
+        }
+        foreach {gate master} $late_gates {
+            $gate swapMaster [$db findMaster $master]
+        }
+        set late_sized [expr {[llength $late_gates] / 2}]
+        global_connect
+    }
+    lassign $changes swapped removed added
+    utl::info FLW 103 "balancing round $round: $resized gates resized, [llength $splits] split, $late_sized late gates sized up, delay elements $added added, $swapped resized, $removed removed"
+    if {!$resized && ![llength $splits] && !$late_sized && !$added && !$swapped && !$removed && $round > $resize_rounds} break
 }
 foreach net [$block getNets] {
     if {[string match clock_balance_* [$net getName]]} {
@@ -381,9 +396,11 @@ foreach net [$block getNets] {
 # the reach below of the nearest one, the cell takes the net whose arrival
 # plus the cell's delay, about 40 ps, comes closest to the balancing
 # target; the nearest net alone left some pairs 27 ps late even behind the
-# smallest cell. The cell is then sized within the HB family, a step a
-# round, until its flops' mean arrival is within the tolerance of the
-# target.
+# smallest cell. The cell is then sized among the delay elements in front
+# of gates (flow/clock_balance.tcl), the 2x buffer being the shortest, by
+# the delay that brings its flops' mean arrival nearest the target; on
+# release 2.0's first candidate a step a round within the HB family left
+# pairs from 15.5 ps early to 19.5 ps late.
 proc hang_spare_flops {spare_clocks target} {
     set block $::block
     set db $::db
@@ -426,9 +443,11 @@ proc hang_spare_flops {spare_clocks target} {
         if {[llength $ranked]} {
             set ranked [lsort -integer -index 0 $ranked]
             set reach [expr {[lindex $ranked 0 0] + $spare_clock_reach * $dbu}]
+            set spare_reach_nets {}
             foreach item $ranked {
                 lassign $item distance net
                 if {$distance > $reach} break
+                lappend spare_reach_nets $net
                 set miss [expr {abs([get_property [driver_pin $net] arrival_max_rise] + $spare_clock_delay - $target)}]
                 if {$best eq "" || $miss < $best_miss} {
                     set best $net
@@ -450,32 +469,84 @@ proc hang_spare_flops {spare_clocks target} {
             [lindex $entry 0] connect $cell_net
         }
         lappend spare_cells $cell
+        set spare_reach($cell) $spare_reach_nets
     }
     global_connect
-    for {set round 0} {$round < 4} {incr round} {
+
+    # Each cell is sized, or moved to another net within the reach of its
+    # first choice, a round at a time, and in the end keeps the net and size
+    # that measured best. A size is chosen as for the delay elements; a net
+    # by its driver's arrival plus the pair's present lag behind its own
+    # net's driver, among nets not yet tried. Moves to any net of the tree
+    # within 80 um, and a move a round without keeping the best, left pairs
+    # from 4 ps early to 35 ps late; a net's distance taken from its
+    # nearest pin rather than its driver left some 68 to 120 ps late. A
+    # pair that stays late sets the cap for the delay elements after
+    # repair and in the ECO (flow/clock_balance.tcl).
+    for {set round 0} {$round <= 8} {incr round} {
         estimate_parasitics -placement
         set resized 0
+        set moved 0
         set offsets {}
         foreach cell $spare_cells {
+            set input [$cell findITerm A]
             set arrivals {}
             foreach sink [[[$cell findITerm Y] getNet] getITerms] {
                 if {![$sink isInputSignal]} continue
                 lappend arrivals [get_property [sta::find_pin "[[$sink getInst] getName]/CLK"] arrival_max_rise]
             }
-            set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set offset [expr {$mean - $target}]
             lappend offsets $offset
-            if {abs($offset) <= $::balance_tolerance} continue
-            set size [lsearch $spare_delay_cells [[$cell getMaster] getName]]
-            set size [expr {$size + ($offset < 0 ? 1 : -1)}]
-            if {$size < 0 || $size >= [llength $spare_delay_cells]} continue
-            $cell swapMaster [$db findMaster [lindex $spare_delay_cells $size]]
-            incr resized
+            set state [list [$input getNet] [[$cell getMaster] getName]]
+            if {![info exists spare_best($cell)] || abs($offset) < [lindex $spare_best($cell) 2]} {
+                set spare_best($cell) [list {*}$state [expr {abs($offset)}]]
+            }
+            dict set spare_tried($cell) [[$input getNet] getName] 1
+            if {$round == 8 || abs($offset) <= $::balance_tolerance} continue
+            set change [choose_element_change $cell $offset]
+            if {$change ne ""} {
+                $cell swapMaster [$db findMaster $change]
+                incr resized
+                continue
+            }
+            set input_driver [driver_pin [$input getNet]]
+            if {$input_driver eq ""} continue
+            set lag [expr {$mean - [get_property $input_driver arrival_max_rise]}]
+            set best ""
+            set best_miss [expr {[lindex $spare_best($cell) 2] - $::balance_min_gain}]
+            foreach net $spare_reach($cell) {
+                if {[dict exists $spare_tried($cell) [$net getName]]} continue
+                set miss [expr {abs([get_property [driver_pin $net] arrival_max_rise] + $lag - $target)}]
+                if {$miss < $best_miss} {
+                    set best $net
+                    set best_miss $miss
+                }
+            }
+            if {$best ne ""} {
+                $input disconnect
+                $input connect $best
+                incr moved
+            }
         }
-        utl::info FLW 108 [format "spare clocks, round %d: %d delay cells, offsets %.1f to %.1f ps, %d resized" \
-            $round [llength $spare_cells] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $resized]
-        if {!$resized} break
+        utl::info FLW 108 [format "spare clocks, round %d: %d delay cells, offsets %.1f to %.1f ps, %d resized, %d moved" \
+            $round [llength $spare_cells] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $resized $moved]
+        if {!$resized && !$moved} break
     }
-
+    set restored 0
+    foreach cell $spare_cells {
+        lassign $spare_best($cell) net master
+        set input [$cell findITerm A]
+        if {[$input getNet] ne $net} {
+            $input disconnect
+            $input connect $net
+            incr restored
+        } elseif {[[$cell getMaster] getName] ne $master} {
+            $cell swapMaster [$db findMaster $master]
+            incr restored
+        }
+    }
+    utl::info FLW 109 "spare clocks: $restored delay cells back on their best net and size"
 }
 hang_spare_flops $spare_clocks $target(core_clk)
 
@@ -497,8 +568,10 @@ proc rise_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-# Buffers beside the pins, each on its nearest net first
+# Buffers beside the pins, each on its nearest net first. A delay buffer
+# in front of one drives a single clock pin, so the smallest buffer serves.
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set gate_delay_buffer BUFx2_ASAP7_75t_L
 set buffer_count 0
 set placed {}
 foreach entry $macro_clocks {
@@ -659,6 +732,48 @@ set hold_report [open $report_dir/4_cts_hold_buffers.txt w]
 puts $hold_report "hold repair added [expr {[llength [$block getInsts]] - $buffers_before}] cells"
 close $hold_report
 detailed_placement
+
+# Leaf groups after repair
+# Repair and legalization moved groups by up to 22 ps at SS on release
+# 2.0's second candidate, after the balancing above had left them within
+# 17 ps early and 11 ps late. Up to three more rounds of late gates sized
+# up and delay elements added, resized or taken out follow, each on a
+# legal placement.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set groups [leaf_groups]
+    set by_clock [dict create]
+    set late_gates {}
+    dict for {key members} $groups {
+        lassign $key clock net_name
+        set net [$block findNet $net_name]
+        dict set by_clock $clock $net $members
+        if {[group_mean $members] - $target($clock) <= $balance_tolerance || [group_element $net] ne ""} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set size [lsearch $gate_sizes [[$driver getMaster] getName]]
+        if {$size >= 0 && $size + 1 < [llength $gate_sizes]} {
+            lappend late_gates $driver [lindex $gate_sizes [expr {$size + 1}]]
+        }
+    }
+    set changes {0 0 0}
+    dict for {clock clock_groups} $by_clock {
+        set means [lsort -real [lmap {net members} $clock_groups {group_mean $members}]]
+        utl::info FLW 110 [format "after repair, round %d, %s: means %.1f to %.1f ps, target %.1f ps" \
+            $round $clock [lindex $means 0] [lindex $means end] $target($clock)]
+        set counts [balance_elements $block $clock_groups $target($clock) $balance_tolerance \
+            clock_balance balance_count]
+        set changes [lmap total $changes count $counts {expr {$total + $count}}]
+    }
+    foreach {gate master} $late_gates {
+        $gate swapMaster [$db findMaster $master]
+    }
+    lassign $changes swapped removed added
+    utl::info FLW 111 "after repair, round $round: [expr {[llength $late_gates] / 2}] late gates sized up, delay elements $added added, $swapped resized, $removed removed"
+    if {![llength $late_gates] && !$added && !$swapped && !$removed} break
+    global_connect
+    detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 4_cts

@@ -149,14 +149,17 @@ proc leaf_groups {} {
 # gates had 61 to 81 ps of slew at TT against sign-off's 60 ps. At SS the
 # same pins read 1.48 times as much, so every gate whose registers see more
 # than the SS limit below is sized up a step at a time, and so is a clock
-# buffer that drives registers itself. That brings its group earlier, so
-# afterwards every leaf group that arrives more than the tolerance before
-# the upper quartile of the group means gets a delay buffer in front of its
-# gate, or of its registers where it has no gate. At a bar of 74 ps one
-# buffer a group left a register group 52 ps early, so the groups are
-# measured again and buffered again, up to three passes, against the
-# target of the first. A buffer in front of more than four registers is
-# the 6x one: a 4x buffer in front of 14 gave them 94 ps of slew at SS.
+# buffer that drives registers itself.
+#
+# The groups are then balanced again on extracted parasitics, against the
+# upper quartile of their means at the first pass, up to four passes. On
+# release 2.0's first candidate only early groups were mended, with a 2x
+# buffer each, and the groups stood from 274.6 to 321.0 ps against a
+# target of 286.6 ps after the ECO: 54.4 ps of register skew at SS against
+# 45.5. Now a late group behind a gate without a delay element has its
+# gate sized up a step a pass, and delay elements are added, resized or
+# taken out by the delay that they give (flow/clock_balance.tcl).
+source $root_dir/flow/clock_balance.tcl
 set clock_sizes [list \
     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L} \
     {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
@@ -184,6 +187,10 @@ proc clock_driver_slews {} {
     return $slews
 }
 
+proc group_mean {members} {
+    return [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+}
+
 proc mend_clock_gates {} {
     set resized 0
     for {set step 0} {$step < 4} {incr step} {
@@ -204,52 +211,42 @@ proc mend_clock_gates {} {
     set worst [tcl::mathfunc::max {*}[dict values [clock_driver_slews]]]
     utl::info FLW 504 [format "%d clock gate and buffer steps up, worst register clock slew %.1f ps at SS" $resized $worst]
 
-    set dbu [$::block getDbUnitsPerMicron]
-    for {set pass 0} {$pass < 3} {incr pass} {
-        # The resizer inserts only into a design whose parasitics match its
-        # masters (EST-0104), so they are read again first.
+    set gate_sizes [lindex $::clock_sizes 0]
+    for {set pass 0} {$pass < 5} {incr pass} {
         estimate_parasitics -placement
         read_extracted $::checkpoint
         set groups [leaf_groups]
-        set means [lsort -real [lmap {net members} $groups {
-            expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}
-        }]]
+        set means [lsort -real [lmap {net members} $groups {group_mean $members}]]
         if {$pass == 0} {
             set target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
         }
-        set delays 0
-        dict for {net members} $groups {
-            set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-            if {$target - $mean <= $::eco_clock_tolerance_ps} continue
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            set buffer $::eco_clock_delay_buffer
-            if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
-                set load_pins [list "[$driver getName]/CLK"]
-            } else {
-                set driver [lindex $members 0 0]
-                set load_pins [lmap member $members {format "%s/CLK" [[lindex $member 0] getName]}]
-                if {[llength $load_pins] > 4} {
-                    set buffer $::eco_leaf_delay_buffer
-                }
-            }
-            lassign [$driver getLocation] x y
-            set name eco_clock_delay_$::eco_clock_delay_count
-            insert_buffer -load_pins $load_pins -buffer_cell $buffer \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name $name -net_name ${name}_net
-            [[$driver findITerm CLK] getNet] setSigType CLOCK
-            incr ::eco_clock_delay_count
-            incr delays
+        set summary [format "pass %d: leaf groups from %.1f to %.1f ps at SS, target %.1f ps" \
+            $pass [lindex $means 0] [lindex $means end] $target]
+        if {$pass == 4} {
+            utl::info FLW 505 "$summary, measured after the last pass"
+            break
         }
-        utl::info FLW 505 [format "pass %d: leaf groups from %.1f to %.1f ps at SS, target %.1f ps, %d delay buffers" \
-            $pass [lindex $means 0] [lindex $means end] $target $delays]
-        if {!$delays} break
+        # Late groups behind a gate with no delay element: the gate a size up
+        set upsized 0
+        dict for {net members} $groups {
+            if {[group_mean $members] - $target <= $::eco_clock_tolerance_ps} continue
+            if {[group_element $net] ne ""} continue
+            set driver [balance_net_driver $net]
+            if {$driver eq ""} continue
+            set size [lsearch $gate_sizes [[$driver getMaster] getName]]
+            if {$size < 0 || $size == [llength $gate_sizes] - 1} continue
+            $driver swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$size + 1}]]]
+            incr upsized
+        }
+        lassign [balance_elements $::block $groups $target $::eco_clock_tolerance_ps \
+            eco_clock_delay ::eco_clock_delay_count] swapped removed added
+        utl::info FLW 505 [format "%s, %d late gates sized up, delay elements %d added, %d resized, %d removed" \
+            $summary $upsized $added $swapped $removed]
+        if {!$upsized && !$swapped && !$removed && !$added} break
     }
+    global_connect
+    estimate_parasitics -placement
+    read_extracted $::checkpoint
 }
 
 if {![violations] && [tcl::mathfunc::max {*}[dict values [clock_driver_slews]]] <= $eco_clock_slew_ps} {

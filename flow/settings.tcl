@@ -136,8 +136,6 @@ set eco_setup_margin 5.0
 set eco_rounds 2
 set eco_clock_slew_ps 74.0
 set eco_clock_tolerance_ps 12.0
-set eco_clock_delay_buffer BUFx2_ASAP7_75t_L
-set eco_leaf_delay_buffer BUFx6f_ASAP7_75t_L
 
 # Kit and design loading for the OpenROAD stages
 proc read_kit {} {
