@@ -9,8 +9,7 @@
 # without taking it more than a cap past it, and only where that is nearer
 # than the group stands now. The cap is balance_late_cap, or the lateness
 # of the latest group that nothing here mends (a group without a gate, a
-# gate at its largest size or behind a late trunk buffer, a spare pair's
-# cell at its smallest, and no trunk buffer sized up for it) where that
+# gate at its largest size, a spare pair's cell at its smallest) where that
 # is more; up to that cap an early group may also end later than it was
 # early, since the register skew runs from that group down to the
 # earliest. An element already in front of a group is swapped for another
@@ -41,10 +40,7 @@ set leaf_delay_cells {
 set balance_late_cap 10.0
 set balance_cap_limit 25.0
 set balance_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set balance_trunk_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set balance_min_gain 2.0
-set balance_trunk_upsized {}
-set balance_trunk_late {}
 set balance_element_patterns {clock_balance_* eco_clock_delay_*}
 
 proc balance_rise {inst pin} {
@@ -106,64 +102,6 @@ proc element_cells {inst} {
         return $::leaf_delay_cells
     }
     return $::gate_delay_cells
-}
-
-# The tree's buffer that feeds a group: the driver of the net in front of
-# its gate, or of its delay element, or of its own net
-proc group_trunk_buffer {net} {
-    set driver [balance_net_driver $net]
-    if {$driver eq ""} {
-        return ""
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-        set driver [balance_net_driver [[$driver findITerm CLK] getNet]]
-    }
-    if {$driver ne "" && ([is_balance_element $driver] || [string match spare_clock_* [$driver getName]])} {
-        set driver [balance_net_driver [[$driver findITerm A] getNet]]
-    }
-    if {$driver ne "" && [lsearch $::balance_trunk_sizes [[$driver getMaster] getName]] >= 0} {
-        return $driver
-    }
-    return ""
-}
-
-# Trunk buffers whose groups are late on average go a size up. On release
-# 2.0's first candidate after the ECO the latest groups all hung on one
-# leaf buffer 40 ps later than its neighbours, and each of its gates had
-# been sized up to the largest for being late, which only loaded that
-# buffer more. A gate behind such a buffer is therefore left alone while
-# the buffer can grow. Returns the buffers sized up, which the caller's
-# gate sizing and the cap in balance_elements read from
-# balance_trunk_upsized.
-proc size_late_trunk_buffers {groups target tolerance} {
-    set offsets [dict create]
-    dict for {net members} $groups {
-        set buffer [group_trunk_buffer $net]
-        if {$buffer eq ""} continue
-        set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] - $target}]
-        dict lappend offsets $buffer $offset
-    }
-    set ::balance_trunk_upsized {}
-    set ::balance_trunk_late {}
-    dict for {buffer values} $offsets {
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        if {$mean <= $tolerance} continue
-        lappend ::balance_trunk_late $buffer
-        set size [lsearch $::balance_trunk_sizes [[$buffer getMaster] getName]]
-        if {$size < 0 || $size + 1 >= [llength $::balance_trunk_sizes]} continue
-        lappend ::balance_trunk_upsized $buffer
-    }
-    foreach buffer $::balance_trunk_upsized {
-        set size [lsearch $::balance_trunk_sizes [[$buffer getMaster] getName]]
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $::balance_trunk_sizes [expr {$size + 1}]]]
-    }
-    return [llength $::balance_trunk_upsized]
-}
-
-# Whether a late group's gate may go a size up: not behind a trunk buffer
-# that is late on average
-proc gate_may_grow {net} {
-    return [expr {[lsearch $::balance_trunk_late [group_trunk_buffer $net]] < 0}]
 }
 
 # Measured over nominal delay of the elements in the design, to scale the
@@ -289,11 +227,10 @@ proc balance_elements {block groups target tolerance prefix counter_var} {
     dict for {net members} $groups {
         set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] - $target}]
         if {$offset <= $cap} continue
-        if {[lsearch $::balance_trunk_upsized [group_trunk_buffer $net]] >= 0} continue
         set element [group_element $net]
         if {$element ne ""} {
             if {[choose_element_change $element $offset] ne ""} continue
-        } elseif {[gate_may_grow $net]} {
+        } else {
             set driver [balance_net_driver $net]
             if {$driver ne ""} {
                 set size [lsearch $::balance_gate_sizes [[$driver getMaster] getName]]

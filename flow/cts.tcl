@@ -338,7 +338,7 @@ for {set round 0} {$round < 14} {incr round} {
             # Late once the elements go in: the gate a size up
             set size [lsearch $gate_sizes [[$driver getMaster] getName]]
             if {$size >= 0 && $size + 1 < [llength $gate_sizes]} {
-                lappend late_gates $driver [lindex $gate_sizes [expr {$size + 1}]] $clock [$block findNet $net_name]
+                lappend late_gates $driver [lindex $gate_sizes [expr {$size + 1}]]
             }
         }
     }
@@ -356,7 +356,6 @@ for {set round 0} {$round < 14} {incr round} {
     set resized [expr {[llength $resizes] / 2}]
     set changes {0 0 0}
     set late_sized 0
-    set trunk_sized 0
     if {!$resized && ![llength $splits] && $round > $resize_rounds} {
         # Delay elements once no gate changes any more, each clock against
         # its own target
@@ -365,24 +364,20 @@ for {set round 0} {$round < 14} {incr round} {
             lassign $key clock net_name
             dict set by_clock $clock [$block findNet $net_name] $members
         }
-        set trunk_sized 0
         dict for {clock clock_groups} $by_clock {
-            incr trunk_sized [size_late_trunk_buffers $clock_groups $target($clock) $balance_tolerance]
-            foreach {gate master gate_clock net} $late_gates {
-                if {$gate_clock eq $clock && [gate_may_grow $net]} {
-                    $gate swapMaster [$db findMaster $master]
-                    incr late_sized
-                }
-            }
             set counts [balance_elements $block $clock_groups $target($clock) $balance_tolerance \
                 clock_balance balance_count]
             set changes [lmap total $changes count $counts {expr {$total + $count}}]
         }
+        foreach {gate master} $late_gates {
+            $gate swapMaster [$db findMaster $master]
+        }
+        set late_sized [expr {[llength $late_gates] / 2}]
         global_connect
     }
     lassign $changes swapped removed added
-    utl::info FLW 103 "balancing round $round: $resized gates resized, [llength $splits] split, $trunk_sized trunk buffers and $late_sized late gates sized up, delay elements $added added, $swapped resized, $removed removed"
-    if {!$resized && ![llength $splits] && !$trunk_sized && !$late_sized && !$added && !$swapped && !$removed && $round > $resize_rounds} break
+    utl::info FLW 103 "balancing round $round: $resized gates resized, [llength $splits] split, $late_sized late gates sized up, delay elements $added added, $swapped resized, $removed removed"
+    if {!$resized && ![llength $splits] && !$late_sized && !$added && !$swapped && !$removed && $round > $resize_rounds} break
 }
 foreach net [$block getNets] {
     if {[string match clock_balance_* [$net getName]]} {
@@ -758,30 +753,24 @@ for {set round 0} {$round < 3} {incr round} {
         if {$driver eq ""} continue
         set size [lsearch $gate_sizes [[$driver getMaster] getName]]
         if {$size >= 0 && $size + 1 < [llength $gate_sizes]} {
-            lappend late_gates $driver [lindex $gate_sizes [expr {$size + 1}]] $clock $net
+            lappend late_gates $driver [lindex $gate_sizes [expr {$size + 1}]]
         }
     }
     set changes {0 0 0}
-    set trunk_sized 0
-    set late_sized 0
     dict for {clock clock_groups} $by_clock {
         set means [lsort -real [lmap {net members} $clock_groups {group_mean $members}]]
         utl::info FLW 110 [format "after repair, round %d, %s: means %.1f to %.1f ps, target %.1f ps" \
             $round $clock [lindex $means 0] [lindex $means end] $target($clock)]
-        incr trunk_sized [size_late_trunk_buffers $clock_groups $target($clock) $balance_tolerance]
-        foreach {gate master gate_clock net} $late_gates {
-            if {$gate_clock eq $clock && [gate_may_grow $net]} {
-                $gate swapMaster [$db findMaster $master]
-                incr late_sized
-            }
-        }
         set counts [balance_elements $block $clock_groups $target($clock) $balance_tolerance \
             clock_balance balance_count]
         set changes [lmap total $changes count $counts {expr {$total + $count}}]
     }
+    foreach {gate master} $late_gates {
+        $gate swapMaster [$db findMaster $master]
+    }
     lassign $changes swapped removed added
-    utl::info FLW 111 "after repair, round $round: $trunk_sized trunk buffers and $late_sized late gates sized up, delay elements $added added, $swapped resized, $removed removed"
-    if {!$trunk_sized && !$late_sized && !$added && !$swapped && !$removed} break
+    utl::info FLW 111 "after repair, round $round: [expr {[llength $late_gates] / 2}] late gates sized up, delay elements $added added, $swapped resized, $removed removed"
+    if {![llength $late_gates] && !$added && !$swapped && !$removed} break
     global_connect
     detailed_placement
 }

@@ -226,13 +226,11 @@ proc mend_clock_gates {} {
             utl::info FLW 505 "$summary, measured after the last pass"
             break
         }
-        # Trunk buffers late on average a size up, and late groups behind a
-        # gate with no delay element and no such buffer: the gate a size up
-        set trunk_sized [size_late_trunk_buffers $groups $target $::eco_clock_tolerance_ps]
+        # Late groups behind a gate with no delay element: the gate a size up
         set upsized 0
         dict for {net members} $groups {
             if {[group_mean $members] - $target <= $::eco_clock_tolerance_ps} continue
-            if {[group_element $net] ne "" || ![gate_may_grow $net]} continue
+            if {[group_element $net] ne ""} continue
             set driver [balance_net_driver $net]
             if {$driver eq ""} continue
             set size [lsearch $gate_sizes [[$driver getMaster] getName]]
@@ -242,9 +240,9 @@ proc mend_clock_gates {} {
         }
         lassign [balance_elements $::block $groups $target $::eco_clock_tolerance_ps \
             eco_clock_delay ::eco_clock_delay_count] swapped removed added
-        utl::info FLW 505 [format "%s, %d trunk buffers and %d late gates sized up, delay elements %d added, %d resized, %d removed" \
-            $summary $trunk_sized $upsized $added $swapped $removed]
-        if {!$trunk_sized && !$upsized && !$swapped && !$removed && !$added} break
+        utl::info FLW 505 [format "%s, %d late gates sized up, delay elements %d added, %d resized, %d removed" \
+            $summary $upsized $added $swapped $removed]
+        if {!$upsized && !$swapped && !$removed && !$added} break
     }
     global_connect
     estimate_parasitics -placement

@@ -135,12 +135,7 @@ set spare_tie {TIELOx1_ASAP7_75t_R L}
 set eco_setup_margin 5.0
 set eco_rounds 2
 set eco_clock_slew_ps 74.0
-# Leaf groups within this of the target are left alone by the ECO's
-# balancing. At 12 ps the early side stood 21 ps below the target on
-# release 2.0's first candidate, since no delay element is shorter than
-# about 28 ps; at 8 ps an early group may take one where a late group
-# that nothing mends leaves room above (flow/clock_balance.tcl).
-set eco_clock_tolerance_ps 8.0
+set eco_clock_tolerance_ps 12.0
 
 # Kit and design loading for the OpenROAD stages
 proc read_kit {} {
