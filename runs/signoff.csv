@@ -3,21 +3,21 @@ rrm,bench_busy_from_ns,18031.4
 rrm,bench_busy_to_ns,22575.5
 rrm,bench_gsamples_per_s,17.602
 rrm,bench_latency_cycles,12
-rrm,cell_area_um2,8706.88
+rrm,cell_area_um2,8704.16
 rrm,core_area_um2,18947
 rrm,die_area_um2,20323.4
 rrm,excepted_endpoints,292
 rrm,exceptions,24
-rrm,hold_slack_ns,0.009196
+rrm,hold_slack_ns,0.003595
 rrm,max_delays_ns,0.9
 rrm,period_ns,0.909
-rrm,power_mw,68.9611
-rrm,setup_slack_ns,0.002098
-rrm,std_cell_power_2_0_mw,32.2533
-rrm,std_cell_power_mw,32.2533
+rrm,power_mw,68.7323
+rrm,setup_slack_ns,0.005217
+rrm,std_cell_power_2_0_mw,32.0244
+rrm,std_cell_power_mw,32.0244
 rrm,synth_cells,51013
 rrm,timed_endpoints,30360
-rrm,wire_length_um,298265
+rrm,wire_length_um,297842
 rrm_eco1,bench_busy_from_ns,18031.4
 rrm_eco1,bench_busy_to_ns,22575.5
 rrm_eco1,bench_gsamples_per_s,17.602
