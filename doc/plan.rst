@@ -707,6 +707,22 @@ to the gates:
   each but draw less. Release 1.1 has 321 of them against 239, and its
   clock network draws 1.0 mW less (run record *Power recovery at the
   sustained workload*, attempts 2 and 5).
+* From release 2.0 the delay in front of an early group is a delay element
+  chosen by the delay that it adds (``flow/clock_balance.tcl``): a 2x
+  buffer or one of the kit's HB delay cells in LVT or RVT in front of a
+  gate, from about 28 to 89 ps at SS, or a 6x buffer in front of a group
+  of registers. The shortest element gives about 28 ps, so a 2x buffer in
+  front of every group more than 6 ps early, as before, left groups up to
+  20 ps late; each element now brings its group nearest the target
+  without taking it more than a cap past it, and one already there is
+  resized or taken out by the same rule. The cap is 10 ps, or the lateness
+  of the latest group that nothing mends, up to 25 ps: early groups may
+  then end anywhere below that group, since the register skew runs from it
+  to the earliest. Late groups have their gates sized up. The rounds run
+  on a legal placement, three more follow the timing repair after the
+  tree, and the ECO balances again on extracted parasitics. Release 2.0's
+  register skew is 44.2 ps at SS against the limit of 45.5 (run record
+  *Release 2.0*).
 * Hold repair after the tree, and at global route and in the ECO, may use
   the kit's HB delay cells, which the rest of the flow keeps out. Release
   1.1 has 2,316 hold cells, 1,936 of them ``HB4xp67`` in RVT, against

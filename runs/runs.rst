@@ -319,3 +319,33 @@ run that decided something is beside this table.
      - 0 (sign-off); 158 checker markers
      - 11,700
      - Release 2.0
+   * - r2-4
+     - rel-20's flow at 86625ec, then the first form of 761b0d8's ECO
+     - final layout; own clock skew 47.7 ps at SS
+     - +4.5 (flow, after the ECO)
+     - 0
+     - +6.2 (flow)
+     -
+     - 0 (ECO routing)
+     -
+     - Release 2.0
+   * - rel-21
+     - 761b0d8, clean checkout; views and records ff713e2
+     - sign-off, SIGNOFF OPEN (power goal); own checks pass
+     - +5.2
+     - 0
+     - +3.6
+     - 0
+     - 0 (sign-off); 144 checker markers
+     - 11,700
+     - Release 2.0
+   * - rel-21b
+     - fdad579, clean checkout, six threads
+     - stopped in Vt recovery
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.0

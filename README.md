@@ -9,10 +9,10 @@ cycle and sends one 64-bit coverage record per stamp to pixel dispatch. The
 driver loads the rate tables through a request/acknowledge register port on
 its own clock.
 
-![Release 2.0 candidate, finished, spare cells highlighted, built from commit 00a6b32](runs/final_00a6b32_spares.png)
+![Release 2.0, finished, spare cells highlighted, built from commit 761b0d8](runs/final_761b0d8_spares.png)
 
-The picture is the finished block of the release 2.0 candidate (build
-rel-20 of commit 00a6b32), without its wires: four primitive buffer banks along
+The picture is the finished block of release 2.0 (build rel-21 of commit
+761b0d8), without its wires: four primitive buffer banks along
 the north edge, the column and row tables west of the second bank, the two
 output FIFO banks at the south edge, and the 64 clusters of spare cells
 highlighted over the standard-cell area (the SRAMs in the same colour).
@@ -21,16 +21,18 @@ highlighted over the standard-cell area (the SRAMs in the same colour).
 
 | Release | Commit | What it is |
 |---|---|---|
-| 2.0 (candidate, not released) | f3e77e9 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. Sign-off gives SIGNOFF OPEN on the 28.6 mW goal alone, but our own clock tree check fails (register skew 54.4 ps at SS, limit 45.5), so it is not released. | |
+| 2.0 | ff713e2 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone, our own checks passing, and `--release` failing on that goal alone. |
 | 1.2 | 9dea52e | ECO 1 on release 1.1's routed database: bit 63 of `stamp_data` is LAST, set on the last record of each primitive. SIGNOFF PASS, also with `--release`. |
 | 1.1 | 4197ef8 | Power recovery at the sustained workload. Standard cells draw 32.27 mW over the busy window; the goal of 28.6 mW is not met and stands in `signoff/pending`. |
 | 1.0.1 | c58dbad | The layout of release 1.0, with power and IR drop over the sustained stream, timing models fitted to the layout, and the as-built floorplan in the docs. |
 
 Each release builds with `make signoff` from a clean checkout of its own
 commit: 1.0.1, 1.1 and 1.2 from theirs (runs/release_1_0_1.rst,
-runs/release_1_1.rst, runs/eco1.rst), and the head builds and runs sign-off on
-release 2.0 alone, which is not yet released. Release 1.2's ECO scripts, patches and views are at
-9dea52e; its RTL change is in `rtl/` from 2.0 on.
+runs/release_1_1.rst, runs/eco1.rst), and 2.0 from ff713e2 or the head,
+which builds and runs sign-off on release 2.0 alone. The commits after
+ff713e2 change docs, the reason text of `signoff/pending` and the spare
+picture, and no input of the build. Release 1.2's ECO scripts, patches and
+views are at 9dea52e; its RTL change is in `rtl/` from 2.0 on.
 
 ## Release 2.0
 
@@ -40,40 +42,38 @@ change in metal alone, and the layout closed again from synthesis at the
 specification's limits, with release 1.1's outline, pins, pin order,
 macros, halos and supply straps (runs/release_2_0.rst).
 
-Its candidate is build rel-20: a clean clone of 00a6b32, `make views` from
-an empty build folder with eight threads (95 min), whose views and
-sign-off records were committed as f3e77e9; `make signoff` in that clone at
-f3e77e9 then rebuilt nothing. It gave **SIGNOFF OPEN** for `rrm`, on the
-28.6 mW goal of release 1.1 alone (29 checks passed), but our own
-`clock_tree` check **failed**: the register clock skew of `core_clk` at SS
-is 54.4 ps against 45.5 ps. `signoff run --release` on the same build
-failed on the goal and also on the planted fault `clock_tree_weak`, whose
-check fails without the fault. So **release 2.0 is not released**: every
-bar that sign-off judges is met, and the own skew check is not. After the
-build, only `signoff/pending`'s reason text changed (to release 2.0's
-figure) with docs and the Liberty comparison script.
+Release 2.0 is build rel-21: a clean clone of 761b0d8, `make views` from
+an empty build folder with eight threads (84 min),
+whose views and sign-off records were committed as ff713e2; `make signoff`
+in that clone at ff713e2 then rebuilt nothing. It gave **SIGNOFF OPEN** for
+`rrm`, on the 28.6 mW goal of release 1.1 alone (30 checks passed), and
+every own check passed. `signoff run --release` on the same build failed
+on that goal alone and caught all nine planted faults. The earlier
+candidate rel-20 (00a6b32) failed our own clock tree check (register skew
+54.4 ps at SS); 761b0d8 changed the balancing of the clock tree's leaf
+groups in the tree stage and the ECO (runs/release_2_0.rst, Passes).
 
 | Target | Specification or bar | Measured | Run |
 |---|---|---|---|
-| LAST in bit 63 | 1 on the last record of each primitive | the bench's twelve runs pass on the RTL and both netlists, `last` among them | rel-20 |
-| Bench, coverage, mutants | as release 1.2: 100% lines and branches, 28 of 30 and 19 of 20 | every run passes; 100% and 100%; 28 of 30 and 19 of 20, survivors 6, 27 and 99 (release 1.1's three, proved by `make mutant-proofs`) | rel-20; mutant proofs on 4e965c2 |
-| Setup, 909 ps, extracted, 5% OCV | not negative at SS, TT and FF | +2.1 / +146.8 / +217.5 ps in `func` (1.2: +5.56 / +141.5 / +208.1) | rel-20 |
-| Hold | not negative | +33.9 / +23.8 / +9.2 ps (1.2: +33.2 / +24.0 / +9.7) | rel-20 |
-| Clock pin slew at TT | at most 57 ps (goal), limit 60 | 56.0 ps | rel-20 |
-| Port registers' clock skew | within 45.45 ps | 14.8 ps at SS | rel-20 |
-| Register clock skew (own check) | at most 45.5 ps | **54.4 ps at SS, fails**; 44.8 at TT, 41.7 at FF | rel-20 |
-| Standard-cell power, busy window | at most 32.9 mW (goal `std_cell_power_2_0_mw`) | 32.25 mW; 32.00 mW without the spares (1.2: 32.29) | rel-20 |
-| Spares' own power and leakage | at most 0.3 mW and 1 uW | 0.250 mW, 0.118 uW | rel-20, own check `spare_power`, `leakage` |
-| Leakage at TT (own check) | at most 37.3 uW plus the spares' | 35.8 uW without the spares, 35.9 with | rel-20 |
-| Static IR drop | at most 3% | 2.79% on VSS, 2.40% on VDD | rel-20 |
-| Vt mix | SLVT at most 28%, RVT at least 30% | without spares SLVT 3.3%, RVT 90.7% of 62,838 cells; with them 3.2% and 90.7% of 63,798 | rel-20 (`views/rrm_vt_mix.txt`) |
-| Spare cells | about 1 to 2% of placed cells | 896 in 64 clusters (1.40% of placed cells), 128 of them scan flops in the chains | rel-20 |
-| Spare reach | every flag-cone cell has a free spare of its kind near it | 13 cells in 8 cones, worst 15.1 um, 1 flagged beyond 15 um | rel-20, `make spare-reach` |
-| Metal-only trial | a cone rebuilt from spares, routed, timed | `sample_last`'s cone from 37 spare gates, proved equal, 67 nets rerouted, 0 DRC, +318.4 ps setup at SS through it | rel-20, `make spare-trial` |
-| Fill rate, latency | at least 17.6 Gsamples/s, at most 18 cycles | 17.602 Gsamples/s, 12 cycles | rel-20 |
-| Outline and LEF | release 1.1's | LEF equal to release 1.1's (`rebuilt`) | rel-20 |
-| Routing, DRC, LVS | the specification's | sign-off: 0 router violations, drc and lvs pass, wire 298,265 um; the router's own checker counts 158 markers | rel-20 |
-| Sign-off | SIGNOFF OPEN on the 28.6 mW goal alone, `--release` failing on it alone | SIGNOFF OPEN on the goal alone; `--release` fails on the goal and on `faults` | rel-20 |
+| LAST in bit 63 | 1 on the last record of each primitive | the bench's twelve runs pass on the RTL and both netlists, `last` among them | rel-21 |
+| Bench, coverage, mutants | as release 1.2: 100% lines and branches, 28 of 30 and 19 of 20 | every run passes; 100% and 100%; 28 of 30 and 19 of 20, survivors 6, 27 and 99 (release 1.1's three, proved by `make mutant-proofs`) | rel-21; mutant proofs on 4e965c2 |
+| Setup, 909 ps, extracted, 5% OCV | not negative at SS, TT and FF | +5.2 / +158.8 / +228.4 ps in `func` (1.2: +5.56 / +141.5 / +208.1) | rel-21 |
+| Hold | not negative | +27.1 / +22.3 / +3.6 ps (1.2: +33.2 / +24.0 / +9.7) | rel-21 |
+| Clock pin slew at TT | at most 57 ps (goal), limit 60 | 50.9 ps | rel-21 |
+| Port registers' clock skew | within 45.45 ps | 20.9 ps at SS | rel-21 |
+| Register clock skew (own check) | at most 45.5 ps | 44.2 ps at SS, 37.0 at TT, 34.3 at FF (rel-20: 54.4 at SS) | rel-21 |
+| Standard-cell power, busy window | at most 32.9 mW (goal `std_cell_power_2_0_mw`) | 32.02 mW; 31.74 mW without the spares (1.2: 32.29) | rel-21 |
+| Spares' own power and leakage | at most 0.3 mW and 1 uW | 0.282 mW, 0.126 uW | rel-21, own checks `spare_power`, `leakage` |
+| Leakage at TT (own check) | at most 37.3 uW plus the spares' | 34.7 uW without the spares, 34.8 with | rel-21 |
+| Static IR drop | at most 3% | 2.74% on VSS, 2.39% on VDD | rel-21 |
+| Vt mix | SLVT at most 28%, RVT at least 30% | without spares SLVT 3.2%, RVT 91.3% of 62,743 cells; with them 3.1% and 91.4% of 63,703 | rel-21 (`views/rrm_vt_mix.txt`) |
+| Spare cells | about 1 to 2% of placed cells | 896 in 64 clusters (1.41% of placed cells), 128 of them scan flops in the chains | rel-21 |
+| Spare reach | every flag-cone cell has a free spare of its kind near it | 12 cells in 8 cones, worst 15.1 um, 1 flagged beyond 15 um | rel-21, `make spare-reach` |
+| Metal-only trial | a cone rebuilt from spares, routed, timed | `sample_last`'s cone from 37 spare gates, proved equal, 68 nets rerouted, +312.0 ps setup at SS through it; its routing ended at 33 markers | rel-21, `make spare-trial` |
+| Fill rate, latency | at least 17.6 Gsamples/s, at most 18 cycles | 17.602 Gsamples/s, 12 cycles | rel-21 |
+| Outline and LEF | release 1.1's | LEF equal to release 1.1's (`rebuilt`) | rel-21 |
+| Routing, DRC, LVS | the specification's | sign-off: 0 router violations, drc and lvs pass, wire 297,842 um; the router's own checker counts 144 markers | rel-21 |
+| Sign-off | SIGNOFF OPEN on the 28.6 mW goal alone, `--release` failing on it alone | SIGNOFF OPEN on the goal alone; `--release` fails on the goal alone, faults 9 of 9 | rel-21 |
 
 ## Release 1.2
 
@@ -187,8 +187,13 @@ Closed:
   the timed metal-only trial (runs/release_2_0.rst, Spare cells).
 - Rows B1 to B5 of the review table with their tests and runs
   (doc/design_review.rst).
-- Build rel-20 of release 2.0 with its views in `views/` and its sign-off
-  records (runs/release_2_0.rst).
+- Release 2.0, build rel-21 of 761b0d8, with its views in `views/` and its
+  sign-off records: SIGNOFF OPEN on the 28.6 mW goal alone, our own checks
+  passing, `--release` failing on that goal alone (runs/release_2_0.rst).
+- The register clock skew of rel-20 (54.4 ps at SS): its causes were read
+  with `scripts/clock_groups.tcl`, and the tree stage and the ECO now
+  choose each delay element by the delay that it adds
+  (`flow/clock_balance.tcl`; runs/release_2_0.rst, Passes).
 - Release 1.2, the LAST flag as ECO 1 on release 1.1's routed database,
   built from 9dea52e (runs/eco1.rst).
 - Release 1.1, with the power goal open as below (runs/release_1_1.rst),
@@ -203,7 +208,7 @@ Closed:
   (doc/verification.rst, Mutants).
 - The clock tree, built as copies of each clock gate at its registers under
   a trunk that stays common down to the gates, balanced by gate size and
-  delay buffers (doc/plan.rst, Clock plan, and runs/clock_tree_trials.rst).
+  delay elements (doc/plan.rst, Clock plan, and runs/clock_tree_trials.rst).
 - A 4:1 die of 285.120 x 71.280 um, with the M9 supply straps running to
   its north and south edges.
 - Stages rebuild by the content of their inputs (runs/content_rebuilds.rst).
@@ -214,18 +219,23 @@ Closed:
   (runs/own_check_cases.rst, `make check-cases`).
 
 Open, and not checked:
-- Release 2.0 is not released: the own `clock_tree` check fails on
-  rel-20 with a register clock skew of 54.4 ps at SS (limit 45.5), after
-  the ECO left leaf groups between 274.6 and 321.0 ps against a target of
-  286.6 ps; for the same reason `--release` errors on the planted fault
-  `clock_tree_weak`. The cause was not read; a fix needs another full
-  pass from the clock tree.
-- The router's own checker counts 158 markers in rel-20's final layout
-  (99 of them end-of-line keep-out), and the ECO's
-  detailed routing ended at 56 violations; sign-off's routing, drc (47 of
-  232 windows) and lvs checks pass. They were not cleared by an ECO.
-- Setup at SS is +2.1 ps, 3.5 ps below release 1.2, on `stamp_ready` into
-  the output register.
+- Release 2.0's register clock skew at SS is 44.2 ps, 1.3 ps inside the
+  limit of 45.5, and its hold at FF is +3.6 ps, 6.1 ps below release
+  1.2's. The latest leaf groups hang on one trunk leaf buffer whose input
+  arrives 33 ps after its driver's output over its trunk net's wire. Sizing
+  such buffers up (fdad579, build rel-21b) was stopped before routing and
+  is not in the flow; a tree with that net split or shortened was not
+  tried.
+- The router's own checker counts 144 markers in release 2.0's final
+  layout (81 of them end-of-line keep-out); the ECO's detailed routing
+  ended at 0 violations, and sign-off's routing, drc and lvs checks pass.
+  They were not cleared by an ECO.
+- The metal-only trial on release 2.0 rebuilt its cone and timed it, but
+  its routing ended at 33 markers after its iterations (on rel-20's layout
+  the same trial routed clean), so the metal-only flow needs more routing
+  before a change made with it can be signed off.
+- Setup at SS is +5.2 ps, on a path inside the block from the walker's
+  issue slot into the third edge's re-derivation.
 - The power goal of release 1.1: standard cells at most 28.6 mW over the
   busy window, listed in `signoff/pending` with release 2.0's figure, so
   the sign-off verdict of `rrm` is SIGNOFF OPEN. Flops and datapath are two
@@ -291,7 +301,8 @@ sections that it reads. `NUM_THREADS` (default 8) pins the thread count,
 since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
 build. `make signoff` builds everything from a clean checkout to GDS and
 the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
-checks. Build rel-20 took 95 min up to the views with eight threads, and 18 min more for sign-off and our own checks.
+checks. Build rel-21 took 84 min up to the views with eight threads, and
+about 20 min more for sign-off and our own checks.
 
 `make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
