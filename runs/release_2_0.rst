@@ -323,6 +323,11 @@ it all passed:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF FAIL rrm (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
 
+``make check-cases`` on rel-21's build caught every planted fault of our own
+checks (vt_mix, leakage, utilization, clock_tree, reset_states on the RTL
+and the netlist, scan_shift and spare_power), each with the message it
+expects.
+
 So rel-21 is release 2.0, at ff713e2: SIGNOFF OPEN on the 28.6 mW goal of
 release 1.1 alone, our own checks passing, and ``--release`` failing on
 that goal alone while it catches every planted fault, ``clock_tree_weak``
@@ -332,7 +337,23 @@ of the build.
 
 The register skew at SS, 44.2 ps, is 1.3 ps inside its limit, and hold at
 FF, +3.6 ps, is 6.1 ps less than release 1.2's; both are listed under Open
-in the README. The router's own checker counts 144 markers in the final
+in the README. ``scripts/clock_groups.tcl`` on the final layout and its
+extraction at SS:
+
+.. code-block:: text
+
+   GROUPS core_clk slow: 768 groups, 7032 registers, means 262.8 to 306.1 ps, registers 262.5 to 306.7 ps (skew 44.2)
+   GROUP mean  304.4 min  302.7 max  306.0 n  15 ...u_gate_capture.u_icg_clone_187_gclk ICGx5_ASAP7_75t_L
+   GROUP mean  306.1 min  304.8 max  306.7 n  16 u_prim_input.g_slice\[0\].u_data_gate.u_icg_clone_24_gclk ICGx2_ASAP7_75t_L
+   PATH latest register u_prim_buffer.g_bank\[0\].u_bank.wdata\[51\]$_DFF_P_ at 306.7 ps
+     clkbuf_leaf_23_core_clk    BUFx12f_ASAP7_75t_L    (   53.1    62.6)   207.4 ps
+     eco_clock_delay_10         HB1xp67_ASAP7_75t_L    (   49.5    67.0)   253.6 ps
+     ...u_data_gate.u_icg_clone_24 ICGx2_ASAP7_75t_L   (   49.0    60.8)   301.4 ps
+
+The latest group is behind a delay element that the ECO chose on
+placement estimates for its new wires, and the next behind the trunk leaf
+buffer ``clkbuf_leaf_61_core_clk``, whose input arrives 22.8 ps after its
+driver's output at 93 ps of slew (33 ps in r2-4). The router's own checker counts 144 markers in the final
 layout (81 ``Lef58EolKeepOut``, 31 ``Corner Spacing``, 21 ``Metal
 Spacing``, 9 ``Lef58SpacingEndOfLine``, 2 ``Min Width``), the same before
 and after fill, and the ECO's last detailed routing ended at 0
@@ -562,6 +583,13 @@ metal-only change on release 2.0 needs more routing than the trial's
 script gives it (more iterations, or the wires of the markers' neighbours
 removed as well) before it can be signed off. On rel-20 the same trial
 took 717 s at four threads and gave +318.4 ps through the new cone.
+
+One such repair was tried on rel-21 and not kept: after the router's
+iterations, the wires of every net that a marker names (29 nets, new and
+neighbours) were removed and routed again, up to three times. The first
+two passes each ended at the same 33 markers, 14 of them shorts, most on
+M2 and M4 near x = 147.5 um, and the third stopped with DRT-1231 on a
+scan flop's SE pin that the change had not touched.
 
 Layout
 ------

@@ -18,28 +18,10 @@ foreach name {CHECK_ODB CLOCK_CORNER} {
     }
 }
 set corner $::env(CLOCK_CORNER)
-source $platform_dir/liberty_suppressions.tcl
-define_corners $corner
-foreach vt $vt_flavours {
-    foreach lib [cell_libs $corner_lib_tag($corner) $vt] {
-        read_liberty -corner $corner $lib
-    }
-}
-foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-}
-read_db $::env(CHECK_ODB)
+source [file join [file dirname [info script]] corner_session.tcl]
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+open_corner_session $corner $::env(CHECK_ODB) $spef
 set block [ord::get_db_block]
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef -corner $corner $::env(CHECK_SPEF)
-} else {
-    source $rc_tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-}
-set ::clock_tree_built 1
-read_constraints $root_dir/constraints/func.sdc
-set_propagated_clock [all_clocks]
 
 proc rise {pin} {
     return [get_property $pin arrival_max_rise]

@@ -63,21 +63,8 @@ set corner $::env(CLOCK_CORNER)
 if {![file exists $spef]} {
     error "no parasitics in $spef"
 }
-source $platform_dir/liberty_suppressions.tcl
-define_corners $corner
-foreach vt $vt_flavours {
-    foreach lib [cell_libs $corner_lib_tag($corner) $vt] {
-        read_liberty -corner $corner $lib
-    }
-}
-foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-}
-read_db $odb
-read_spef -corner $corner $spef
-set ::clock_tree_built 1
-read_constraints $root_dir/constraints/func.sdc
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] corner_session.tcl]
+open_corner_session $corner $odb $spef
 
 # Register clock pins by clock, and the SRAMs' clock pins apart
 set arrivals [dict create]

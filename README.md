@@ -221,11 +221,13 @@ Closed:
 Open, and not checked:
 - Release 2.0's register clock skew at SS is 44.2 ps, 1.3 ps inside the
   limit of 45.5, and its hold at FF is +3.6 ps, 6.1 ps below release
-  1.2's. The latest leaf groups hang on one trunk leaf buffer whose input
-  arrives 33 ps after its driver's output over its trunk net's wire. Sizing
-  such buffers up (fdad579, build rel-21b) was stopped before routing and
-  is not in the flow; a tree with that net split or shortened was not
-  tried.
+  1.2's. Its leaf groups stand from 262.8 to 306.1 ps at SS: the latest
+  behind a delay element that the ECO chose before its new wires were
+  routed, the next among the groups of one trunk leaf buffer whose input
+  arrives 22.8 ps after its driver's output, over the wire of its trunk
+  net (runs/release_2_0.rst, Results of rel-21). Sizing such buffers up
+  (fdad579, build rel-21b) was stopped before routing and is not in the
+  flow; a tree with that net split or shortened was not tried.
 - The router's own checker counts 144 markers in release 2.0's final
   layout (81 of them end-of-line keep-out); the ECO's detailed routing
   ended at 0 violations, and sign-off's routing, drc and lvs checks pass.
