@@ -162,7 +162,7 @@ net on each named cell, and routes again, up to three times; a cell named a
 second time also moves over by one site (``flow/eco.tcl``,
 ``route_with_access_retry``).
 
-rel-20, the release candidate
+rel-20, the first release candidate
    A clean clone of 00a6b32 in a new folder, ``make -j4 views
    NUM_THREADS=8`` from an empty build folder, 95 min 20 s in all:
 
@@ -326,7 +326,10 @@ it all passed:
 ``make check-cases`` on rel-21's build caught every planted fault of our own
 checks (vt_mix, leakage, utilization, clock_tree, reset_states on the RTL
 and the netlist, scan_shift and spare_power), each with the message it
-expects.
+expects. At 806cdc6, which moved the clock scripts' loading of a corner
+into ``scripts/corner_session.tcl``, the clock tree check gave the same
+lines on rel-21's layout, and ``signoff run signoff/rrm.toml --only
+faults`` passed 8 of 8, ``clock_tree_weak`` among them.
 
 So rel-21 is release 2.0, at ff713e2: SIGNOFF OPEN on the 28.6 mW goal of
 release 1.1 alone, our own checks passing, and ``--release`` failing on
@@ -406,7 +409,7 @@ and it passes. Our own checks after it:
            error clock_tree_weak: the command fails without the fault: MACRO u_row_table.u_ram fast clock 168.8 ps; ...
    SIGNOFF FAIL rrm (not signed off): 28 passed; failed: goals, faults
 
-**Release 2.0 is therefore not released.** Sign-off gives SIGNOFF OPEN on
+**rel-20 was therefore not released.** Sign-off gives SIGNOFF OPEN on
 the 28.6 mW goal alone, as the release asks, and every bar of release 2.0
 that sign-off judges is met, but our own clock tree check fails: the
 register clock skew of ``core_clk`` at SS is 54.4 ps against its limit of
