@@ -505,8 +505,11 @@ Each 71-bit edge group would need only about 7 um. The flow spreads the
 north pins evenly over the edge instead, from 4 um inside each corner and
 1.056 or 1.104 um apart, so each 71-bit group spans about 75 um of the
 edge. The exact pin positions are in *Integration notes for rrm*, section
-Pins. The wire of chain 0 runs from the west end to the east pins, which is
-harmless at the 10 ns shift period.
+Pins. Chain 0 holds the ``cfg_clk`` flops, and chains 1 to 15 share the
+``core_clk`` flops equally. Each of those is a strip of the die from west
+to east, stitched after global placement and walked band by band of rows
+in a serpentine. The wire of chain 0 runs from the west end to the east
+pins, which is harmless at the 10 ns shift period.
 
 Macro plan
 ~~~~~~~~~~

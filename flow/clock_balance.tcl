@@ -1,26 +1,11 @@
-# Delay elements for balancing the leaf groups of the clock tree, shared by
-# the tree stage and the ECO
-#
-# The smallest delay element of the kit gives about 25 ps at SS, so a group
-# a few ps early cannot be mended by one, and a 2x buffer in front of every
-# group more than the tolerance early left many groups 15 to 20 ps late on
-# release 2.0's first candidate. Each element is therefore chosen by the
-# delay that it would add: the one that brings the group nearest the target
-# without taking it more than a cap past it, and only where that is nearer
-# than the group stands now. The cap is balance_late_cap, or the lateness
-# of the latest group that nothing here mends (a group without a gate, a
-# gate at its largest size, a spare pair's cell at its smallest) where that
-# is more; up to that cap an early group may also end later than it was
-# early, since the register skew runs from that group down to the
-# earliest. An element already in front of a group is swapped for another
-# size, or taken out, by the same rule. The cap stops at
-# balance_cap_limit, so that one stray group cannot draw every other up.
-#
-# Nominal delays in ps at SS, for an input slew of 40 ps into 1 fF, read
-# from the kit's Liberty. Elements in front of a clock gate drive one
-# clock pin, and the HB delay cells give the longer delays at less power
-# than a chain of buffers. An element in front of a group of registers
-# drives up to 16 clock pins and needs a 6x buffer.
+# Clock balancing by delay elements, for the tree stage and the ECO
+
+# Delay elements
+# Delays are in ps at SS, read from the kit's Liberty for 40 ps of input
+# slew into 1 fF. In front of a gate an element drives one clock pin, and
+# the HB delay cells give the longer delays at less power than a chain of
+# buffers. In front of registers it drives up to 16 clock pins and needs a
+# 6x buffer.
 set gate_delay_cells {
     BUFx2_ASAP7_75t_L 27.9
     HB1xp67_ASAP7_75t_L 31.1
@@ -37,6 +22,8 @@ set leaf_delay_cells {
     BUFx6f_ASAP7_75t_L 24.5
     BUFx6f_ASAP7_75t_R 32.7
 }
+# The cap stops at balance_cap_limit, so that one stray late group cannot
+# draw every other group up.
 set balance_late_cap 10.0
 set balance_cap_limit 25.0
 set balance_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}

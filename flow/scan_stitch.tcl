@@ -1,8 +1,6 @@
 # Scan chains stitched by location after global placement
-# Chain 0 holds the cfg_clk flops and chains 1 to 15 share the core_clk
-# flops equally. Each core chain is a strip of the die from west to east,
-# walked row band by row band in a serpentine. SDFH has only QN, so every
-# chain inverts at each flop, which the shift test allows for.
+# SDFH has only QN, so every chain inverts at each flop, and the shift test
+# allows for it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

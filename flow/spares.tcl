@@ -1,22 +1,4 @@
-# Spare cells, placed after the rough global placement and before the
-# scan chains are stitched (release 2.0)
-#
-# Clusters of small RVT gates and scan flops stand on a grid of bins over
-# the core. Every bin with room for standard cells gets one cluster, and
-# the rest go to the bins in proportion to the cell area that the rough
-# placement put there, so that dense logic has more spares near it. No
-# cluster stands in a macro's halo or in the channel on a macro's pin side,
-# which is kept for the hold buffers on its inputs.
-#
-# A cluster is two rows of cells, two sites apart, which is the padding of
-# one site on each side that detailed placement checks on every cell: its
-# gates in the first row, its tie cell and flops in the second. One tie cell drives every gate
-# input and flop D pin of the cluster. Gate outputs are left open. Gates and
-# tie cells are fixed and dont_touch, and so are the tie nets. Flops are
-# fixed but not dont_touch, since the tree builder must reach their clock
-# pins. Each flop's clock pin is on the core clock's port net, behind no
-# clock gate, its SE on scan_en, and the stitching that follows puts it in
-# a chain. Settings are in flow/settings.tcl under 'spare cells'.
+# Spare cell clusters on a grid of bins, after the rough global placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -260,6 +242,9 @@ foreach bin [lsort -integer -index 1 [lsort -integer -index 0 $bins]] {
     }
 }
 
+# Clusters
+# Spare flops are clocked from the core clock's port net, behind no clock
+# gate, so that the tree reaches them like any free-running register.
 set clock_net [[$block findBTerm core_clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set tie_master [$db findMaster [lindex $spare_tie 0]]
@@ -310,6 +295,8 @@ foreach place $places {
             $inst setOrient $orient
             $inst setLocation $cursor $row_y
             $inst setPlacementStatus FIRM
+            # Flops stay off the dont_touch list, because the tree builder
+            # must reach their clock pins
             if {$name ne $spare_flop} {
                 lappend untouchable $inst
             }

@@ -1,16 +1,4 @@
 # Fit of one corner's setup and hold models to the flat layout
-#
-# The models stand for the block at the SDC's driving cells and loads, and
-# as written they are a few ps off the layout at the ports, either way.
-# Liberty gives each pin one lumped capacitance where the layout's port
-# nets are resistive and have a capacitance range, so the SDC's driving
-# cell times differently into a model pin (on core_clk above all, whose
-# net runs to the root buffer). The writer also folds the block's clock
-# tree into scalar margins at one input slew. Each arc is moved by the
-# difference between the model and the flat layout at its port and edge,
-# rounded up to the next 0.01 ps with at least 0.005 ps to spare, because
-# the timer's single-precision sums move a slack by up to 0.001 ps. So
-# no model is kinder than the layout.
 source [file join [file dirname [info script]] settings.tcl]
 
 set step [expr {[info exists ::env(FIT_STEP)] ? $::env(FIT_STEP) : "driver"}]
@@ -174,7 +162,9 @@ set model [read_slacks $work_dir/model.txt]
 # Moves
 # A positive difference is a model kinder than the layout. Setup and hold
 # margins grow by it, the latest clock-to-output grows by it and the
-# earliest shrinks by it.
+# earliest shrinks by it. A move is rounded up to the next 0.01 ps with at
+# least 0.005 ps to spare, because the timer's single-precision sums shift a
+# slack by up to 0.001 ps, and no model may come out kinder than the layout.
 set moves {}
 set unmatched {}
 dict for {name checks} [dict merge $flat $model] {

@@ -1,15 +1,4 @@
-# Leaf groups of core_clk at one corner: a report to find the registers
-# that set the clock skew, not a check
-#
-# Registers are grouped by the net that clocks them. For every group the
-# report gives its driver, its size and its earliest, mean and latest
-# arrival at the clock pins, and for the earliest and the latest register
-# of the whole clock the cells from the port down, with the arrival at
-# each. Parasitics come from CHECK_SPEF where it is given, and from
-# placement estimates otherwise.
-#
-#   CHECK_ODB=build/flow/6_final.odb CHECK_SPEF=build/flow/6_final.spef \
-#   CLOCK_CORNER=slow openroad -no_init -exit scripts/clock_groups.tcl
+# Leaf groups of core_clk at one corner, to find the registers that set the skew
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 foreach name {CHECK_ODB CLOCK_CORNER} {

@@ -1,15 +1,4 @@
 # Power of a layout by kind of cell and by unit, from a per-instance table
-#
-#   tclsh scripts/power_breakdown.tcl ?-units UNITS.tsv? INSTANCES.tsv
-#   tclsh scripts/power_breakdown.tcl ?-units UNITS.tsv ...? -compare BEFORE.tsv AFTER.tsv
-#
-# A table has the columns instance, cell, internal_w, switching_w,
-# leakage_w and total_w, as make stage-power and sign-off write them.
-# Most combinational cells carry no unit in their names, so a units table
-# (instance, unit, rule) that make stage-power writes from the layout's
-# connections can be given, one for each layout compared. Without one,
-# or for an instance that none lists, the unit comes from the instance
-# name alone.
 
 # Kinds of cell
 # Each rule is a cell pattern and a name pattern, tried in order, and the
@@ -68,6 +57,9 @@ proc kind_of {instance cell} {
 # The top's own units are its u_ instances. The raster pipe is split into
 # its units, and each edge's g_edge[k] into its rederive and stamp_eval.
 # Registers of the top and of the raster pipe themselves keep those names.
+# Most combinational cells carry no unit in their names, so a units table
+# from make stage-power (instance, unit, rule), one for each layout, comes
+# first where it is given, and the instance name decides the rest.
 proc unit_of_name {instance} {
     set instance [string map {\\ {}} $instance]
     set parts [split $instance .]
