@@ -1,16 +1,23 @@
-# Layout picture of the finished block with the spare cells highlighted:
-# spare gates and tie cells in the first colour, spare flops and their
-# clock delay cells in the second. Selection works only with the GUI, so
-# this runs under openroad -gui (make picture-spares).
+# Layout picture of the finished block with the spare cells highlighted
 source [file join [file dirname [info script]] settings.tcl]
 file mkdir $report_dir
 
 read_db [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "$build_dir/6_final.odb"}]
 
+# Highlight groups
+# Spare gates and ties go in group 0 (green), spare flops and their clock
+# cells in group 1 (yellow). The GUI fills the SRAMs light green, which
+# reads as group 0, so they go in group 3 (magenta, pink over that fill).
+# Selection works only with the GUI, hence openroad -gui.
 set gates 0
 set flops 0
+set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        dict set sram_masters [[$inst getMaster] getName] 1
+        continue
+    }
     if {![string match spare_* $name]} continue
     if {[regexp {^spare_[0-9]+_flop_|^spare_clock_} $name]} {
         select -type Inst -name $name -highlight 1
@@ -20,10 +27,16 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr gates
     }
 }
+# By master, because select -name does not match the bank names with
+# their escaped brackets
+set macros 0
+foreach master [dict keys $sram_masters] {
+    incr macros [select -type Inst -filter "Master=$master" -highlight 3]
+}
 if {!$gates || !$flops} {
     utl::error FLW 60 "no spare cells to highlight: $gates gates, $flops flops"
 }
-utl::info FLW 61 "highlighted $gates spare gates and tie cells, $flops spare flops and clock cells"
+utl::info FLW 61 "highlighted $gates spare gates and tie cells, $flops spare flops and clock cells, $macros SRAMs"
 
 # Without wires, over the whole die (save_image under the GUI wants the area)
 set die [[ord::get_db_block] getDieArea]
