@@ -1,12 +1,8 @@
 # Bad inputs for the own sign-off scripts
 
-# Each case makes a bad input from the build in $(BUILD_DIR) and must see
-# one check fail on it with the message given here. A case whose check
-# passes, fails with another message or cannot make its input is a miss.
-# Nothing here rebuilds the design, so the build must reach extraction
-# first. A case works in $(BUILD_DIR)/cases/NAME, laid out as a build
-# folder with its bad file under the usual name, and the good files that
-# its check also reads come from the build through CHECK_ODB or CHECK_SPEF.
+# A case whose check passes, fails with another message or cannot make its
+# input is a miss. Nothing here rebuilds the design, so the build must
+# reach extraction first.
 CASE_DIR := $(BUILD_DIR)/cases
 CASES := vt_mix leakage utilization clock_tree reset_states_rtl reset_states_netlist scan_shift spare_power
 comma := ,

@@ -1,8 +1,4 @@
-# One corner's session for the scripts that judge or report the clock tree:
-# the kit's and the SRAMs' Liberty of that corner alone, the database, its
-# parasitics (from a SPEF, or from placement estimates where none is
-# given) and the constraints with the clock tree built. Sourced after
-# flow/settings.tcl.
+# One corner's session for the clock tree scripts
 proc open_corner_session {corner odb spef} {
     source $::platform_dir/liberty_suppressions.tcl
     define_corners $corner

@@ -1,6 +1,4 @@
-# Leakage of the final design at the typical corner, against the figure
-# that the Vt recovery recorded before its swaps, with the spare cells'
-# share taken apart
+# Leakage at TT against the figure recorded before Vt recovery
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/6_final.odb"}]

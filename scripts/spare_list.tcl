@@ -1,7 +1,4 @@
-# List of the spare cells for a chip-level ECO: each spare's cluster,
-# instance, master, kind, lower-left corner in um in the block's own
-# coordinates, orientation, and the net on each input pin. Written by
-# make views from the final layout to $(BUILD_DIR)/views/rrm_spares.txt.
+# Spare cell list for a chip-level ECO
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/6_final.odb"}]
