@@ -100,6 +100,7 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 -include flow/*.mk
+-include eco/*/*.mk
 
 # Stamps
 # Every run of make brings the stamps up to date with the inputs before
