@@ -14,7 +14,8 @@ STAGES += eco2_copy eco2_synth
 # Patched copy
 # The bench patch and its runs are inputs once they exist.
 eco2_copy_outputs := $(ECO2_SRC)/design.json $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
-eco2_copy_inputs := design.json $(RTL_FILES) $(wildcard tb/*.sv model/*.py) \
+eco2_copy_inputs := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v model/*.py) \
+	$(sort $(shell find tests/cases -type f ! -name '*.pyc')) \
 	eco/eco2/make_copy.py eco/eco2/rtl.patch $(wildcard eco/eco2/tb.patch eco/eco2/bench_runs.txt)
 $(eco2_copy_outputs) &: $(STAMP_DIR)/eco2_copy
 	$(call timed,eco2_copy,python3 eco/eco2/make_copy.py --dest $(ECO2_SRC))

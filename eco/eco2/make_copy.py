@@ -29,12 +29,16 @@ def main():
     if dest.exists():
         shutil.rmtree(dest)
     dest.mkdir(parents=True)
+
+    # Copied files take the time of the copy, so that make sees every one of
+    # them as newer than the stamp that they were copied for.
     for name in COPIED:
         source = ROOT / name
         if source.is_dir():
-            shutil.copytree(source, dest / name, ignore=shutil.ignore_patterns("__pycache__"))
+            shutil.copytree(source, dest / name, copy_function=shutil.copy,
+                            ignore=shutil.ignore_patterns("__pycache__"))
         else:
-            shutil.copy2(source, dest / name)
+            shutil.copy(source, dest / name)
 
     # Patches
     # The RTL patch must be there. The bench patch and the added runs come
