@@ -175,8 +175,17 @@ def covered(primitive, ox, oy, kx, ky, u, v):
     return True
 
 
-def rasterize(primitive, loader, last=True):
-    """Records of a primitive, with LAST on its final one unless last is cleared (release 1.1's records)."""
+def drop_empty(records):
+    """Records of one primitive that are sent with SKIP_EMPTY set."""
+    final = len(records) - 1
+    return [record for index, record in enumerate(records) if record.mask or index in (0, final)]
+
+
+def rasterize(primitive, loader, last=True, skip_empty=False):
+    """Records of a primitive, with LAST on its final one unless last is cleared (release 1.1's records).
+
+    With skip_empty, only those sent while CTRL.SKIP_EMPTY is set (release 2.0.1).
+    """
     records = []
     view = primitive.view
     for ty in range(primitive.ty0, primitive.ty1 + 1):
@@ -197,6 +206,8 @@ def rasterize(primitive, loader, last=True):
 
     if last and records:
         records[-1] = replace(records[-1], last=True)
+    if skip_empty:
+        return drop_empty(records)
     return records
 
 

@@ -420,3 +420,151 @@ def test_case_files_with_last_mark_each_final_record(tmp_path):
             wanted += plain
         assert records == wanted, name
         assert read_hex(ROOT / "tests" / "cases" / name / "records.hex") == records
+
+
+# SKIP_EMPTY, CTRL bit 1 (release 2.0.1): empty records dropped but each primitive's first and last
+
+RELEASE_2_0_CASES = ("extreme", "random", "fullrate", "single")
+
+
+def replay(folder, skip_empty=False):
+    loader = Loader()
+    for word in read_hex(folder / "tables.hex"):
+        loader.write(word >> 20, word & 0x3FFFF)
+    return [rrm.rasterize(Primitive.unpack(word), loader, skip_empty=skip_empty)
+            for word in read_hex(folder / "prims.hex")]
+
+
+def test_skip_worked_example_of_the_specification():
+    loader = uniform_tables(0, 8)
+    primitive = triangle(*corners((16, 4), (64, 4), (16, 8)), prim_id=9, box=(0, 0, 0, 0))
+
+    formed = rrm.rasterize(primitive, loader)
+    assert [(record.mask, record.x, record.y, record.last) for record in formed] == [
+        (0, 0, 0, False), (0x0F0, 4, 0, False), (0, 0, 4, False), (0, 4, 4, True)]
+    assert rrm.rasterize(primitive, loader, skip_empty=True) == [formed[0], formed[1], formed[3]]
+
+
+def test_skip_all_empty_single_stamp_sends_its_one_record():
+    loader = uniform_tables(1, 4)
+    primitive = triangle(*corners((165, 165), (171, 165), (165, 171)), view=1, prim_id=4)
+    assert rrm.rasterize(primitive, loader, skip_empty=True) == [Record(0, 20, 20, 1, 4, last=True)]
+
+
+@pytest.mark.parametrize("box, stamps", [((2, 2, 2, 2), 64), ((0, 1, 0, 1), 256)])
+def test_skip_all_empty_several_stamps_sends_first_and_last(box, stamps):
+    loader = uniform_tables(0, 32)
+    primitive = triangle(*corners((70.625, 70.625), (71.375, 70.625), (70.625, 71.375)), prim_id=8, box=box)
+    formed = rrm.rasterize(primitive, loader)
+    assert len(formed) == stamps and not any(record.mask for record in formed)
+
+    sent = rrm.rasterize(primitive, loader, skip_empty=True)
+    assert sent == [formed[0], formed[-1]]
+    assert [record.last for record in sent] == [False, True]
+    assert (sent[0].x, sent[0].y) == (32 * box[0], 32 * box[2])
+    assert (sent[1].x, sent[1].y) == (32 * box[1] + 28, 32 * box[3] + 28)
+
+
+def test_skip_two_stamps_drop_nothing():
+    loader = Loader()
+    load(loader, COLUMN, 2, [8] * 64)
+    load(loader, ROW, 2, [4] * 64)
+    primitive = triangle(*corners((640, 640), (650, 640), (640, 650)), view=2, box=(0, 0, 0, 0))
+    formed = rrm.rasterize(primitive, loader)
+    assert len(formed) == 2 and not any(record.mask for record in formed)
+    assert rrm.rasterize(primitive, loader, skip_empty=True) == formed
+
+
+@pytest.mark.parametrize("box", [(1, 1, 1, 1), (0, 1, 0, 1)])
+def test_skip_covered_only_in_last_stamp_sends_first_and_last(box):
+    loader = uniform_tables(0, 32)
+    primitive = triangle(*corners((60, 60), (63.9375, 60), (60, 63.9375)), prim_id=6, box=box)
+    formed = rrm.rasterize(primitive, loader)
+    assert [index for index, record in enumerate(formed) if record.mask] == [len(formed) - 1]
+
+    sent = rrm.rasterize(primitive, loader, skip_empty=True)
+    assert sent == [formed[0], formed[-1]]
+    assert sent[0].mask == 0 and not sent[0].last
+    assert sent[1].mask != 0 and sent[1].last
+
+
+def test_skip_covered_only_in_first_stamp_sends_first_and_last():
+    loader = uniform_tables(0, 32)
+    primitive = triangle(*corners((0, 64), (3.9375, 64), (0, 67.9375)), prim_id=2)
+    formed = rrm.rasterize(primitive, loader)
+    sent = rrm.rasterize(primitive, loader, skip_empty=True)
+    assert sent == [formed[0], formed[-1]]
+    assert sent[0].mask != 0 and sent[1].mask == 0 and sent[1].last
+
+
+def test_skip_keeps_every_covered_record():
+    loader = uniform_tables(0, 17)
+    records = rrm.rasterize(full_cover((1, 2, 1, 2), 0, 5), loader)
+    assert all(record.mask for record in records)
+    assert rrm.rasterize(full_cover((1, 2, 1, 2), 0, 5), loader, skip_empty=True) == records
+
+
+def test_skip_leaves_code_0_primitive_without_record():
+    loader = Loader()
+    load(loader, COLUMN, 3, [0, 0, 8] + [4] * 61)
+    load(loader, ROW, 3, [4] * 64)
+    assert rrm.rasterize(full_cover((0, 1, 0, 1), 3, 7), loader, skip_empty=True) == []
+
+
+@pytest.mark.parametrize("name", RELEASE_2_0_CASES)
+def test_skip_off_gives_release_2_0_records(name):
+    folder = ROOT / "tests" / "cases" / name
+    replayed = [record.pack() for records in replay(folder, skip_empty=False) for record in records]
+    assert replayed == read_hex(folder / "records.hex")
+
+
+@pytest.mark.parametrize("name", ["random", "extreme", "fullrate"])
+def test_skip_sends_a_subsequence_in_order(name):
+    folder = ROOT / "tests" / "cases" / name
+    formed_by_primitive = replay(folder)
+    sent_by_primitive = replay(folder, skip_empty=True)
+    dropped = 0
+    for formed, sent in zip(formed_by_primitive, sent_by_primitive):
+        kept = iter(formed)
+        assert all(record in kept for record in sent)
+        assert all(record in sent for record in formed if record.mask)
+        if formed:
+            assert sent[0] == formed[0] and sent[-1] == formed[-1]
+            assert [record.last for record in sent].count(True) == 1
+        dropped += len(formed) - len(sent)
+    assert dropped > 0
+
+
+def test_skip_case_files_replay_and_count_records_sent():
+    for name in make_cases.SKIP_CASES:
+        twin = ROOT / "tests" / "cases" / (name + make_cases.SKIP_SUFFIX)
+        plain = ROOT / "tests" / "cases" / name
+        assert read_hex(twin / "tables.hex") == read_hex(plain / "tables.hex")
+        assert read_hex(twin / "prims.hex") == read_hex(plain / "prims.hex")
+
+        sent = [record.pack() for records in replay(twin, skip_empty=True) for record in records]
+        counts = read_hex(twin / "counts.hex")
+        assert read_hex(twin / "records.hex") == sent
+        assert counts == [len(read_hex(twin / "tables.hex")), len(read_hex(twin / "prims.hex")), len(sent)]
+
+
+def test_skip_case_files_are_current(tmp_path):
+    make_cases.write_cases(tmp_path)
+    for name in make_cases.SKIP_CASES:
+        name += make_cases.SKIP_SUFFIX
+        for file in ("counts.hex", "tables.hex", "prims.hex", "records.hex"):
+            generated = (tmp_path / name / file).read_bytes()
+            assert (ROOT / "tests" / "cases" / name / file).read_bytes() == generated, f"{name}/{file}"
+
+
+def test_isolated_case_holds_the_latency_shapes():
+    formed = replay(ROOT / "tests" / "cases" / "isolated")
+    sent = replay(ROOT / "tests" / "cases" / "isolated_skip", skip_empty=True)
+    shapes = [(len(records), len(kept), [index for index, record in enumerate(records) if record.mask])
+              for records, kept in zip(formed, sent)]
+
+    assert (1, 1, []) in shapes
+    assert (64, 2, []) in shapes and (256, 2, []) in shapes
+    assert (64, 2, [63]) in shapes and (256, 2, [255]) in shapes
+    assert (25, 2, [24]) in shapes
+    assert (0, 0, []) in shapes
