@@ -262,9 +262,10 @@ within a row columns from ``tx0`` to ``tx1``, and skips every tile with
 kx = 0 or ky = 0. Within a tile it visits stamps in raster order: stamp row
 sv from 0 to ceil(ky/4) - 1 and within it stamp column su from 0 to
 ceil(kx/4) - 1. Each stamp covers samples u = 4 su + i and v = 4 sv + j for
-i, j from 0 to 3. Every stamp visited gives one record, whether or not any
-sample is covered. Records leave in this order, and primitives in the order
-in which they were accepted.
+i, j from 0 to 3. Every stamp visited forms one record, whether or not any
+sample is covered, and every record formed is sent unless ``CTRL.SKIP_EMPTY``
+drops it (see Empty records). Records leave in this order, and primitives in
+the order in which they were accepted.
 
 Coverage record
 ---------------
@@ -287,8 +288,8 @@ Coverage record
    * - 63
      - ``LAST``, 1 on the last record of a primitive (release 1.2 on)
 
-Bit 63 depends on the release. Everything else in this document holds for
-every release.
+Bit 63 and ``CTRL`` bit 1 (see Empty records) depend on the release.
+Everything else in this document holds for every release.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +298,7 @@ every release.
      - Bit 63 of ``stamp_data``
    * - 1.0.1 and 1.1
      - Always 0
-   * - 1.2 and 2.0
+   * - 1.2, 2.0 and 2.0.1
      - ``LAST``
 
 ``LAST`` is 1 on the last record of each primitive and 0 on every other
@@ -321,12 +322,123 @@ no ``LAST`` either. The record after a ``LAST`` is therefore the first
 record of the next primitive that gives any. A core reset can also end a
 primitive without ``LAST`` (see Resets).
 
+Empty records
+-------------
+
+From release 2.0.1 the driver can set ``SKIP_EMPTY`` (``CTRL`` bit 1) to
+spare dispatch the records whose mask (bits 15:0) is 0. While it is set, a record of mask 0 is
+dropped, unless it is the first or the last record of its primitive. The
+first record is the one of the first stamp of the first tile that the walk
+visits, and the last is the one that carries ``LAST``. Both are sent whatever
+their masks, so the latency bound holds and dispatch still sees the end of
+every primitive that gives a record. Records with a nonzero mask are always
+sent, and the records that are sent keep their order and their contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``CTRL`` bit 1
+   * - 1.0.1, 1.1, 1.2 and 2.0
+     - Reads 0, ignored on write
+   * - 2.0.1
+     - ``SKIP_EMPTY``, read and write, reset 0
+
+For example, take view 0 with code 8 on both axes, so tile 0 holds 2 x 2
+stamps, and a primitive with the box of tile 0 alone that covers only the
+samples (4, 1) to (7, 1). Its four records are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stamp (su, sv)
+     - x, y
+     - Mask
+     - ``LAST``
+     - Sent with ``SKIP_EMPTY`` at 0
+     - Sent with ``SKIP_EMPTY`` at 1
+   * - 1
+     - (0, 0)
+     - 0, 0
+     - 0x0000
+     - 0
+     - yes
+     - yes, the first record
+   * - 2
+     - (1, 0)
+     - 4, 0
+     - 0x00F0
+     - 0
+     - yes
+     - yes
+   * - 3
+     - (0, 1)
+     - 0, 4
+     - 0x0000
+     - 0
+     - yes
+     - no
+   * - 4
+     - (1, 1)
+     - 4, 4
+     - 0x0000
+     - 1
+     - yes
+     - yes, the last record
+
+A primitive that covers no sample sends one record if the walk visits one
+stamp, since that record is both first and last, and two records otherwise.
+So a primitive of one code-4 tile that covers nothing sends its one record,
+with mask 0 and ``LAST``. One of a code-32 tile (8 x 8 stamps) that covers
+nothing sends the records at (su, sv) = (0, 0) and (7, 7), the second with
+``LAST``, and drops the 62 between them. The same holds for a box of many
+tiles, whose first record is in the first tile visited and whose last is in
+the last. A primitive that gives no record at all, as in the previous
+section, sends none with the bit at either value.
+
+The block decides whether a record is sent as it forms it, and a dropped
+record is never held for the link. With ``stamp_ready``
+high, each record that is sent leaves in the same cycle as it would with
+``SKIP_EMPTY`` clear, so a dropped record leaves an idle cycle on the link
+and never delays a later record. ``STAMP_COUNT`` counts the records sent
+and not the dropped ones. ``STATUS.IDLE`` keeps its meaning. Since the last
+record is always sent, a primitive that gives records keeps ``IDLE`` clear
+until dispatch takes its ``LAST`` record, with the bit at either value.
+
+A write that changes ``SKIP_EMPTY`` while records flow is specified at the
+ports, taking the records that the walk forms, in order:
+
+- every record sent before ``cfg_req`` rises for the write, and every record
+  dropped between two of them, follows the old value;
+- every record of a primitive accepted after ``cfg_ack`` rises for the write
+  follows the new value;
+- any other record follows one value or the other, each record on its own.
+
+The third case exists because each record is decided as it is formed, and up
+to 259 decided records can wait in the block while dispatch stalls. Only a
+record of mask 0 that is neither first nor last can differ between the two
+values, so the records sent keep their order in every case, and each
+primitive still sends its first and its last record.
+
+To switch cleanly between two primitives, the driver uses this sequence:
+
+#. Write ``CTRL`` with ``ACCEPT`` clear and ``SKIP_EMPTY`` at its old value.
+#. Read ``STATUS`` until ``IDLE`` is set.
+#. Write ``CTRL`` with ``ACCEPT`` clear and ``SKIP_EMPTY`` at its new value.
+#. Write ``CTRL`` with ``ACCEPT`` set and ``SKIP_EMPTY`` at its new value.
+
+Every record before the switch then follows the old value and every record
+after it the new one. Note that step 1 must keep the old value, because
+writing 0 to the whole of ``CTRL`` also clears ``SKIP_EMPTY`` while the block
+still holds records.
+
 Throughput and latency
 ----------------------
 
-With ``stamp_ready`` high, the block sends one record every ``core_clk``
-cycle for as long as it has primitives, with no idle cycle between stamps,
-tiles or primitives. This holds for tiles of a single stamp (code 4 on both
+With ``stamp_ready`` high and ``CTRL.SKIP_EMPTY`` clear, the block sends one
+record every ``core_clk`` cycle for as long as it has primitives, with no
+idle cycle between stamps, tiles or primitives. This holds for tiles of a single stamp (code 4 on both
 axes) and for back-to-back single-tile primitives arriving one per cycle.
 Skipped tiles of code 0 cost no cycle. A primitive that gives no record at
 all may cost one cycle. At 16 samples a record, this is 17.6 Gsamples/s.
@@ -336,7 +448,8 @@ idle block (every earlier record sent) to the first edge at which
 ``stamp_valid`` is high with that primitive's first record, with
 ``stamp_ready`` high throughout. It is at most 18 cycles for every primitive
 that gives a record, including those whose first stamp is uncovered and those
-whose bounding box starts with tiles of code 0.
+whose bounding box starts with tiles of code 0, with ``CTRL.SKIP_EMPTY`` at
+either value.
 
 With dispatch stalled, the block keeps accepting primitives until at least
 128 are held, and then lowers ``prim_ready``. It holds at least 256 records
@@ -389,8 +502,10 @@ ignores writes, and is acknowledged like any other.
      - ``CTRL``
      - RW
      - 0
-     - Bit 0 ``ACCEPT``: ``prim_ready`` can rise only while it is 1. Other bits
-       read 0 and are ignored on write.
+     - Bit 0 ``ACCEPT``: ``prim_ready`` can rise only while it is 1.
+       Bit 1 ``SKIP_EMPTY`` (release 2.0.1): while it is 1, records of mask 0
+       are dropped, except the first and last of each primitive (see Empty
+       records). Bits 31:2 read 0 and are ignored on write.
    * - 0x0008
      - ``STATUS``
      - RO, W1C
@@ -407,7 +522,8 @@ ignores writes, and is acknowledged like any other.
      - ``STAMP_COUNT``
      - RO
      - 0
-     - Records sent, modulo 2^32
+     - Records sent, modulo 2^32. Records dropped by ``SKIP_EMPTY`` are not
+       counted.
    * - 0x0020
      - ``COL_ENTRY``
      - RW
@@ -471,8 +587,12 @@ Where requests meet
        has read its tables. Records of earlier primitives use the old entries,
        later ones the new.
    * - ``CTRL`` write while primitives are in flight
-     - Takes effect at once. Clearing ``ACCEPT`` stops new transfers but
+     - ``ACCEPT`` takes effect at once. Clearing it stops new transfers but
        finishes every accepted primitive.
+   * - ``SKIP_EMPTY`` changed while records flow
+     - Records sent before ``cfg_req`` rises follow the old value, records of
+       primitives accepted after ``cfg_ack`` rises the new one, and any other
+       record either (see Empty records).
    * - Buffer full (128 primitives held) and ``prim_valid`` high
      - ``prim_ready`` is low until a primitive leaves the buffer.
    * - Buffer empty
@@ -493,6 +613,9 @@ Where requests meet
        high until the master lowers ``cfg_req``.
    * - Core reset between a primitive's first and last record
      - The primitive ends without ``LAST`` (see Resets).
+   * - Core reset with ``SKIP_EMPTY`` set
+     - The bit is cleared with ``ACCEPT``. The first record formed after the
+       reset is the first of its primitive.
    * - Core reset during a pending table write
      - The write is performed after the reset, on the cleared loader, so any
        index but 0 sets ``ORDER_ERROR``.
