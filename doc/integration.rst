@@ -397,8 +397,20 @@ column tile and a row tile of nonzero code in its view, and such a unit
 must follow every table change that the driver makes.
 
 Releases 1.0.1 and 1.1 send bit 63 as 0, and ``ID`` and the rest of the
-register map are the same in every release. A dispatch unit that frees its
-entries on ``LAST`` must therefore be paired with release 1.2.
+register map are the same in every release apart from ``CTRL`` bit 1 (below).
+A dispatch unit that frees its entries on ``LAST`` must therefore be paired
+with release 1.2 or later.
+
+From release 2.0.1 the driver can set ``CTRL.SKIP_EMPTY`` so that dispatch
+receives no record of mask 0 except the first and the last of each
+primitive (*Interface of rrm*, section Empty records). The first record
+after a ``LAST`` is still the first of the next primitive, and every
+primitive that gives a record still ends with ``LAST``, so the entry rules
+above hold with the bit at either value. A dispatch unit that relies on a
+record for every stamp, for example to count a primitive's stamps, must run
+with the bit clear. The share of records that the bit drops in the
+sustained workload is given in *Verification of rrm*, section Empty records
+(release 2.0.1).
 
 A core reset of the block ends every primitive in flight without ``LAST``
 (*Interface of rrm*, section Resets). Dispatch must free all of its entries
@@ -428,7 +440,14 @@ At power-up we recommend the following sequence:
    index 0 and counting up to the last tile that the view uses. Tiles that
    are never written keep code 0 and give no records.
 #. Read ``STATUS`` and check that ``ORDER_ERROR`` is clear.
-#. Set ``CTRL.ACCEPT``. From then on, ``prim_ready`` can rise.
+#. Write ``CTRL`` with ``ACCEPT`` set and ``SKIP_EMPTY`` as dispatch needs
+   it. From then on, ``prim_ready`` can rise.
+
+From release 2.0.1 ``CTRL`` bit 1 must be written as 0 for release 2.0's
+behaviour, since releases up to 2.0 ignore it. A driver that writes all ones
+to ``CTRL`` turns ``SKIP_EMPTY`` on, and reads back 0x3 where release 2.0
+gives 0x1. While traffic flows the bit is changed cleanly only by the
+sequence in *Interface of rrm*, section Empty records.
 
 A core reset loses every primitive and record that the block held, and
 setup and dispatch must be reset with it or discard what they expect from
@@ -441,7 +460,7 @@ The driver repeats the access that it was making, which the block may or
 may not have performed.
 
 To change a view's rates while traffic flows, the driver clears
-``CTRL.ACCEPT``, waits until ``STATUS.IDLE`` is set, rewrites the view's
+``CTRL.ACCEPT`` (keeping ``SKIP_EMPTY``), waits until ``STATUS.IDLE`` is set, rewrites the view's
 entries from the first changed index to its last tile, and sets
 ``CTRL.ACCEPT`` again. Without the pause, primitives accepted between two
 table writes would see a table that is only partly updated.
@@ -943,6 +962,13 @@ the eight ``LAST`` flag registers onto the spares and reports the nearest
 free spare of each kind, and ``make spare-trial`` rebuilds one such cone
 from spares on a copy of the routed layout and times it (run record
 *Release 2.0*).
+
+Spares used by release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.1 makes ``SKIP_EMPTY`` in metal alone from the spares of release
+2.0. The spares that it uses, and those left for a later change, are given
+here by kind.
 
 What the figures rest on
 ------------------------

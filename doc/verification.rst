@@ -210,6 +210,73 @@ the ``last`` run first at record 1 of its first single-stamp primitive
 ``last_on_first_record``, a model that puts LAST on each primitive's first
 record, with vector sets written from it, and the bench must fail on it.
 
+Empty records (release 2.0.1)
+-----------------------------
+
+The model takes ``CTRL.SKIP_EMPTY`` as the option ``skip_empty`` of
+``rasterize``, off by default, so release 2.0's vector sets stay as they
+were, byte for byte. ``model/make_cases.py`` also writes the vector sets that
+the runs for the bit need. A folder whose name ends in ``_skip`` holds the
+same ``tables.hex`` and ``prims.hex`` as the folder without the suffix, and
+in ``records.hex`` the records sent with the bit set, which its
+``counts.hex`` counts. So one stimulus gives the expected records for both
+values of the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 40
+
+   * - Folders
+     - Primitives
+     - Records at 0 and 1
+     - Contents
+   * - ``fullrate``, ``fullrate_skip``
+     - 16
+     - 5,376 and 2,901
+     - The workload's half-covered boxes of code-32 tiles
+   * - ``single``, ``single_skip``
+     - 5,000
+     - 5,000 and 5,000
+     - The workload's single-stamp primitives
+   * - ``isolated``, ``isolated_skip``
+     - 13
+     - 891 and 85
+     - Primitives for the latency run, to be sent one at a time into an
+       idle block: nothing covered in one stamp, in a code-32 tile and in a
+       2 x 2 box of such tiles; covered only in the last stamp of such a
+       tile, of such a box and of a code-17 tile; nothing covered, and only
+       the last sample covered, behind leading code-0 columns and rows;
+       covered only in the first stamp, only in a middle stamp and
+       everywhere; one covered stamp; and code-0 tiles only, with no record
+
+The share of records that the sustained workload drops with the bit set
+comes from the model's run that writes these sets (``python3
+model/make_cases.py``), as the record counts of the two workload cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Records formed
+     - Records sent
+     - Dropped
+   * - ``fullrate``
+     - 5,376
+     - 2,901
+     - 2,475 (46.04%)
+   * - ``single``
+     - 5,000
+     - 5,000
+     - 0
+   * - Both
+     - 10,376
+     - 7,901
+     - 2,475 (23.85%)
+
+In ``fullrate`` 2,480 records have mask 0, and 5 of them are sent as the
+first or last of their primitive. In ``single`` 1,693 records have mask 0,
+but each is the only record of its primitive, so none is dropped.
+
 Mutants
 -------
 
