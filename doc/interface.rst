@@ -398,9 +398,8 @@ the last. A primitive that gives no record at all, as in the previous
 section, sends none with the bit at either value.
 
 The block decides whether a record is sent as it forms it, and a dropped
-record is never held for the link. With ``stamp_ready``
-high, each record that is sent leaves in the same cycle as it would with
-``SKIP_EMPTY`` clear, so a dropped record leaves an idle cycle on the link
+record is never held for the link. With ``stamp_ready`` high, each record
+that is sent leaves in the same cycle as it would with ``SKIP_EMPTY`` clear, so a dropped record leaves an idle cycle on the link
 and never delays a later record. ``STAMP_COUNT`` counts the records sent
 and not the dropped ones. ``STATUS.IDLE`` keeps its meaning. Since the last
 record is always sent, a primitive that gives records keeps ``IDLE`` clear
@@ -409,11 +408,11 @@ until dispatch takes its ``LAST`` record, with the bit at either value.
 A write that changes ``SKIP_EMPTY`` while records flow is specified at the
 ports, taking the records that the walk forms, in order:
 
-- every record sent before ``cfg_req`` rises for the write, and every record
-  dropped between two of them, follows the old value;
-- every record of a primitive accepted after ``cfg_ack`` rises for the write
-  follows the new value;
-- any other record follows one value or the other, each record on its own.
+- Every record sent before ``cfg_req`` rises for the write follows the old
+  value, and so does every record dropped between two of them.
+- Every record of a primitive accepted after ``cfg_ack`` rises for the write
+  follows the new value.
+- Any other record follows one value or the other, each record on its own.
 
 The third case exists because each record is decided as it is formed, and up
 to 259 decided records can wait in the block while dispatch stalls. Only a
@@ -421,7 +420,7 @@ record of mask 0 that is neither first nor last can differ between the two
 values, so the records sent keep their order in every case, and each
 primitive still sends its first and its last record.
 
-To switch cleanly between two primitives, the driver uses this sequence:
+To change the bit cleanly while traffic flows, the driver uses this sequence:
 
 #. Write ``CTRL`` with ``ACCEPT`` clear and ``SKIP_EMPTY`` at its old value.
 #. Read ``STATUS`` until ``IDLE`` is set.
