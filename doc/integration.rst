@@ -460,8 +460,9 @@ The driver repeats the access that it was making, which the block may or
 may not have performed.
 
 To change a view's rates while traffic flows, the driver clears
-``CTRL.ACCEPT`` (keeping ``SKIP_EMPTY``), waits until ``STATUS.IDLE`` is set, rewrites the view's
-entries from the first changed index to its last tile, and sets
+``CTRL.ACCEPT`` (keeping ``SKIP_EMPTY``), waits until ``STATUS.IDLE`` is
+set, rewrites the view's entries from the first changed index to its last
+tile, and sets
 ``CTRL.ACCEPT`` again. Without the pause, primitives accepted between two
 table writes would see a table that is only partly updated.
 

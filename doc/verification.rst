@@ -241,13 +241,20 @@ values of the bit.
    * - ``isolated``, ``isolated_skip``
      - 13
      - 891 and 85
-     - Primitives for the latency run, to be sent one at a time into an
-       idle block: nothing covered in one stamp, in a code-32 tile and in a
-       2 x 2 box of such tiles; covered only in the last stamp of such a
-       tile, of such a box and of a code-17 tile; nothing covered, and only
-       the last sample covered, behind leading code-0 columns and rows;
-       covered only in the first stamp, only in a middle stamp and
-       everywhere; one covered stamp; and code-0 tiles only, with no record
+     - Primitives for the latency run, each to be sent alone into an idle
+       block (below)
+
+The primitives of ``isolated`` are these, in order:
+
+- no sample covered, in one stamp, in a code-32 tile and in a 2 x 2 box of
+  such tiles
+- covered only in the last stamp of such a tile, of such a box and of a
+  code-17 tile
+- nothing covered, and then only the last sample, behind leading code-0
+  columns and rows
+- covered only in the first stamp, only in a middle stamp, and everywhere
+- one covered stamp
+- code-0 tiles only, which gives no record
 
 The share of records that the sustained workload drops with the bit set
 comes from the model's run that writes these sets (``python3
