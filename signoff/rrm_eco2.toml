@@ -11,6 +11,18 @@ synth = "build/eco2/flow/1_synth.v"
 odb = "build/eco2/flow/6_final.odb"
 gds = "build/eco2/flow/6_final.gds"
 
+# Metal-only ECO on release 2.0's routed database
+# Every cell stays where it was, of the same master; the change takes its
+# gates and flops from the spare cells and adds only wiring. The two spare
+# flops that become registers were clock tree sinks and scan flops from
+# the start, so the tree is unchanged too. The masks listed are those that
+# no rerouted net reaches (build/eco2/flow/reports/eco2_layers.txt).
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = LAYERS
+reason = "release 2.0.1 is a metal-only revision of release 2.0: the base layers, the clock tree and the masks that the rerouted nets do not use are release 2.0's"
+
 [[macro]]
 name = "fakeram7_256x34"
 
@@ -64,6 +76,12 @@ max = 32.9
 figure = "clock_slew_ps"
 max = 57.0
 
+# Only the nets whose connections change may have new wiring
+# (build/eco2/flow/eco2_changed_nets.txt)
+[[goal]]
+figure = "nets_rerouted"
+max = CHANGED
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -108,3 +126,45 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds both synchronized resets inactive while shifting"
+
+# Hand-off views of release 2.0.1
+# make eco2-views writes them and make eco2-views-commit copies them into
+# eco/eco2/views/. The LEF must stay release 2.0's.
+[[rebuilt]]
+committed = "views/rrm.lef"
+built = "build/eco2/flow/views/rrm.lef"
+
+[[rebuilt]]
+committed = "eco/eco2/views/rrm_*.lib"
+built = "build/eco2/flow/views/rrm_*.lib"
+
+[[rebuilt]]
+committed = "eco/eco2/views/rrm_vt_mix.txt"
+built = "build/eco2/flow/views/rrm_vt_mix.txt"
+
+[[rebuilt]]
+committed = "eco/eco2/views/rrm_spares.txt"
+built = "build/eco2/flow/views/rrm_spares.txt"
+
+# Faults of release 2.0.1's bench and own checks
+# Paths are relative, so that nothing is written outside the copy.
+
+[[fault]]
+name = "eco2_first_dropped"
+patch = "tests/cases/eco2_first_dropped.patch"
+build = "python3 model/make_cases.py && python3 eco/eco2/make_copy.py --dest build/eco2/src"
+fails = "bench"
+
+[[fault]]
+name = "eco2_scan_chain_broken"
+build = "cp tests/cases/scan_chain_broken.v build/eco2/flow/6_final.v"
+command = "env BUILD_DIR=build/eco2/flow tclsh scripts/scan_shift.tcl build/eco2/flow/6_final.v"
+says = "SCAN FAIL: chains hold"
+needs = ["build/eco2/flow/6_final.v"]
+
+[[fault]]
+name = "eco2_wiring_moved"
+build = "env CASE_SOURCE=build/eco2/flow/6_final.odb CASE_ODB=build/eco2/flow/6_final.odb openroad -no_init -exit -threads 4 tests/cases/wiring_moved.tcl"
+command = "env WIRING_START=build/flow/6_final.odb WIRING_ODB=build/eco2/flow/6_final.odb WIRING_CHANGED=build/eco2/flow/eco2_changed_nets.txt WIRING_REPORT=build/eco2/flow/reports/unchanged_wiring.txt openroad -python -no_init scripts/unchanged_wiring.py"
+says = "FAIL unchanged_wiring"
+needs = ["build/flow/6_final.odb", "build/eco2/flow/6_final.odb", "build/eco2/flow/eco2_changed_nets.txt"]
