@@ -284,6 +284,192 @@ In ``fullrate`` 2,480 records have mask 0, and 5 of them are sent as the
 first or last of their primitive. In ``single`` 1,693 records have mask 0,
 but each is the only record of its primitive, so none is dropped.
 
+Runs for SKIP_EMPTY (release 2.0.1)
+-----------------------------------
+
+The bench change for the bit is ``eco/eco2/tb.patch``, a patch on release
+2.0's ``tb/``. ``python3 eco/eco2/make_copy.py`` applies it in the patched copy
+``build/eco2/src``, and the patched bench reads its vector sets from that
+copy's ``tests/cases/``. Sign-off allows twelve runs at most and release 2.0
+already has twelve, so the cases for the bit were added to the end of six
+existing runs instead of becoming runs of their own. Each of the six first
+does everything it did in release 2.0, with the bit at 0.
+
+With the bit set, the bench leaves out of its expectation every record of
+mask 0 that is neither the first nor the last of its primitive. Every other
+check stays on, so each primitive must still show exactly one ``LAST``, and
+``STAMP_COUNT`` must match the records sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 45 42
+
+   * - Run
+     - Stimulus with the bit
+     - Checks
+   * - workload
+     - ``fullrate_skip`` and then ``single_skip``, each after a core reset,
+       with ``stamp_ready`` high. These are the primitives of the two plain
+       cases
+     - Records against the model's for the bit set. Each record sent leaves
+       at the same cycle, counted from the first acceptance, as it did in the
+       plain case. Prints the share dropped as ``FIGURE
+       skip_dropped_percent`` (``fullrate``). The fill rate still comes from
+       the plain cases
+   * - latency
+     - The 14 probes of release 2.0 again with the bit set. Then each of the
+       13 primitives of ``isolated``, sent alone into an idle block with the
+       bit at 0 and then at 1
+     - At most 18 cycles to the first record in every probe, and ``FIGURE
+       latency_cycles`` is the worst over both values. For each isolated
+       primitive, the records sent at 1 are the predicted ones, each leaves
+       at the same cycle as at 0, and the ``LAST`` record is among them
+   * - backpressure
+     - 150 random primitives under each of the patterns 1,1,1,0, 1,0,
+       0,1,1,0,1 and random at 50% and 90%. Then a stall that fills the
+       output FIFO while 120 primitives are offered, and 50 more primitives
+       at random 70%
+     - Records in order and content, one ``LAST`` per primitive, and some
+       record dropped in every phase. Ready cycles are not judged here,
+       because a dropped record leaves a gap on the link
+   * - fill
+     - Twice, dispatch stalled for 700 cycles while 220 primitives are
+       offered, ``stamp_ready`` random at 50% for 300 cycles, and then a
+       write of the bit with the output FIFO full, first from 0 to 1 and then
+       from 1 to 0. The block drains after each write
+     - Every record that the bit can change is judged by the port rule
+       (below). Each write must give at least one record judged by its old
+       value before ``cfg_req`` rose, and one of a primitive accepted after
+       ``cfg_ack`` rose judged by its new value
+   * - reset_core
+     - A core reset in traffic with the bit set and ``stamp_ready`` random
+       at 70%. Then a core reset with dispatch stalled and the output full,
+       after which the first write to ``CTRL`` sets the bit and two
+       primitives with an empty first stamp follow (view 2, code 16)
+     - ``CTRL`` reads 0 in the first access after each reset. After the
+       first reset, empty records are sent until the bit is written again,
+       and dropped after that. After the second, the first primitive's
+       first record is sent, although no ``LAST`` came before it
+   * - tables
+     - All ones written to ``CTRL`` at reset, then 0xFFFF_FFFE and
+       0xFFFF_FFFC. At the end, all ones written with the tables loaded,
+       and 60 random primitives with ``stamp_ready`` random at 70%
+     - ``CTRL`` reads 0x3, 0x2 and 0x0. The traffic drops records, keeps one
+       ``LAST`` per primitive and leaves the counters right
+
+A write of the bit while records flow is judged at the ports, by the rule
+of *Interface of rrm*, section Empty records. During the two writes in
+``fill``, the bench keeps each record that the bit can change in its
+expectation, marked as one that may be missing. When the next record
+arrives, each marked record before it counts as sent if it is that record
+and as dropped if not. The bench then takes the times at which ``cfg_req``
+and ``cfg_ack`` rose for the write. A record sent before ``cfg_req`` rose,
+or dropped before such a record, must follow the old value. A record of a
+primitive accepted after ``cfg_ack`` rose must follow the new value. Any
+other record is in the open window, may follow either value and is only
+counted. On the patched copy the write of 1 gave 114 records sent before
+``cfg_req``, 150 sent and 1,763 dropped in the open window, and 929 dropped
+after ``cfg_ack``. The write of 0 gave 396 dropped before ``cfg_req``, 1,884
+sent and 123 dropped in the open window, and 549 sent after ``cfg_ack``.
+
+The flag that turns this judging on, the write step and the flag that says
+whether the write's request has risen are set through the small functions
+``judge_by_time`` and ``judge_phase``, not by plain assignments in the task
+that makes the writes. Verilator 5.046 drops the first of two writes to such
+a flag in one task. With plain assignments in a scratch
+copy of the patched bench, ``fill`` fails on the patched copy at 13,053.695
+ns, expecting an empty record that the block was allowed to drop, as if
+the judging had never been turned on.
+
+The port rule is written for one write at a time, and that leaves a gap in
+the specification. If the bit is written twice before the records left
+open by the first write have left the block, a record can be open under
+both writes, and the rule does not say whether it follows the value before
+the first write, the value between them or the value after the second.
+Read one write at a time, the two rules can even disagree, since a record
+that was decided before the first write and is sent between the two
+requests may follow the old value by the first rule but must follow the
+first write's new value by the second. The bench avoids this case by
+letting the block drain after each write, so it never tests two writes in
+close succession. It also takes any mix in the open window, as the rule
+allows, so it cannot tell how soon the block takes up a new value.
+
+The results below were measured at commit e25e970. With release 2.0's RTL
+and the patched bench, in a copy made by ``make_copy.py --no-rtl-patch``,
+``signoff run signoff/rrm_eco2.toml --only bench`` fails the six changed
+runs and passes the other six (``reset_cfg``, ``extreme``, ``random``, both
+``mixed`` and ``last``). The first failure of each run is this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - First failure on release 2.0's RTL
+   * - workload
+     - ``fullrate_skip``, record 2: an empty record at (1188, 1088) where
+       the covered one at (1184, 1092) was expected
+   * - latency
+     - The first probe with the bit set, record 828: an empty record where
+       a covered one was expected
+   * - reset_core
+     - Traffic with the bit set, before its core reset, record 1301: an
+       empty record where one of mask 0x0022 was expected
+   * - backpressure
+     - The phase 1,1,1,0 with the bit set, record 13437: an empty record
+       where one of mask 0x000E was expected
+   * - fill
+     - The write of 1: an empty record of a primitive accepted after
+       ``cfg_ack`` rose was sent
+   * - tables
+     - ``CTRL after writing all ones read 0x00000001, expected
+       0x00000003``
+
+On the patched copy, ``signoff run signoff/rrm_eco2.toml --only
+design,bench,coverage,mutants`` passed all four checks. Release 2.0's
+figures are those of its release build's sign-off run (run record *Release
+2.0*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Patched copy
+   * - Runs passed
+     - 12 of 12
+     - 12 of 12
+   * - ``gsamples_per_s`` (bit at 0)
+     - 17.602
+     - 17.602
+   * - ``latency_cycles`` (worst)
+     - 12
+     - 12, bit at 0 and 1
+   * - Records dropped in ``fullrate``
+     - no such bit
+     - 46.0%
+   * - Lines covered
+     - 100%
+     - 100% (496 of 496)
+   * - Branches covered
+     - 100%
+     - 100% (163 of 163)
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+The three survivors are at the places and with the changes of release
+2.0's three (below): ``out_fifo.sv`` lines 97 and 99, and ``cfg_regs.sv``
+line 86, which was line 85 before the patch. The draw put one mutant in the
+new logic, the reset value of the bit's register, which ``latency`` caught,
+and none in the merge stage's send decision. The proofs of the survivors
+were not run again on the patched copy, and the netlist runs of the patched
+bench are not part of these figures.
+
 Mutants
 -------
 
