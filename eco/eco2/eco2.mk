@@ -65,10 +65,16 @@ $(eco2_route_outputs) &: $(STAMP_DIR)/eco2_route
 # Final checks, database, netlist and GDS
 # The marker count is held against release 2.0's, from the report that its
 # final stage wrote beside its database.
-eco2_final_outputs := $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.v $(ECO2_BUILD)/6_final.gds
-eco2_final_inputs := $(eco2_route_outputs) $(BUILD_DIR)/6_final.odb eco/eco2/final.tcl flow/stream.py $(BACK_DEPS)
+# The masks that the changed nets' wiring reaches, before and after, are
+# written beside it for the frozen table of the sign-off configuration.
+eco2_final_outputs := $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.v $(ECO2_BUILD)/6_final.gds \
+	$(ECO2_REPORTS)/eco2_layers.txt
+eco2_final_inputs := $(eco2_route_outputs) $(BUILD_DIR)/6_final.odb eco/eco2/final.tcl eco/eco2/layers.py \
+	flow/stream.py $(BACK_DEPS)
 $(eco2_final_outputs) &: $(STAMP_DIR)/eco2_final
 	$(call timed,eco2_final,$(ECO2_ENV) ECO_START_DIR=$(BUILD_DIR) $(OPENROAD) eco/eco2/final.tcl)
+	$(call timed,eco2_layers,openroad -python -no_init eco/eco2/layers.py $(BUILD_DIR)/6_final.odb \
+		$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/eco2_changed_nets.txt $(ECO2_REPORTS)/eco2_layers.txt)
 
 eco2_extract_outputs := $(ECO2_BUILD)/6_final.spef
 eco2_extract_inputs := $(ECO2_BUILD)/6_final.odb flow/extract.tcl
@@ -130,7 +136,9 @@ eco2-views-commit: $(addprefix $(ECO2_VIEWS)/,$(ECO2_COMMITTED_VIEWS))
 # Own checks of release 2.0.1
 # The start figures of utilization and leakage are release 2.0's, since
 # the ECO has no floorplan or recovery of its own. The wiring check reads
-# release 2.0's final database against the ECO's.
+# release 2.0's final database against the ECO's, and the spare power
+# check reads sign-off's power run of rrm_eco2, in which the spares that
+# the change used are still counted as spares.
 ECO2_WIRING := WIRING_START=$(BUILD_DIR)/6_final.odb WIRING_ODB=$(ECO2_BUILD)/6_final.odb \
 	WIRING_CHANGED=$(ECO2_BUILD)/eco2_changed_nets.txt WIRING_REPORT=$(ECO2_REPORTS)/unchanged_wiring.txt
 
@@ -142,6 +150,7 @@ define eco2_own_checks
 	$(call run_check,eco2_leakage,$(ECO2_ENV) CHECK_RECORD=$(BUILD_DIR)/reports/vt_recover.txt $(OPENROAD) scripts/leakage.tcl)
 	$(call run_check,eco2_clock_tree,$(ECO2_ENV) $(OPENROAD) scripts/clock_tree.tcl)
 	$(call run_check,eco2_unchanged_wiring,$(ECO2_WIRING) openroad -python -no_init scripts/unchanged_wiring.py)
+	$(call run_check,eco2_spare_power,python3 scripts/spare_power.py build/signoff/rrm_eco2)
 	$(call run_check,eco2_lef_unchanged,cmp $(ECO2_VIEWS)/rrm.lef views/rrm.lef)
 	$(call run_check,eco2_view_readback,READBACK_VIEWS=$(ECO2_VIEWS) READBACK_DIR=$(ECO2_BUILD)/readback $(ECO2_ENV) \
 		RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" tclsh scripts/view_readback.tcl)
