@@ -8,8 +8,10 @@ to R7 come from the first review and rows S1 to S3 from the second. Rows
 E1 to E4 come from the review of release 1.2's change, the LAST flag, which
 is made as an ECO on release 1.1, and rows B1 to B5 from the review of
 release 2.0, the next base-layer revision with that change in its RTL and
-spare cells in its layout. The runs named in the last column are runs of
-the testbench unless stated. Release 1.2's ECO files and its configuration
+spare cells in its layout. Rows C1 to C6 come from the review of release
+2.0.1, the ``SKIP_EMPTY`` bit made in metal alone on release 2.0's routed
+database. The runs named in the last column are runs of the testbench
+unless stated. Release 1.2's ECO files and its configuration
 ``rrm_eco1`` are at its own commit, 9dea52e; at release 2.0 the E rows are
 covered by the tests named for release 2.0.
 
@@ -242,6 +244,64 @@ covered by the tests named for release 2.0.
        setup at SS.
      - ``make spare-reach``, which fails on the bad input of ``make
        spare-reach-case``, and ``make spare-trial`` (runs/release_2_0.rst)
+   * - C1
+     - With ``SKIP_EMPTY`` set, a primitive in one 8 x 8-stamp tile that
+       covers no sample sends only its ``LAST``, 75 cycles after it is
+       accepted, and one covered only in the last stamp of a 2 x 2-tile box
+       sends its first record after 267 cycles, against the 18-cycle bound.
+     - high
+     - The first record of every primitive is always sent, like the
+       ``LAST``. It is found from the previous record's bit 63 and a
+       first-after-reset register.
+     - ``latency`` with the bit set on the ``isolated`` primitives (all
+       empty, covered only in the last stamp), worst 12 cycles at both
+       values of the bit (doc/verification.rst, Runs for SKIP_EMPTY)
+   * - C2
+     - A plain detailed route of a metal-only change moves neighbours and
+       clock trunks while register skew at SS has 1.3 ps left, release
+       2.0's trial ended at 33 markers near x = 147.5 um, and nothing
+       checks unchanged wires.
+     - high
+     - Held-net routing: the changed nets are routed in a scratch design
+       in which every other net is held as special wiring, and spliced
+       back. A goal bounds ``nets_rerouted``, an own check compares every
+       unchanged net's wiring with release 2.0's, and spares near
+       x = 147.5 um count as 30 um farther away.
+     - the trial on build e2-1 (runs/eco2.rst, Trial), then the goal and
+       the own check ``eco2_unchanged_wiring`` in the release build
+   * - C3
+     - Clearing release 2.0's markers in metal would reroute nets whose
+       connections do not change, which the routing rule forbids.
+     - medium
+     - The change adds no marker and none on its nets. Release 2.0's 144
+       markers stay, and their cause is recorded.
+     - the router's checker on the final layout in ``make eco2`` (at most
+       144, none on changed nets) and runs/eco2.rst, Release 2.0's markers
+   * - C4
+     - Under backpressure up to 259 records decided with the old value
+       still leave after ``cfg_ack``, so a rule stated for records formed
+       between request and acknowledge cannot be checked at the ports.
+     - medium
+     - The rule is stated at the ports (doc/interface.rst, Empty records),
+       with a clean switch through ``ACCEPT`` and ``STATUS.IDLE``.
+     - ``fill``, which writes the bit both ways with the output FIFO full
+       and judges every record by that rule
+   * - C5
+     - Release 2.0 ignores ``CTRL`` bits 31:1 and its bench writes all ones
+       and reads 0x1, while release 2.0.1 then turns the bit on and reads
+       0x3.
+     - low
+     - The integration notes ask for bit 1 written as 0 for release 2.0's
+       behaviour (doc/integration.rst, Resets and bring-up).
+     - ``tables``, which writes all ones, reads 0x3 and then runs traffic
+   * - C6
+     - The plan committed release 2.0.1's netlist, which the requirements
+       forbid.
+     - low
+     - Only Liberty, the Vt mix and the spare list are committed, in
+       ``eco/eco2/views/``. Make builds the netlist, SPEF and GDS.
+     - the release commit's file list and the ``rebuilt`` entries of
+       ``rrm_eco2``
 
 The reviews left three questions to measurement, and the runs answer them:
 the cell count and die size, the timing of the stage enable across the

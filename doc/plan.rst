@@ -828,6 +828,77 @@ fixed cells.
      - repair must not size or remove a spare gate; the tree builder must
        reach the flops' clock pins
 
+Change 2 in metal alone
+-----------------------
+
+Release 2.0.1 adds ``CTRL.SKIP_EMPTY`` (*Interface of rrm*, section Empty
+records) to release 2.0's routed layout, using only its spare cells and
+new wiring. Release 2.0's RTL, flow and database stay as they are, and the
+change is built under ``build/eco2`` from the files in ``eco/eco2/``.
+
+We write the change as an RTL patch first, in the shapes that the spare
+kinds can take, and let the frozen synthesis script map the patched copy.
+Comparing the two synthesized netlists register by register then names the
+input logic to rebuild: two new registers (the bit and the
+first-after-reset flag) and two changed ones (``record_valid`` and bit 1 of
+the register port's read data). ``eco/eco2/patch.tcl`` maps that logic by
+hand onto free spares and proves each new cone equal to the resynthesized
+one by SAT before anything is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Plan
+     - Why
+   * - Sources
+     - taken from existing nets: the ``CTRL`` write decode that
+       ``ACCEPT`` already uses, the read decode of ``CTRL``, the bit's data
+       from the access register, the merge stage's mask and ``LAST`` inputs
+       and its record clock gate's enable
+     - release 2.0 already decodes ``CTRL``, so no compare is built from
+       spares
+   * - New registers
+     - the two spare scan flops nearest the registers that they join
+       (``ACCEPT`` and record bit 63), with the clear as a gate in front
+       of D
+     - no spare flop has a reset, and the spare flops are already clock
+       tree sinks and scan flops, so the tree and the chains stay as they
+       are
+   * - Send decision
+     - a tree of spare NOR2 and NAND2 gates over the bit, ``ACCEPT``, the
+       first and last flags and the 16 mask bits, gating the old next
+       state of ``record_valid`` in an AO22
+     - the merge stage decides from the record that it forms, so the
+       decision adds no cycle
+   * - Spare choice
+     - the nearest free spare of the kind to the mean place of its inputs'
+       drivers and loads, with spares within 6 um of x = 147.5 um counted
+       30 um farther away; a NOR2 may be an AOI21 and a NAND2 an OAI21
+     - the channel between the output banks is where release 2.0's trial
+       left its shorts
+   * - Routing
+     - the nets whose connections change are routed in a scratch design
+       read from the patched DEF, in which every other net is special
+       wiring, and their wiring is spliced into the patched database
+     - a plain detailed route moves neighbours and clock trunks, and
+       register skew at SS has 1.3 ps left
+   * - Markers
+     - the router's checker runs on the whole spliced layout; a marker on
+       a changed net grows the held wire beside it in the scratch design,
+       and the changed nets are routed again, up to four rounds
+     - the scratch design lacks the clock nets' non-default rules and
+       some of the held wiring's corner rules, so the full check judges
+   * - Frozen
+     - ports, pins, pin order, outline, placement, base layers, the clock
+       tree, and every mask that no changed net reaches
+     - the base layers are made; a change that needs a new cell is not a
+       metal-only change
+
+A hold miss may be fixed only with spare buffers and inverters. The
+release commit's ``make signoff`` builds release 2.0 first, signs it off
+as released, and then builds and signs off the change.
+
 Stamp size parameter
 --------------------
 

@@ -156,6 +156,13 @@ build = "python3 model/make_cases.py && python3 eco/eco2/make_copy.py --dest bui
 fails = "bench"
 
 [[fault]]
+name = "eco2_patch_swapped"
+build = "python3 tests/cases/eco2_patch_swapped.py build/eco2/flow/7_1_patch.v build/eco2/flow/reports/eco2_patch.txt"
+command = "python3 eco/eco2/prove.py build/eco2/flow/1_synth.v build/eco2/flow/7_1_patch.v build/eco2/flow/eco2_flops.txt build/eco2/flow/reports/eco2_prove.txt build/eco2/flow/prove @build/eco2/flow/reports/eco2_compare.txt"
+says = "FAILED skip_empty/D"
+needs = ["build/eco2/flow/1_synth.v", "build/eco2/flow/7_1_patch.v", "build/eco2/flow/eco2_flops.txt", "build/eco2/flow/reports/eco2_patch.txt", "build/eco2/flow/reports/eco2_compare.txt"]
+
+[[fault]]
 name = "eco2_scan_chain_broken"
 build = "cp tests/cases/scan_chain_broken.v build/eco2/flow/6_final.v"
 command = "env BUILD_DIR=build/eco2/flow tclsh scripts/scan_shift.tcl build/eco2/flow/6_final.v"
