@@ -55,7 +55,35 @@ endmodule"
 close $handle
 
 set bench [file join [file dirname [info script]] reset_states_tb.sv]
-if {[catch {exec iverilog -g2012 -o $image -s reset_states_tb \
+
+# Registers that must be known once the core reset is released
+# RESET_KNOWN names a file whose lines end in a flop instance of the
+# netlist, such as an ECO's list of the spare flops that it uses.
+set known_tops {}
+set known_count 0
+if {[info exists ::env(RESET_KNOWN)]} {
+    if {$netlist eq "" || ![file exists $::env(RESET_KNOWN)]} {
+        fail "RESET_KNOWN needs a netlist and the file $::env(RESET_KNOWN)"
+    }
+    set handle [open $::env(RESET_KNOWN)]
+    set flops [lmap line [split [string trim [read $handle]] \n] {lindex $line end}]
+    close $handle
+    set known $work_dir/reset_known.sv
+    set handle [open $known w]
+    puts $handle "module reset_known;"
+    puts $handle "  always @(negedge reset_states_tb.core_clk) begin"
+    puts $handle "    if (reset_states_tb.checking && reset_states_tb.core_rst_n === 1'b1) begin"
+    foreach flop $flops {
+        puts $handle "      if (\$isunknown(reset_states_tb.dut.\\$flop .QN)) reset_states_tb.report(\"$flop unknown after the core reset\");"
+    }
+    puts $handle "    end"
+    puts $handle "  end"
+    puts $handle "endmodule"
+    close $handle
+    set known_tops [list -s reset_known $known]
+    set known_count [llength $flops]
+}
+if {[catch {exec iverilog -g2012 -o $image -s reset_states_tb {*}$known_tops \
         $cell_models $sram_model $sizes {*}$sources $bench 2>@ stderr} message]} {
     fail "iverilog: $message"
 }
@@ -66,4 +94,7 @@ if {[catch {exec vvp -n $image} output]} {
 puts $output
 if {![regexp {RESET PASS} $output] || [regexp {RESET FAIL} $output]} {
     exit 1
+}
+if {$known_count} {
+    puts "RESET PASS: $known_count listed registers known after the core reset"
 }

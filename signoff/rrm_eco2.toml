@@ -163,6 +163,13 @@ says = "FAILED skip_empty/D"
 needs = ["build/eco2/flow/1_synth.v", "build/eco2/flow/7_1_patch.v", "build/eco2/flow/eco2_flops.txt", "build/eco2/flow/reports/eco2_patch.txt", "build/eco2/flow/reports/eco2_compare.txt"]
 
 [[fault]]
+name = "eco2_clear_cut"
+build = "python3 tests/cases/eco2_clear_cut.py build/eco2/flow/6_final.v build/eco2/flow/reports/eco2_patch.txt"
+command = "env BUILD_DIR=build/eco2/flow RESET_KNOWN=build/eco2/flow/eco2_flops.txt tclsh scripts/reset_states.tcl build/eco2/flow/6_final.v"
+says = "unknown after the core reset"
+needs = ["build/eco2/flow/6_final.v", "build/eco2/flow/reports/eco2_patch.txt", "build/eco2/flow/eco2_flops.txt"]
+
+[[fault]]
 name = "eco2_scan_chain_broken"
 build = "cp tests/cases/scan_chain_broken.v build/eco2/flow/6_final.v"
 command = "env BUILD_DIR=build/eco2/flow tclsh scripts/scan_shift.tcl build/eco2/flow/6_final.v"

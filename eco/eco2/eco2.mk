@@ -144,7 +144,8 @@ ECO2_WIRING := WIRING_START=$(BUILD_DIR)/6_final.odb WIRING_ODB=$(ECO2_BUILD)/6_
 
 define eco2_own_checks
 	$(call run_check,eco2_scan_shift,$(ECO2_ENV) tclsh scripts/scan_shift.tcl $(ECO2_BUILD)/6_final.v)
-	$(call run_check,eco2_reset_states_netlist,$(ECO2_ENV) tclsh scripts/reset_states.tcl $(ECO2_BUILD)/6_final.v)
+	$(call run_check,eco2_reset_states_netlist,$(ECO2_ENV) RESET_KNOWN=$(ECO2_BUILD)/eco2_flops.txt \
+		tclsh scripts/reset_states.tcl $(ECO2_BUILD)/6_final.v)
 	$(call run_check,eco2_utilization,$(ECO2_ENV) CHECK_START_ODB=$(BUILD_DIR)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl)
 	$(call run_check,eco2_vt_mix,$(ECO2_ENV) $(OPENROAD) scripts/vt_mix.tcl)
 	$(call run_check,eco2_leakage,$(ECO2_ENV) CHECK_RECORD=$(BUILD_DIR)/reports/vt_recover.txt $(OPENROAD) scripts/leakage.tcl)
