@@ -3,8 +3,8 @@
 WIRING_DIR ?= build/wiring
 WIRING_CASE_DIR := $(WIRING_DIR)/case
 WIRING_START ?= $(BUILD_DIR)/6_final.odb
-WIRING_ODB ?= build/eco2/6_final.odb
-WIRING_CHANGED ?= build/eco2/changed_nets.txt
+WIRING_ODB ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))/eco2/flow/6_final.odb
+WIRING_CHANGED ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))/eco2/flow/eco2_changed_nets.txt
 
 # Neither database is a prerequisite, so that the check never rebuilds the
 # design that it judges. A missing one fails the check.
