@@ -13,8 +13,9 @@ set failures {}
 # to, and none may touch a net that it routed.
 set changed {}
 set handle [open $build_dir/eco2_changed_nets.txt]
+# The checker writes names without the escapes that odb keeps before brackets
 foreach name [split [string trim [read $handle]] \n] {
-    dict set changed $name 1
+    dict set changed [string map {\\ ""} $name] 1
 }
 close $handle
 set drc_report $report_dir/eco2_drc.rpt

@@ -161,7 +161,7 @@ def widen(held_path, markers_path, out_path):
         layer = tech.findLayer(layer_name)
         if layer is None:
             sys.exit(f"held_nets: marker '{line}' is on no routing layer")
-        held = [block.findNet(source[4:]) for source in others if source.startswith("net:")]
+        held = [find_net(block, source[4:]) for source in others if source.startswith("net:")]
         held = [net for net in held if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")]
         if not held:
             print(f"held_nets: marker '{line}' has no held net to widen, left to the router")
@@ -172,6 +172,14 @@ def widen(held_path, markers_path, out_path):
             boxes += 1
     print(f"held_nets: {boxes} boxes added to held wiring at {len(lines)} markers")
     odb.write_db(db, out_path)
+
+
+def find_net(block, name):
+    """A net by the checker's name, which drops the escapes that odb keeps before brackets."""
+    net = block.findNet(name)
+    if net is None:
+        net = block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+    return net
 
 
 def parse_marker(line):

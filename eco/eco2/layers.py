@@ -13,21 +13,24 @@ def read(path):
 
 
 def wire_layers(net):
-    """Routing and cut layers of a net's wire, patches included."""
+    """Routing and cut layers of a net's wire."""
     layers = set()
     wire = net.getWire()
     if wire is None:
         return layers
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            for box in via.getBoxes():
-                layers.add(box.getTechLayer().getName())
-        else:
-            layers.add(shape.getTechLayer().getName())
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                for box in via.getBoxes():
+                    layers.add(box.getTechLayer().getName())
+            else:
+                layers.add(item.getTechLayer().getName())
     return layers
 
 

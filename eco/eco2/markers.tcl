@@ -8,8 +8,9 @@ drt::check_drc -output_file $report
 
 set changed [dict create]
 set handle [open $build_dir/eco2_changed_nets.txt]
+# The checker writes names without the escapes that odb keeps before brackets
 foreach name [split [string trim [read $handle]] \n] {
-    dict set changed $name 1
+    dict set changed [string map {\\ ""} $name] 1
 }
 close $handle
 

@@ -23,7 +23,7 @@ set_route_layers
 global_route -congestion_report_file $report_dir/eco2_congestion.rpt -verbose
 
 utl::teeStringBegin
-detailed_route -output_drc $report_dir/eco2_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/eco2_route_drc.rpt -droute_end_iter 24 -verbose 1
 set route_log [utl::teeStringEnd]
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
 if {![llength $counts]} {
