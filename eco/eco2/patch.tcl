@@ -15,7 +15,10 @@ set dbu [$block getDbUnitsPerMicron]
 # inverted. A source marked 'near' is taken from the net of its buffer
 # tree whose loads come nearest to the gate that reads it, so that the
 # reset and ACCEPT are not brought across the block from the register
-# port's corner.
+# port's corner. Every load of the tapped net is routed again with it, so
+# each load counts as 1 um of distance: a 68-load net of the reset tree
+# tapped for its nearest load had one old pin access rerouted to face a
+# held via at a corner spacing that the scratch route cannot see.
 set eco_sources {
     write_n       {driver accept_enable D A2}
     data_1        {net u_cfg_regs.access_data[1]}
@@ -173,12 +176,14 @@ proc buffer_tree {net} {
 
 proc load_distance {net x y} {
     set best 1e9
+    set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
+        incr loads
         lassign [center [$iterm getInst]] load_x load_y
         set best [expr {min($best, abs($load_x - $x) + abs($load_y - $y))}]
     }
-    return $best
+    return [list $best $loads]
 }
 
 proc source_net {spec} {
@@ -353,18 +358,20 @@ dict for {name source} $sources {
     dict for {gate inputs} $gate_pins {
         if {$name ni [dict values $inputs]} continue
         lassign [dict get $places $gate] x y
-        set best $net
-        set best_distance [load_distance $net $x $y]
+        set best ""
+        set best_cost 1e9
         foreach tree_net $tree {
-            set distance [load_distance $tree_net $x $y]
-            if {$distance < $best_distance} {
+            lassign [load_distance $tree_net $x $y] distance loads
+            if {$distance + $loads < $best_cost} {
                 set best $tree_net
+                set best_cost [expr {$distance + $loads}]
                 set best_distance $distance
+                set best_loads $loads
             }
         }
         dict set near_nets $gate,$name $best
-        record [format "source %s of %s taken from net %s of %d in its tree (a load %.1f um away)" \
-            $name $gate [$best getName] [llength $tree] $best_distance]
+        record [format "source %s of %s taken from net %s of %d in its tree (%d loads, the nearest %.1f um away)" \
+            $name $gate [$best getName] [llength $tree] $best_loads $best_distance]
     }
 }
 
