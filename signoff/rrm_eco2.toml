@@ -20,7 +20,7 @@ gds = "build/eco2/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9"]
 reason = "release 2.0.1 is a metal-only revision of release 2.0: the base layers, the clock tree and the masks that the rerouted nets do not use are release 2.0's"
 
 [[macro]]
