@@ -968,8 +968,61 @@ Spares used by release 2.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0.1 makes ``SKIP_EMPTY`` in metal alone from the spares of release
-2.0. The spares that it uses, and those left for a later change, are given
-here by kind.
+2.0, in clusters 8, 10, 11, 26, 28, 38, 39 and 54. Its spare list,
+``eco/eco2/views/rrm_spares.txt``, shows the used spares with their new
+input nets, and the rest still on their tie nets. The two used flops keep
+their places in the scan chains, and every tie cell still drives the
+cluster's other inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In release 2.0
+     - Used by release 2.0.1
+     - Left
+   * - ``INVx1``
+     - 128
+     - 1
+     - 127
+   * - ``BUFx2``
+     - 64
+     - 0
+     - 64
+   * - ``NAND2x1``
+     - 128
+     - 4
+     - 124
+   * - ``NOR2x1``
+     - 128
+     - 8
+     - 120
+   * - ``AOI21x1``
+     - 64
+     - 5
+     - 59
+   * - ``OAI21x1``
+     - 64
+     - 6
+     - 58
+   * - ``AO22x1``
+     - 64
+     - 3
+     - 61
+   * - ``XOR2x1``
+     - 64
+     - 0
+     - 64
+   * - ``SDFHx1``
+     - 128
+     - 2
+     - 126
+
+Five AOI21 and four of the OAI21 stand in for a NOR2 or a NAND2, with A1
+and A2 on one net, where that spare lay nearer. Clusters 10, 26 and 28
+beside the merge stage gave most of their gates. A later change near the
+merge stage or the register block will find fewer spares there and more
+in the neighbouring clusters.
 
 What the figures rest on
 ------------------------
