@@ -5,10 +5,10 @@ file mkdir $report_dir
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 
-# Highlight groups, as in the spare picture: spares left free in group 0
-# (green), the spares that the change used in group 1 (yellow), its
-# rerouted nets in group 2 and the SRAMs in group 3 (magenta, pink over
-# the GUI's fill). Selection works only with the GUI, hence openroad -gui.
+# Highlight groups: the spares that the change used in group 1 (yellow),
+# its rerouted nets in group 2 and the SRAMs in group 3 (magenta, pink over
+# the GUI's fill). Free spares are left plain, so that the used ones stand
+# out. Selection works only with the GUI, hence openroad -gui.
 set used [dict create]
 set handle [open $report_dir/eco2_patch.txt]
 foreach line [split [read $handle] \n] {
@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
         select -type Inst -name $name -highlight 1
         dict set used $name 2
     } else {
-        select -type Inst -name $name -highlight 0
         incr free
     }
 }
@@ -60,7 +59,7 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}}]] {
     incr macros [select -type Inst -filter "Master=$master" -highlight 3]
 }
-utl::info FLW 843 "highlighted [dict size $used] used spares, $free free spares, $nets rerouted nets, $macros SRAMs"
+utl::info FLW 843 "highlighted [dict size $used] used spares ($free free ones left plain), $nets rerouted nets, $macros SRAMs"
 
 # Other wires off, over the whole die
 set die [$block getDieArea]
