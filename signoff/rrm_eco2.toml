@@ -80,7 +80,7 @@ max = 57.0
 # (build/eco2/flow/eco2_changed_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 64
+max = 66
 
 [[mode]]
 name = "func"

@@ -45,11 +45,13 @@ set eco_flops {
 }
 
 # New gates
-# Name, kind, inputs by pin, and a register to stand near where the mean
-# place of the inputs' drivers would not serve. A pin left out stays on its cluster's tie
+# Name, kind, inputs by pin, and the registers to stand between where the
+# mean place of the inputs' drivers would not serve. A pin left out stays on its cluster's tie
 # net, which is low, so an AO22 with B1 and B2 left out is an AND2. A NOR2
 # may be taken from an AOI21 and a NAND2 from an OAI21, with A1 and A2 on
-# the same net, where that spare lies nearer.
+# the same net, where that spare lies nearer. The bit reaches the send
+# decision, about 180 um from its flop, through a spare buffer halfway,
+# since the flop's QN alone gave 417 ps of slew at SS against 320.
 set eco_gates {
     {skip_hold   NAND2 {A skip_empty B write_n}}
     {skip_keep   AO22  {A1 skip_hold A2 reset_n}}
@@ -59,6 +61,7 @@ set eco_gates {
     {read_ctrl   NOR2  {A ctrl_read_n B skip_empty}}
     {read_next   AO22  {A1 read_ctrl A2 read_ctrl B1 read_old B2 read_old}}
     {first_any   NAND2 {A first_after_reset B record_last_n}}
+    {skip_far    BUF   {A skip_empty} {accept_enable {u_raster_pipe.record[63]}}}
 }
 
 # Send decision
@@ -66,7 +69,7 @@ set eco_gates {
 # clear (the register then holds), the first or last record, or a mask bit.
 # A tree of NOR2 and NAND2 pairs takes them, and an AO22 gates the old next
 # state with it.
-set send_terms [list skip_empty accept_n first_any last]
+set send_terms [list skip_far accept_n first_any last]
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
     lappend send_terms mask_$bit
 }
@@ -327,7 +330,7 @@ foreach gate $eco_gates {
         lappend points {*}[dict get $gate_loads $name]
     }
     if {$anchor ne ""} {
-        set points [list [center [register $anchor]]]
+        set points [lmap register_name $anchor {center [register $register_name]}]
     }
     lassign [mean_place $points] x y
     set kinds [list $kind]
