@@ -968,7 +968,7 @@ Spares used by release 2.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0.1 makes ``SKIP_EMPTY`` in metal alone from the spares of release
-2.0, in clusters 8, 10, 11, 26, 28, 38, 39 and 54. Its spare list,
+2.0, in clusters 8, 10, 11, 23, 26, 28, 38, 39 and 54. Its spare list,
 ``eco/eco2/views/rrm_spares.txt``, shows the used spares with their new
 input nets, and the rest still on their tie nets. The two used flops keep
 their places in the scan chains, and every tie cell still drives the
@@ -987,8 +987,8 @@ cluster's other inputs.
      - 127
    * - ``BUFx2``
      - 64
-     - 0
-     - 64
+     - 1
+     - 63
    * - ``NAND2x1``
      - 128
      - 4
@@ -1019,7 +1019,8 @@ cluster's other inputs.
      - 126
 
 Five AOI21 and four of the OAI21 stand in for a NOR2 or a NAND2, with A1
-and A2 on one net, where that spare lay nearer. Clusters 10, 26 and 28
+and A2 on one net, where that spare lay nearer. The buffer drives the bit
+over the 180 um between the register block and the merge stage. Clusters 10, 26 and 28
 beside the merge stage gave most of their gates. A later change near the
 merge stage or the register block will find fewer spares there and more
 in the neighbouring clusters.

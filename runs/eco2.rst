@@ -39,7 +39,7 @@ compare is built from spares.
 The patch
 ---------
 
-``eco/eco2/patch.tcl`` builds the four cones by hand from 27 spare gates
+``eco/eco2/patch.tcl`` builds the four cones by hand from 28 spare gates
 and 2 spare flops, all in release 2.0's own places, and connects them to
 existing nets. The flops are the free spare flops nearest ``ACCEPT`` and
 record bit 63. Each gate takes the free spare of its kind nearest the mean
@@ -60,10 +60,11 @@ The report of the run that became release 2.0.1
    skip_hold            OAI21  spare_38_gate_8_oai21x1             5.8
    skip_keep            AO22   spare_38_gate_9_ao22x1              4.3
    first_next           OAI21  spare_10_gate_8_oai21x1           164.2
-   send_nor_0           NOR2   spare_10_gate_5_nor2x1            183.7
+   skip_far             BUF    spare_23_gate_2_bufx2              93.3
+   send_nor_0           NOR2   spare_10_gate_5_nor2x1             93.3
    valid_next           AO22   spare_26_gate_9_ao22x1             19.1
-   spares used: 27 gates and 2 flops of 832 free, in clusters 8, 10, 11, 26, 28, 38, 39, 54
-   nets whose connections change: 64
+   spares used: 28 gates and 2 flops of 832 free, in clusters 8, 10, 11, 23, 26, 28, 38, 39, 54
+   nets whose connections change: 66
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +81,22 @@ The report of the run that became release 2.0.1
      - OAI21 (cluster 10)
      - set by the core reset, cleared by the first record formed
    * - ``record_valid``
-     - NAND2 for the first record, ten NOR2 over 20 terms, five NAND2,
-       two NOR2, NAND2 and AO22 (clusters 8, 10, 11, 26 and 28)
+     - BUF for the bit, NAND2 for the first record, ten NOR2 over 20
+       terms, five NAND2, two NOR2, NAND2 and AO22 (clusters 8, 10, 11, 23,
+       26 and 28)
      - the old next state, gated by the send decision: the bit clear,
        ``ACCEPT`` clear, the first or last record, or any mask bit
    * - ``bridge_rdata[1]``
      - AOI21 as NOR2, AO22 (clusters 38 and 54)
      - the old read data ORed with the bit on a read of ``CTRL``
 
-The two longest nets are the bit's QN from cluster 38 at the register
-block to ``send_nor_0`` in cluster 10 beside the merge stage (183.7 um)
-and the reset to ``first_next`` (164.2 um to the buffer that drives the
-tapped net). Both are timed like every other path.
+The bit's flop stands in cluster 38 at the register block and the send
+decision in cluster 10 beside the merge stage, 180 um apart. Driven by the
+flop's QN alone (runs e2-1 and e2-2), that net had 417 ps of slew at SS at
+``send_nor_0``, against a limit of 320 ps, so a spare ``BUFx2`` halfway, in
+cluster 23, now drives the far part (107 ps there). The reset reaches
+``first_next`` from a buffer 164.2 um away. These nets are timed like every
+other path.
 
 A source that is a buffer tree, such as the core reset, is tapped at the
 tree net that suits the gate. Every load of a tapped net is routed again
@@ -107,10 +112,10 @@ the register or port they come from, through buffers and inverters:
 
 .. code-block:: text
 
-   PROVED skip_empty/D: resynthesized cone of 20 gates, new cone of 31 gates, over 22 sources
-   PROVED u_raster_pipe.u_merge.first_after_reset/D: resynthesized cone of 6 gates, new cone of 12 gates, over 4 sources
+   PROVED skip_empty/D: resynthesized cone of 20 gates, new cone of 28 gates, over 22 sources
+   PROVED u_raster_pipe.u_merge.first_after_reset/D: resynthesized cone of 6 gates, new cone of 10 gates, over 4 sources
    PROVED bridge_rdata[1]/D: resynthesized cone of 59 gates, new cone of 67 gates, over 34 sources
-   PROVED u_raster_pipe.record_valid/D: resynthesized cone of 31 gates, new cone of 66 gates, over 64 sources
+   PROVED u_raster_pipe.record_valid/D: resynthesized cone of 31 gates, new cone of 67 gates, over 64 sources
    4 of 4 cones proved equal
 
 The proof fails as it should on a netlist with A1 and B of the spare that
@@ -120,9 +125,9 @@ planted fault of ``rrm_eco2``).
 Routing
 -------
 
-The 64 nets whose connections change are 27 new gate outputs, the old
+The 66 nets whose connections change are 28 new gate outputs, the old
 nets that gain loads, the two spare flops' outputs, the old D nets of
-``record_valid`` and ``bridge_rdata[1]``, and the tie nets of the eight
+``record_valid`` and ``bridge_rdata[1]``, and the tie nets of the nine
 clusters, which lose pins. The patch deletes their wiring.
 ``eco/eco2/held_route.tcl`` then:
 
@@ -164,10 +169,21 @@ rounds.
        stopped
    * - e2-2
      - release 2.0's final database, taps costed by their loads
-     - 8 (152), then 0 (144)
+     - 8 (152), then 0 (144); sign-off's ``electrical`` check then failed
+       on the bit's 180 um net (above)
+   * - e2-3
+     - the same, with the spare buffer on the bit's net
+     - 9 (153), then 0 (144)
 
-e2-2 is release 2.0.1's routing. Its two rounds took 816 s at four threads.
-Release 2.0's checker count is 144, so the change adds none.
+e2-3 is release 2.0.1's patch and routing. Its two rounds took about
+13 minutes at four threads beside other runs. Release 2.0's checker count
+is 144, so the change adds none. On e2-3's final layout our wiring check
+compared 63,666 unchanged nets, 1,372 of them clock nets, with release
+2.0's and found none that differs, and the changed nets' wiring reaches
+M1 to M7 and V1 to V6, as before the change plus V6 and M7. V0, V7, M8,
+V8, M9 and V9 are unchanged, and ``[frozen] layers`` holds them. On e2-2
+sign-off's ``frozen`` check counted 64 rerouted nets, exactly the changed
+ones, and no cell added, removed, resized or moved.
 
 Release 2.0's markers
 ---------------------
