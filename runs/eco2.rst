@@ -61,7 +61,7 @@ The report of the run that became release 2.0.1
    skip_keep            AO22   spare_38_gate_9_ao22x1              4.3
    first_next           OAI21  spare_10_gate_8_oai21x1           164.2
    skip_far             BUF    spare_23_gate_2_bufx2              93.3
-   send_nor_0           NOR2   spare_10_gate_5_nor2x1             93.3
+   send_nor_0           NOR2   spare_10_gate_5_nor2x1             90.4
    valid_next           AO22   spare_26_gate_9_ao22x1             19.1
    spares used: 28 gates and 2 flops of 832 free, in clusters 8, 10, 11, 23, 26, 28, 38, 39, 54
    nets whose connections change: 66
