@@ -7,7 +7,11 @@ ECO2_SRC := $(ECO2_DIR)/src
 ECO2_BUILD := $(ECO2_DIR)/flow
 ECO2_REPORTS := $(ECO2_BUILD)/reports
 ECO2_VIEWS := $(ECO2_BUILD)/views
-ECO2_ENV := BUILD_DIR=$(ECO2_BUILD)
+# The held-net route repeats exactly only at a fixed thread count, so the
+# ECO's stages run at four threads whatever NUM_THREADS says.
+ECO2_THREADS := 4
+ECO2_ENV := BUILD_DIR=$(ECO2_BUILD) NUM_THREADS=$(ECO2_THREADS)
+ECO2_OPENROAD := openroad -no_init -exit -threads $(ECO2_THREADS)
 ECO2_VIEW_OPENROAD := openroad -no_init -exit -threads 2
 
 .PHONY: eco2-copy eco2-synth eco2-patch eco2-prove eco2-route eco2 eco2-views eco2-views-commit \
@@ -42,7 +46,7 @@ $(eco2_patch_outputs) &: $(STAMP_DIR)/eco2_patch
 	@mkdir -p $(ECO2_REPORTS)
 	$(call timed,eco2_compare,python3 eco/eco2/compare.py $(BUILD_DIR)/1_synth.v $(ECO2_BUILD)/1_synth.v \
 		$(ECO2_REPORTS)/eco2_compare.txt)
-	$(call timed,eco2_patch,$(ECO2_ENV) ECO_START_DIR=$(BUILD_DIR) $(OPENROAD) eco/eco2/patch.tcl)
+	$(call timed,eco2_patch,$(ECO2_ENV) ECO_START_DIR=$(BUILD_DIR) $(ECO2_OPENROAD) eco/eco2/patch.tcl)
 
 # Each new cone proved equal to its resynthesized cone before routing:
 # every register that the compare found added or changed
@@ -72,14 +76,14 @@ eco2_final_outputs := $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.v $(ECO2_B
 eco2_final_inputs := $(eco2_route_outputs) $(BUILD_DIR)/6_final.odb eco/eco2/final.tcl eco/eco2/layers.py \
 	flow/stream.py $(BACK_DEPS)
 $(eco2_final_outputs) &: $(STAMP_DIR)/eco2_final
-	$(call timed,eco2_final,$(ECO2_ENV) ECO_START_DIR=$(BUILD_DIR) $(OPENROAD) eco/eco2/final.tcl)
+	$(call timed,eco2_final,$(ECO2_ENV) ECO_START_DIR=$(BUILD_DIR) $(ECO2_OPENROAD) eco/eco2/final.tcl)
 	$(call timed,eco2_layers,openroad -python -no_init eco/eco2/layers.py $(BUILD_DIR)/6_final.odb \
 		$(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/eco2_changed_nets.txt $(ECO2_REPORTS)/eco2_layers.txt)
 
 eco2_extract_outputs := $(ECO2_BUILD)/6_final.spef
 eco2_extract_inputs := $(ECO2_BUILD)/6_final.odb flow/extract.tcl
 $(eco2_extract_outputs): $(STAMP_DIR)/eco2_extract
-	$(call timed,eco2_extract,EXTRACT_ODB=$(ECO2_BUILD)/6_final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+	$(call timed,eco2_extract,EXTRACT_ODB=$(ECO2_BUILD)/6_final.odb EXTRACT_SPEF=$@ $(ECO2_OPENROAD) flow/extract.tcl)
 
 # Hand-off views of release 2.0.1
 # Written by release 2.0's view scripts, each corner and each hold model
