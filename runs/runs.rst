@@ -349,3 +349,55 @@ run that decided something is beside this table.
      -
      -
      - Release 2.0
+   * - e2
+     - a4ac291, release 2.0's stages from an empty build folder, eight threads
+     - release 2.0's final layout and views; spare list and Vt mix equal to
+       release 2.0's committed views
+     - +5.1 (own session)
+     -
+     - +3.9 (own session)
+     - 0
+     - 144 checker markers
+     - 11,700
+     - ECO 2
+   * - t1, t2
+     - ab9964a and a trial patch, on a copy of e2's detailed route
+     - held-net route of ECO 2, 2 and 1 rounds, stopped
+     -
+     -
+     -
+     - 0
+     - 148 and 155 checker markers, 4 and 11 on changed nets
+     -
+     - ECO 2
+   * - e2-1
+     - f21fa08 on e2
+     - held-net route, stopped in its third round
+     -
+     -
+     -
+     - 0
+     - 145 checker markers, 1 on a changed net
+     -
+     - ECO 2
+   * - e2-2
+     - bdc8bed on e2
+     - ECO 2 with views; sign-off FAIL on electrical (slew on the bit's
+       net) and record
+     - +5.1
+     - 0
+     - +3.9
+     - 0
+     - 0 (sign-off); 144 checker markers, none on changed nets
+     - 11,700
+     - ECO 2
+   * - e2-3
+     - 55ef89b on e2, outside make
+     - ECO 2 to its extraction; no slew over the limit
+     - +5.2 (own session)
+     -
+     -
+     - 0
+     - 144 checker markers, none on changed nets
+     -
+     - ECO 2
