@@ -267,16 +267,18 @@ covered by the tests named for release 2.0.
        back. A goal bounds ``nets_rerouted``, an own check compares every
        unchanged net's wiring with release 2.0's, and spares near
        x = 147.5 um count as 30 um farther away.
-     - the trial on build e2-1 (runs/eco2.rst, Trial), then the goal and
-       the own check ``eco2_unchanged_wiring`` in the release build
+     - the trials t1 to e2-3 (runs/eco2.rst, Routing), then the goal on
+       ``nets_rerouted``, the ``frozen`` check and the own check
+       ``eco2_unchanged_wiring`` in the release build rel-201
    * - C3
      - Clearing release 2.0's markers in metal would reroute nets whose
        connections do not change, which the routing rule forbids.
      - medium
      - The change adds no marker and none on its nets. Release 2.0's 144
        markers stay, and their cause is recorded.
-     - the router's checker on the final layout in ``make eco2`` (at most
-       144, none on changed nets) and runs/eco2.rst, Release 2.0's markers
+     - the router's checker on the final layout, run by ``make eco2``'s
+       final stage, which fails above 144 markers or with one on a changed
+       net, and runs/eco2.rst, Release 2.0's markers
    * - C4
      - Under backpressure up to 259 records decided with the old value
        still leave after ``cfg_ack``, so a rule stated for records formed

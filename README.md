@@ -21,6 +21,7 @@ highlighted over the standard-cell area (the SRAMs in the same colour).
 
 | Release | Commit | What it is |
 |---|---|---|
+| 2.0.1 | @@COMMIT | Change 2 as ECO 2 on release 2.0's routed database, in metal alone: `CTRL` bit 1, `SKIP_EMPTY`, drops records of mask 0 that are neither the first nor the last of their primitive. 28 spare gates and 2 spare flops, 66 nets rerouted with every other net held; base layers, clock tree and masks V0, V7, M8, V8, M9 and V9 as release 2.0. @@VERDICT |
 | 2.0 | ff713e2 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone, our own checks passing, and `--release` failing on that goal alone. |
 | 1.2 | 9dea52e | ECO 1 on release 1.1's routed database: bit 63 of `stamp_data` is LAST, set on the last record of each primitive. SIGNOFF PASS, also with `--release`. |
 | 1.1 | 4197ef8 | Power recovery at the sustained workload. Standard cells draw 32.27 mW over the busy window; the goal of 28.6 mW is not met and stands in `signoff/pending`. |
@@ -33,6 +34,31 @@ which builds and runs sign-off on release 2.0 alone. The commits after
 ff713e2 change docs, the reason text of `signoff/pending` and the spare
 picture, and no input of the build. Release 1.2's ECO scripts, patches and
 views are at 9dea52e; its RTL change is in `rtl/` from 2.0 on.
+
+## Release 2.0.1
+
+Release 2.0.1 adds `CTRL.SKIP_EMPTY` (doc/interface.rst, Empty records)
+to release 2.0 as a metal-only change. While the bit is 1, a record whose
+mask is 0 is not sent unless it is the first or the last of its
+primitive, so the 18-cycle bound and `LAST` hold at either value. With the
+bit at 0 the block is release 2.0. Release 2.0's RTL, flow and database
+stay as they are. `eco/eco2/` holds the RTL and bench patches, the
+netlist comparison, the functional patch on spares, its proof, the
+held-net routing, the final stage and the committed views, and
+`signoff/rrm_eco2.toml` signs it off against the same limits with release
+2.0's base layers, clock tree and upper masks frozen (runs/eco2.rst).
+
+![Release 2.0.1, spares used by ECO 2 and the rerouted nets highlighted, built from commit @@PICCOMMIT](runs/eco2_@@PICCOMMIT.png)
+
+The picture is the whole die without its wires: the rerouted nets, the
+used spares in yellow (mostly in the clusters beside the merge stage, in
+the middle, and at the register block in the west) and the SRAMs in pink.
+
+@@RELEASE_TEXT
+
+| Target | Specification or bar | Measured | Run |
+|---|---|---|---|
+@@TABLE
 
 ## Release 2.0
 
@@ -272,6 +298,7 @@ Open, and not checked:
 | `tests/` | Model and script tests, vector sets, the bad inputs of our own checks (`tests/cases/`) and the mutant proofs (`tests/formal/`) |
 | `views/` | Committed hand-off views of release 2.0: LEF, Liberty for setup and hold at SS, TT and FF, the Vt mix report and the spare list |
 | `eco/spare_trial/` | The metal-only trial on the spare cells, the start of the metal-only flow |
+| `eco/eco2/` | Release 2.0.1: RTL and bench patches, the patched copy's recipe, the netlist comparison, the functional patch on spares and its proof, the held-net routing, the final stage, its make rules and the committed views |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules of the later stages |
 | `scripts/` | Our own checks: floorplan and scan targets, scan shift, four-state reset, Vt mix, leakage, utilization, clock tree, view read-back, spare power and spare reach, and the Liberty comparison |
@@ -317,3 +344,16 @@ of the routed database under `build/spare/`, and `make picture-spares`
 draws the spares. `make stage-power STAGE=<stage>` estimates the power of
 any stage's database at the bench's workload (runs/power_recovery.rst),
 which is no sign-off figure.
+
+Release 2.0.1 builds under `build/eco2/` from release 2.0's final
+database: `make eco2-copy` and `eco2-synth` write and resynthesize the
+patched copy, `eco2-patch` maps the change onto spares, `eco2-prove`
+proves its cones, `eco2-route` routes the changed nets with every other
+net held, `eco2` finishes and extracts the layout, and `eco2-views`,
+`eco2-views-commit`, `eco2-checks`, `eco2-signoff`, `eco2-paths` (slack
+through every new cell at each corner) and `eco2-picture` follow. The ECO's
+stages run at four threads whatever `NUM_THREADS` says. `make signoff`
+runs release 2.0.1's sign-off and own checks after release 2.0's.
+`make unchanged-wiring` compares every unchanged net's wiring with release
+2.0's, and `make unchanged-wiring-case` shows it failing on a moved clock
+segment and a deleted signal segment.
