@@ -209,3 +209,56 @@ from on a copy of release 2.0's build:
 
 Clearing them would reroute nets whose connections do not change, so they
 are left as release 2.0 has them.
+
+Timing of the new paths
+-----------------------
+
+``make eco2-paths`` reads the final layout with its extraction, one corner
+a session in ``func`` mode with the SDC's derates, and reports the worst
+setup and hold slack through the output of each new cell. On rel-201 at
+SS (``reports/eco2_paths_slow.txt``, shortened):
+
+.. code-block:: text
+
+   cell                 spare                               setup       hold
+   skip_empty           spare_38_flop_1                     185.1      230.3
+   first_after_reset    spare_10_flop_1                     435.4       94.9
+   skip_next            spare_39_gate_0_invx1               180.5      145.5
+   first_next           spare_10_gate_8_oai21x1             375.7       94.9
+   read_next            spare_54_gate_9_ao22x1              112.8      158.1
+   skip_far             spare_23_gate_2_bufx2               185.1      397.6
+   send_nor_2           spare_10_gate_7_aoi21x1             293.4      241.3
+   send_nor_9           spare_11_gate_5_nor2x1              287.1      278.7
+   valid_next           spare_26_gate_9_ao22x1              185.1      204.1
+   worst through new cells: setup 112.8 ps, hold 94.9 ps
+   worst in the block: setup 5.2 ps, hold 27.1 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Through the new cells (ps)
+     - SS
+     - TT
+     - FF
+   * - Worst setup
+     - +112.8
+     - +374.1
+     - +514.5
+   * - Worst hold
+     - +94.9
+     - +59.8
+     - +41.5
+   * - Block's worst setup, hold (this session)
+     - +5.2, +27.1
+     - +153.7, +22.3
+     - +228.5, +3.8
+
+The worst new path at SS and TT is the read-back of ``CTRL`` bit 1, from
+the access address register through the register block's read decode
+(a ``BUFx2`` of 31 loads) into the spare ``AO22`` in front of
+``bridge_rdata[1]``. The mask path from the edge results into the send
+decision (``send_nor_2`` to ``send_nor_9``) has 287 to 367 ps at SS, and
+the bit's path over the halfway buffer 185 ps. No hold fix was needed, so
+no spare buffer was spent on one. The block's worst paths at every corner
+pass through no new cell.
