@@ -36,3 +36,22 @@ rrm_eco1,std_cell_power_mw,32.2899
 rrm_eco1,synth_cells,51013
 rrm_eco1,timed_endpoints,30394
 rrm_eco1,wire_length_um,294882
+rrm_eco2,bench_busy_from_ns,18031.4
+rrm_eco2,bench_busy_to_ns,22575.5
+rrm_eco2,bench_gsamples_per_s,17.602
+rrm_eco2,bench_latency_cycles,12
+rrm_eco2,bench_skip_dropped_percent,46
+rrm_eco2,cell_area_um2,8704.16
+rrm_eco2,core_area_um2,18947
+rrm_eco2,die_area_um2,20323.4
+rrm_eco2,excepted_endpoints,292
+rrm_eco2,exceptions,24
+rrm_eco2,hold_slack_ns,0.003757
+rrm_eco2,max_delays_ns,0.9
+rrm_eco2,period_ns,0.909
+rrm_eco2,power_mw,68.7431
+rrm_eco2,setup_slack_ns,0.005211
+rrm_eco2,std_cell_power_2_0_mw,32.0352
+rrm_eco2,synth_cells,50830
+rrm_eco2,timed_endpoints,30692
+rrm_eco2,wire_length_um,298904
