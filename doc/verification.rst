@@ -470,6 +470,13 @@ and none in the merge stage's send decision. The proofs of the survivors
 were not run again on the patched copy, and the netlist runs of the patched
 bench are not part of these figures.
 
+On the release build rel-201, sign-off of ``rrm_eco2`` gave the same
+figures for the bench, coverage and mutants, with the same three
+survivors, and its ``gatesim`` check passed all 24 netlist runs of the
+patched bench on the resynthesized and the final netlist. Its planted
+fault ``eco2_first_dropped``, a model that drops an empty first record
+with the bit set, fails the patched bench as it should.
+
 Mutants
 -------
 
