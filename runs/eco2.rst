@@ -262,3 +262,201 @@ decision (``send_nor_2`` to ``send_nor_9``) has 287 to 367 ps at SS, and
 the bit's path over the halfway buffer 185 ps. No hold fix was needed, so
 no spare buffer was spent on one. The block's worst paths at every corner
 pass through no new cell.
+
+Release 2.0.1
+-------------
+
+Build rel-201 is a clean clone of f21fa08 in a new folder. ``make -j4
+views`` built release 2.0's stages there from an empty build folder with
+eight threads. Every database from synthesis to the final layout, and the
+final netlist, equals that of build e2 byte for byte (e2 rebuilt release
+2.0 at a4ac291 earlier in the same way), and the SPEF differs only in its
+date line. Release 2.0's spare list, Vt mix and LEF equal its committed
+views. The clone was then pulled to 3d30455, which changes no input of
+release 2.0's stages, and ``make eco2-views`` built the ECO at four
+threads. Its patch report, changed-net list, marker report and routed
+database equal those of trial e2-3 byte for byte.
+
+``make eco2-views-commit`` copied its views, which were committed as
+77e44e6, and ``signoff run signoff/rrm_eco2.toml --record`` wrote the
+record committed as 45e54fe:
+
+.. code-block:: text
+
+   PASS  frozen       13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  faults       5 of 5 items passed
+   SIGNOFF PASS rrm_eco2: 31 passed; not applicable: antenna, levels, record
+
+``make signoff`` in the clone, begun at 3d30455 with the views and record
+copied in, rebuilt nothing and ran both sign-offs and our own checks. By
+the time it reached ``rrm_eco2`` the clone had been pulled to 45e54fe,
+whose record and views it had already.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 29 passed; failed: faults; open: goals; not applicable: frozen, antenna, levels
+     error last_on_first_record: patch exited with 1: 1 out of 1 hunk FAILED
+   SIGNOFF PASS rrm_eco2: 32 passed; not applicable: antenna, levels
+
+Release 2.0's fault ``last_on_first_record`` plants a model patch whose
+context the ``skip_empty`` option of the model had moved, so it no longer
+applied, and the ``faults`` check of ``rrm`` failed on it. The patch was
+taken again against the current model at da48b33, and ``signoff run
+signoff/rrm.toml`` on the same build gave release 2.0's verdict:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed
+   SIGNOFF OPEN rrm (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, levels
+
+``signoff run signoff/rrm_eco2.toml --release`` on the same build, beside
+them:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS rrm_eco2: 32 passed; not applicable: antenna, levels
+
+Its five faults are a model that drops an empty first record (the bench
+fails), two swapped inputs of a new gate (the cone proof fails), the
+bit's clear cut (the reset check finds its flop unknown), a broken scan
+chain and a moved clock segment in the ECO's layout (our scan and wiring
+checks fail). Every own check of both releases passed in ``make signoff``. Those of release
+2.0.1:
+
+.. code-block:: text
+
+   SCAN PASS: 16 chains, 7099 flops
+   RESET PASS: 2 listed registers known after the core reset
+   PASS vt_mix: SLVT 3.1%, RVT 91.4%
+   PASS leakage: 34.8 uW at TT, 26.3% below the 47.2 uW before recovery; spares 0.126 uW, the rest 34.7 uW
+   PASS clock_tree: core_clk skew within 45.5 ps and insertion within 409.1 ps at SS, TT and FF
+   PASS unchanged_wiring: 63666 nets compared, 1372 of them clock nets, none differs; 66 listed and 28 in one database only left out
+   PASS spare_power: spares 0.2855 mW, the rest 31.7497 mW
+   PASS eco2_lef_unchanged
+   PASS eco2_view_readback
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step of rel-201
+     - Time
+   * - Release 2.0, synthesis to views
+     - 2 h 42 min, beside trial runs on another build
+   * - ECO 2: copy, synthesis, patch, proof, held-net route, final, extraction and views
+     - 35 min, of which the route 15 min
+   * - Sign-off of ``rrm`` and our own checks
+     - 53 min, beside the ``rrm_eco2`` runs
+   * - Sign-off of ``rrm_eco2``
+     - 35 min for ``--record``, 31 min in ``make signoff``, 31 min with ``--release``
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 2.0.1 against release 2.0
+   * - Cells
+     - none added, removed, resized or moved (``frozen``); 28 spare gates
+       and 2 spare flops connected
+   * - Nets
+     - 66 rerouted (``nets_rerouted``), 28 of them new; every other net's
+       wiring equal to release 2.0's
+   * - Masks
+     - new wiring on M1 to M7 and V1 to V6; V0, V7, M8, V8, M9 and V9
+       unchanged and frozen
+   * - Clock tree
+     - unchanged; the two spare flops were its sinks in release 2.0
+   * - Scan chains
+     - unchanged; the two spare flops keep their SI and QN
+   * - LEF
+     - equal to release 2.0's
+
+Before and after
+----------------
+
+Release 2.0 is build rel-201's sign-off of ``rrm`` (equal to rel-21's
+layout) and release 2.0.1 its sign-off of ``rrm_eco2``. Both are
+sign-off's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Release 2.0.1
+   * - Setup in ``func`` at SS, TT, FF (ps)
+     - +5.2, +158.8, +228.4
+     - +5.2, +153.7, +228.5
+   * - Hold at SS, TT, FF (ps)
+     - +27.1, +22.3, +3.6
+     - +27.1, +22.3, +3.8
+   * - Clock pin slew at TT (ps)
+     - 50.9
+     - 50.9
+   * - Port registers' skew at SS (ps)
+     - 20.9
+     - 20.9
+   * - Standard-cell power, busy window (mW)
+     - 32.02
+     - 32.04
+   * - of which clock, sequential, combinational (mW)
+     - 6.22, 11.65, 14.16
+     - 6.22, 11.65, 14.17
+   * - Static IR drop, worst rail
+     - 2.74% (19.2 mV)
+     - 2.74% (19.2 mV)
+   * - Placed cells
+     - 63,703
+     - 63,703
+   * - Wire (um), vias
+     - 297,842, 571,907
+     - 298,904, 572,899
+   * - Router's checker markers
+     - 144
+     - 144, none on changed nets
+   * - Register skew at SS, TT, FF (ps), own check
+     - 44.2, 37.0, 34.3
+     - 44.2, 37.1, 34.3
+   * - Insertion at SS (ps)
+     - 306.7
+     - 306.7
+   * - Spares' power (mW)
+     - 0.282
+     - 0.286
+
+Layout
+------
+
+.. image:: eco2_3d30455.png
+
+The picture is rel-201's final layout of release 2.0.1 without its wires
+(``make eco2-picture``): the rerouted nets, the 30 used spares in yellow
+and the SRAMs in pink. The bit's net runs from the register block in the
+west along the middle to the merge stage, and the send decision's tree
+lies in the clusters between the two output banks.
+
+What was not checked
+--------------------
+
+* The port rule for writes of the bit while records flow is checked for
+  one write at a time, with the block drained in between. Two writes in
+  close succession are not specified (doc/verification.rst, Runs for
+  SKIP_EMPTY).
+* The scratch route does not see the corner spacing of M2 and M3 against
+  held wiring; the rounds of widening cleared every such marker here, but
+  a larger change could need more rounds than the four allowed.
+* The cause of the grid pattern in release 2.0's 144 markers was not
+  found, and the markers stay.
+* The survivors' proofs (``make mutant-proofs``) were not run again on the
+  patched RTL; the survivors are at the same places as release 2.0's.
+* The used spares' power is counted with the spares by
+  ``eco2_spare_power``, against the spares' allowance of 0.3 mW.

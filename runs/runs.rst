@@ -401,3 +401,15 @@ run that decided something is beside this table.
      - 144 checker markers, none on changed nets
      -
      - ECO 2
+   * - rel-201
+     - f21fa08 clean checkout for release 2.0's stages, ECO at 3d30455,
+       views 77e44e6, record 45e54fe
+     - sign-off: ``rrm_eco2`` PASS, also with ``--release``; ``rrm`` OPEN
+       (power goal) at da48b33; own checks pass
+     - +5.2
+     - 0
+     - +3.8
+     - 0
+     - 0 (sign-off); 144 checker markers, none on changed nets
+     - 11,700
+     - ECO 2

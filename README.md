@@ -21,7 +21,7 @@ highlighted over the standard-cell area (the SRAMs in the same colour).
 
 | Release | Commit | What it is |
 |---|---|---|
-| 2.0.1 | @@COMMIT | Change 2 as ECO 2 on release 2.0's routed database, in metal alone: `CTRL` bit 1, `SKIP_EMPTY`, drops records of mask 0 that are neither the first nor the last of their primitive. 28 spare gates and 2 spare flops, 66 nets rerouted with every other net held; base layers, clock tree and masks V0, V7, M8, V8, M9 and V9 as release 2.0. @@VERDICT |
+| 2.0.1 | 45e54fe | Change 2 as ECO 2 on release 2.0's routed database, in metal alone: `CTRL` bit 1, `SKIP_EMPTY`, drops records of mask 0 that are neither the first nor the last of their primitive. 28 spare gates and 2 spare flops, 66 nets rerouted with every other net held; base layers, clock tree and masks V0, V7, M8, V8, M9 and V9 as release 2.0. SIGNOFF PASS for `rrm_eco2`, also with `--release`; release 2.0 rebuilt exactly in the same build. |
 | 2.0 | ff713e2 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone, our own checks passing, and `--release` failing on that goal alone. |
 | 1.2 | 9dea52e | ECO 1 on release 1.1's routed database: bit 63 of `stamp_data` is LAST, set on the last record of each primitive. SIGNOFF PASS, also with `--release`. |
 | 1.1 | 4197ef8 | Power recovery at the sustained workload. Standard cells draw 32.27 mW over the busy window; the goal of 28.6 mW is not met and stands in `signoff/pending`. |
@@ -29,10 +29,10 @@ highlighted over the standard-cell area (the SRAMs in the same colour).
 
 Each release builds with `make signoff` from a clean checkout of its own
 commit: 1.0.1, 1.1 and 1.2 from theirs (runs/release_1_0_1.rst,
-runs/release_1_1.rst, runs/eco1.rst), and 2.0 from ff713e2 or the head,
-which builds and runs sign-off on release 2.0 alone. The commits after
-ff713e2 change docs, the reason text of `signoff/pending` and the spare
-picture, and no input of the build. Release 1.2's ECO scripts, patches and
+runs/release_1_1.rst, runs/eco1.rst), and 2.0 from ff713e2. From 45e54fe
+on, `make signoff` builds release 2.0, signs it off, and then builds and
+signs off release 2.0.1 on it (runs/eco2.rst). The commits after 45e54fe
+change docs only. Release 1.2's ECO scripts, patches and
 views are at 9dea52e; its RTL change is in `rtl/` from 2.0 on.
 
 ## Release 2.0.1
@@ -48,17 +48,64 @@ held-net routing, the final stage and the committed views, and
 `signoff/rrm_eco2.toml` signs it off against the same limits with release
 2.0's base layers, clock tree and upper masks frozen (runs/eco2.rst).
 
-![Release 2.0.1, spares used by ECO 2 and the rerouted nets highlighted, built from commit @@PICCOMMIT](runs/eco2_@@PICCOMMIT.png)
+![Release 2.0.1, spares used by ECO 2 and the rerouted nets highlighted, built from commit 3d30455](runs/eco2_3d30455.png)
 
 The picture is the whole die without its wires: the rerouted nets, the
 used spares in yellow (mostly in the clusters beside the merge stage, in
 the middle, and at the register block in the west) and the SRAMs in pink.
 
-@@RELEASE_TEXT
+Release 2.0.1 is build rel-201. A clean clone of f21fa08 built release
+2.0's stages from an empty build folder with eight threads; every
+database from synthesis to the final layout equals that of build e2 (a
+second rebuild, at a4ac291) byte for byte, and release 2.0's spare list,
+Vt mix and LEF equal its committed views. The clone was then pulled to
+3d30455, whose changes touch no input of release 2.0's stages, and built
+the ECO at four threads; its routed database equals that of trial e2-3.
+Its views and sign-off record were committed as 77e44e6 and 45e54fe.
+`signoff run signoff/rrm_eco2.toml --record` on rel-201 gave **SIGNOFF
+PASS** for `rrm_eco2` (31 checks passed, frozen, equiv, rebuilt and faults
+among them). `make signoff` in the clone, begun at 3d30455 with those views
+and that record copied in, rebuilt nothing of either release and ran both
+sign-offs and our own checks. Its sign-off of `rrm` failed on the `faults`
+check as well as the open goal: release 2.0's planted fault
+`last_on_first_record` no longer applied, because the model's
+`skip_empty` option had moved its patch's context. The patch was taken
+again at da48b33, and `signoff run signoff/rrm.toml` on the same build then
+gave SIGNOFF OPEN on the 28.6 mW goal alone (30 passed, faults 8 of 8), as
+release 2.0 was released. A whole `make signoff` at that commit was not run
+again. Its sign-off of `rrm_eco2`, by then at 45e54fe, gave **SIGNOFF PASS**
+(32 passed, record among them), and every own check of both releases passed (the target exits with a failure, for the `rrm` sign-off). `signoff run
+signoff/rrm_eco2.toml --release` on the same build gave SIGNOFF PASS (32
+passed) with its five planted faults caught. Release 2.0.1 is therefore
+signed off, at 45e54fe; the commits after it change docs only.
 
 | Target | Specification or bar | Measured | Run |
 |---|---|---|---|
-@@TABLE
+| SKIP_EMPTY | `CTRL` bit 1; records of mask 0 dropped but a primitive's first and last; bit 0 gives release 2.0 | the patched bench's twelve runs pass on the patched RTL and both netlists (`gatesim` 24 of 24); the six runs that use the bit fail on release 2.0's RTL | rel-201; doc/verification.rst, Runs for SKIP_EMPTY |
+| Records dropped, sustained workload | reported | 46.0% of `fullrate`, 23.85% of both workload cases (model) | rel-201 bench; `model/make_cases.py` |
+| Equivalence | the layout equals the patched resynthesis | `equiv` and `rtl` pass; each new cone proved equal before routing | rel-201 |
+| Frozen | ports, pins, pin order, outline, placement, base layers, clock tree, masks V0, V7, M8, V8, M9 and V9 of release 2.0 | pass: 0 cells added, removed, resized or moved | rel-201 |
+| Rerouted nets | at most the 66 nets whose connections change (goal `nets_rerouted`) | 66 | rel-201 |
+| Unchanged wiring (own check) | no unchanged net's wiring differs from release 2.0's | 63,666 nets compared, 1,372 of them clock nets, none differs | rel-201, e2-3 |
+| Router's checker | no marker on a changed net, at most release 2.0's 144 | 144, none on a changed net | rel-201 |
+| Fill rate, latency | at least 17.6 Gsamples/s, at most 18 cycles | 17.602 Gsamples/s (bit at 0); 12 cycles at either value | rel-201 |
+| Bench, coverage, mutants | as release 2.0 | 100% lines and branches; 28 of 30 and 19 of 20, the survivors release 2.0's three, none in the new logic | rel-201 |
+| Setup, 909 ps, extracted, 5% OCV | not negative at SS, TT and FF | +5.2 / +153.7 / +228.5 ps in `func` (2.0: +5.2 / +158.8 / +228.4) | rel-201 |
+| Hold | not negative, fixes from spare buffers only | +27.1 / +22.3 / +3.8 ps; no fix needed | rel-201 |
+| New paths at SS | reported | worst setup +112.8 ps (read-back of bit 1), mask path into the send decision +287 ps or more; worst hold +94.9 ps | rel-201, `make eco2-paths` |
+| Clock pin slew at TT | at most 57 ps (goal), limit 60 | 50.9 ps | rel-201 |
+| Port registers' clock skew | within 45.45 ps | 20.9 ps at SS | rel-201 |
+| Standard-cell power, busy window | at most 32.9 mW (goal `std_cell_power_2_0_mw`) | 32.04 mW (2.0: 32.02) | rel-201 |
+| Static IR drop | at most 3% | 2.74% (19.2 mV) | rel-201 |
+| Outline and LEF | release 2.0's | LEF equal to `views/rrm.lef` (`rebuilt` and own check) | rel-201 |
+| Routing, DRC, LVS | the specification's | 0 router violations, drc and lvs pass, wire 298,904 um (2.0: 297,842) | rel-201 |
+| Hand-off views | Liberty at SS, TT and FF, Vt mix and spare list committed; netlist, SPEF and GDS built | in `eco/eco2/views/`, equal to the build's (`rebuilt`) | rel-201 |
+| Scan (own check) | every chain shifts, the used spare flops in their places | 16 chains, 7,099 flops, as release 2.0 | rel-201 |
+| Reset (own check) | four-state run of the final netlist, the new registers known after the core reset | passes; both new registers known | rel-201 |
+| Register clock skew and insertion (own check) | skew at most 45.5 ps, insertion at most 409.1 ps | 44.2 / 37.1 / 34.3 ps at SS, TT and FF, insertion 306.7 ps at SS, as release 2.0 | rel-201 |
+| Vt mix, leakage (own checks) | SLVT at most 28%, RVT at least 30%; leakage below the record before recovery | SLVT 3.1%, RVT 91.4%; 34.8 uW at TT (spares 0.126 uW) | rel-201 |
+| Spares' power (own check) | at most 0.3 mW, used spares counted with them | 0.286 mW (release 2.0: 0.282) | rel-201 |
+| Sign-off | SIGNOFF PASS for `rrm_eco2`, also with `--release`; `rrm` as released | `rrm_eco2` PASS (32 passed), `--release` PASS with 5 of 5 faults; `rrm` OPEN on the 28.6 mW goal alone at da48b33 (in `make signoff` at 3d30455 it failed on a stale fault patch as well) | rel-201 |
 
 ## Release 2.0
 
@@ -201,6 +248,16 @@ gave SIGNOFF PASS, also with `--release`, at 70.36 mW over the busy window
 ## Status
 
 Closed:
+- Release 2.0.1, change 2 (`SKIP_EMPTY`) as ECO 2 on release 2.0's routed
+  database in metal alone: the RTL and bench patches, the model's option
+  and vector sets, the functional patch on 30 spares proved before
+  routing, the held-net routing with no marker on a changed net, and
+  SIGNOFF PASS for `rrm_eco2` on build rel-201 (runs/eco2.rst). Rows C1 to
+  C6 of the review table with their tests and runs.
+- The unchanged-wiring check for metal-only changes, with its failing case
+  (`make unchanged-wiring`, `unchanged-wiring-case`), and a scan shift and
+  four-state reset check on the ECO's netlist with the new registers
+  known after reset.
 - Release 2.0's RTL: release 1.1's with release 1.2's LAST patch, the flag
   registers' names kept; the model writes LAST by default and the vector
   sets are written again by their generator; `tb/` is release 1.2's
@@ -258,10 +315,17 @@ Open, and not checked:
   layout (81 of them end-of-line keep-out); the ECO's detailed routing
   ended at 0 violations, and sign-off's routing, drc and lvs checks pass.
   They were not cleared by an ECO.
-- The metal-only trial on release 2.0 rebuilt its cone and timed it, but
-  its routing ended at 33 markers after its iterations (on rel-20's layout
-  the same trial routed clean), so the metal-only flow needs more routing
-  before a change made with it can be signed off.
+- The metal-only trial on release 2.0 (`make spare-trial`) still routes
+  with a plain detailed route and ended at 33 markers. Release 2.0.1 uses
+  the held-net routing of `eco/eco2/` instead; the trial target was left
+  as it was.
+- The held-net routing's scratch design does not see the corner spacing
+  of M2 and M3 against held wiring. Rounds that widen the held wire at each
+  such marker cleared all of them for release 2.0.1 in two rounds; a larger
+  change may need more than the four rounds allowed.
+- The port rule for writes of `SKIP_EMPTY` while records flow covers one
+  write at a time. Two writes in close succession are not specified, and
+  the bench lets the block drain between writes.
 - Setup at SS is +5.2 ps, on a path inside the block from the walker's
   issue slot into the third edge's re-derivation.
 - The power goal of release 1.1: standard cells at most 28.6 mW over the
@@ -271,9 +335,9 @@ Open, and not checked:
   RTL change was made for power (runs/power_recovery.rst).
 - The spare reach check and the metal-only trial cover the input cones of
   the eight LAST flag registers and one rebuilt cone; another change may
-  need kinds or places that they did not try. A spare flop used by a
-  change stays in its scan chain only if the change keeps its SI and QN
-  there; no make target checks a chain after a metal-only change.
+  need kinds or places that they did not try. Release 2.0.1 used 30 of
+  them, most beside the merge stage (doc/integration.rst, Spares used by
+  release 2.0.1).
 - The view read-back times the layout and the models the same way the fit
   does, so a fault common to both would pass both. The fit holds at the
   constraints' drivers and loads only (doc/integration.rst, Hand-off
