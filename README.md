@@ -74,8 +74,9 @@ again at da48b33, and `signoff run signoff/rrm.toml` on the same build then
 gave SIGNOFF OPEN on the 28.6 mW goal alone (30 passed, faults 8 of 8), as
 release 2.0 was released. A whole `make signoff` at that commit was not run
 again. Its sign-off of `rrm_eco2`, by then at 45e54fe, gave **SIGNOFF PASS**
-(32 passed, record among them), and every own check of both releases passed (the target exits with a failure, for the `rrm` sign-off). `signoff run
-signoff/rrm_eco2.toml --release` on the same build gave SIGNOFF PASS (32
+(32 passed, record among them), and every own check of both releases
+passed. The target itself exited with a failure, for that `rrm` result.
+`signoff run signoff/rrm_eco2.toml --release` on the same build gave SIGNOFF PASS (32
 passed) with its five planted faults caught. Release 2.0.1 is therefore
 signed off, at 45e54fe; the commits after it change docs only.
 
