@@ -21,6 +21,7 @@ module cfg_regs (
 
   // control and status
   output logic        accept_enable,
+  output logic        skip_empty,
   input  logic        idle,
   input  logic        prim_accepted,
   input  logic        stamp_sent,
@@ -152,8 +153,10 @@ module cfg_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_enable <= 1'b0;
+      skip_empty <= 1'b0;
     end else if (perform && access_write && access_addr == ADDR_CTRL) begin
       accept_enable <= access_data[0];
+      skip_empty <= access_data[1];
     end
   end
 
@@ -203,7 +206,7 @@ module cfg_regs (
   always_comb begin
     case (access_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CTRL: read_value = {31'd0, accept_enable};
+      ADDR_CTRL: read_value = {30'd0, skip_empty, accept_enable};
       ADDR_STATUS: read_value = {30'd0, order_error, idle};
       ADDR_PRIM_COUNT: read_value = prim_count;
       ADDR_STAMP_COUNT: read_value = stamp_count;

@@ -11,6 +11,7 @@ module raster_pipe
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   skip_empty,
 
   input  logic                   buf_valid,
   input  logic [PRIM_WIDTH-1:0]  buf_data,
@@ -238,6 +239,7 @@ module raster_pipe
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .skip_empty(skip_empty),
     .accept(accept),
     .sample_valid(sample_valid),
     .covered(covered),

@@ -38,6 +38,7 @@ module rrm
   logic [31:0]            bridge_rdata;
 
   logic                   accept_enable;
+  logic                   skip_empty;
   logic                   idle;
   logic                   prim_accepted;
   logic                   stamp_sent;
@@ -138,6 +139,7 @@ module rrm
     .bridge_ack(bridge_ack),
     .bridge_rdata(bridge_rdata),
     .accept_enable(accept_enable),
+    .skip_empty(skip_empty),
     .idle(idle),
     .prim_accepted(prim_accepted),
     .stamp_sent(stamp_sent),
@@ -269,6 +271,7 @@ module rrm
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .skip_empty(skip_empty),
     .buf_valid(buf_valid),
     .buf_data(buf_data),
     .buf_take(buf_take),

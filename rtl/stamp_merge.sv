@@ -1,10 +1,15 @@
-// Merge of the three edges' sample results into the coverage record
+// Merge of the three edges' sample results into the coverage record.
+// With skip_empty set, a record whose mask is 0 is formed but not sent,
+// unless it is the first or the last record of its primitive. The record
+// register loads every formed record, so its bit 63 tells whether the next
+// one starts a primitive.
 module stamp_merge
   import rrm_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic                     skip_empty,
   input  logic                     accept,
   input  logic                     sample_valid,
   input  logic [2:0][15:0]         covered,
@@ -41,11 +46,27 @@ module stamp_merge
     .gated_clk(record_clk)
   );
 
+  // Send decision
+  logic first_after_reset;
+  logic record_first;
+  logic send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_after_reset <= 1'b1;
+    end else if (accept && sample_valid) begin
+      first_after_reset <= 1'b0;
+    end
+  end
+
+  assign record_first = first_after_reset | record[RECORD_WIDTH-1];
+  assign send = ~skip_empty | (|mask) | record_first | last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
     end else if (accept) begin
-      record_valid <= sample_valid;
+      record_valid <= sample_valid && send;
     end
   end
 
