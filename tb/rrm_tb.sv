@@ -837,7 +837,7 @@ module rrm_tb;
     task automatic read_case(input string name, output bit ok);
       string folder;
       ok = 0;
-      folder = {"build/eco2/src/tests/cases/", name, "/"};
+      folder = {"tests/cases/", name, "/"};
       foreach (case_counts[i]) case_counts[i] = '0;
       if (!case_file_exists({folder, "counts.hex"}) || !case_file_exists({folder, "tables.hex"})
           || !case_file_exists({folder, "prims.hex"}) || !case_file_exists({folder, "records.hex"})) begin
