@@ -2,12 +2,14 @@
 // A request at the pins is captured and handed to the core as a level with the
 // address and data held behind it. The core's acknowledge comes back through a
 // two-flop synchronizer, the read data is taken with it, and cfg_ack stays high
-// until the master drops cfg_req. A new request is raised only once the
-// synchronized acknowledge of the last one is low.
+// until the master drops cfg_req. Both resets reach this logic as clocked
+// levels, so every register here sees a reset at the same edge.
 module cfg_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_mask_n,
   input  logic        core_rst_n,
+  input  logic        core_rst_mask_n,
   input  logic        scan_en,
 
   input  logic        cfg_req,
@@ -26,9 +28,16 @@ module cfg_bridge (
 );
 
   logic        ack_synced;
+  logic        request;
+  logic        withdrawn;
+  logic        cancel;
   logic        start;
   logic        accept;
+  logic        answer;
+  logic        ack_kept;
   logic        ack_held;
+  logic        ack_held_qn;
+  logic        ack_lost;
   logic        capture_clk;
   logic        rdata_clk;
   logic [31:0] rdata_held;
@@ -45,29 +54,52 @@ module cfg_bridge (
     .q(ack_synced)
   );
 
-  assign start = rst_n & cfg_req & ~core_req & ~ack_held & ~ack_synced;
-  assign accept = rst_n & core_rst_n & core_req & ack_synced;
+  // A request that the master lowers before its acknowledge is still
+  // completed with the core, but answers nothing. Its acknowledge would
+  // otherwise answer the master's next request.
+  assign cancel = withdrawn | ~cfg_req;
+  assign start = rst_n & cfg_req & ~request & ~ack_kept & ~ack_synced;
+  assign accept = rst_n & core_rst_n & request & ack_synced;
+  assign answer = accept & ~cancel;
 
   // handshake state
-  // An acknowledge taken before a core reset completes the access, and
-  // cfg_ack then stays high until the master drops cfg_req.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_req <= 1'b0;
-      ack_held <= 1'b0;
+      request <= 1'b0;
+      withdrawn <= 1'b0;
+      ack_kept <= 1'b0;
     end else begin
       if (start) begin
-        core_req <= 1'b1;
+        request <= 1'b1;
       end else if (accept) begin
-        core_req <= 1'b0;
+        request <= 1'b0;
       end
-      if (accept) begin
-        ack_held <= 1'b1;
-      end else if (!cfg_req) begin
-        ack_held <= 1'b0;
+      withdrawn <= request & ~accept & cancel;
+      if (answer) begin
+        ack_kept <= 1'b1;
+      end else if (!cfg_req || ack_lost) begin
+        ack_kept <= 1'b0;
       end
     end
   end
+
+  // cfg_ack must not rise while core_rst_n is low, and must stay high once
+  // it has risen. Its register is therefore cleared at the pin through its
+  // asynchronous reset, which the register's own answer then holds off. An
+  // answer that the reset cleared is lost, and the request starts again.
+  DFFASRHQNx1_ASAP7_75t_R u_ack_held (
+    .CLK(clk),
+    .D(rst_n & (answer | (ack_held & cfg_req))),
+    .RESETN(core_rst_mask_n | ack_kept),
+    .SETN(1'b1),
+    .QN(ack_held_qn)
+  );
+
+  assign ack_held = ~ack_held_qn;
+  assign ack_lost = ack_kept & ~ack_held;
+
+  // The core sees the request fall at the edge after the reset pin falls.
+  assign core_req = request & rst_n;
 
   // Request fields have no reset and load only as a request starts, so a
   // configuration reset cannot change them while the core may still see the
@@ -88,7 +120,7 @@ module cfg_bridge (
   // read data
   rrm_clock_gate u_rdata_gate (
     .clk(clk),
-    .enable(accept),
+    .enable(answer),
     .scan_en(scan_en),
     .gated_clk(rdata_clk)
   );
@@ -98,7 +130,7 @@ module cfg_bridge (
   end
 
   // outputs fall with the reset pin
-  assign cfg_ack = ack_held & rst_n;
+  assign cfg_ack = ack_held & rst_mask_n;
   assign cfg_rdata = rdata_held & {32{cfg_ack}};
 
 endmodule

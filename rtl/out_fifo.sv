@@ -201,9 +201,8 @@ module out_fifo
     skid_data <= skid_source;
   end
 
-  // South pins
-  // The synchronized reset clears the link at once, ahead of the next edge.
-  assign stamp_valid = out_valid && rst_n;
+  // south pins
+  assign stamp_valid = out_valid;
   assign stamp_data = stamp_valid ? out_data : '0;
   assign held = out_valid || !count_zero;
 

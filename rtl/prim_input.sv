@@ -32,8 +32,8 @@ module prim_input
 
   logic accept;
 
-  assign prim_ready = ready_held & rst_n;
-  assign accept = prim_valid & prim_ready;
+  assign prim_ready = ready_held;
+  assign accept = prim_valid & ready_held;
   assign held_valid_next = accept | (held_valid & ~held_free);
 
   // handshake

@@ -27,8 +27,14 @@ module rrm
 );
 
   logic                   rst_n;
+  logic                   rst_mask_n;
   logic                   cfg_rst_sync_n;
+  logic                   cfg_rst_mask_n;
   logic                   core_rst_cfg_n;
+  logic                   core_rst_cfg_mask_n;
+  logic                   link_valid;
+  logic [63:0]            link_data;
+  logic                   ready_out;
 
   logic                   bridge_req;
   logic                   bridge_write;
@@ -83,6 +89,12 @@ module rrm
   logic                   pipe_empty;
   logic                   tile_busy;
 
+  // The link outputs fall with the core reset pin, ahead of the edge at which
+  // the logic sees the reset.
+  assign prim_ready = ready_out & rst_mask_n;
+  assign stamp_valid = link_valid & rst_mask_n;
+  assign stamp_data = link_data & {64{rst_mask_n}};
+
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
@@ -91,28 +103,33 @@ module rrm
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(rst_n)
+    .rst_n_out(rst_n),
+    .rst_n_mask(rst_mask_n)
   );
 
   rrm_reset_sync u_cfg_reset_sync (
     .clk(cfg_clk),
     .rst_n_in(cfg_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(cfg_rst_sync_n)
+    .rst_n_out(cfg_rst_sync_n),
+    .rst_n_mask(cfg_rst_mask_n)
   );
 
   rrm_reset_sync u_core_reset_cfg_sync (
     .clk(cfg_clk),
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(core_rst_cfg_n)
+    .rst_n_out(core_rst_cfg_n),
+    .rst_n_mask(core_rst_cfg_mask_n)
   );
 
   // register port
   cfg_bridge u_cfg_bridge (
     .clk(cfg_clk),
     .rst_n(cfg_rst_sync_n),
+    .rst_mask_n(cfg_rst_mask_n),
     .core_rst_n(core_rst_cfg_n),
+    .core_rst_mask_n(core_rst_cfg_mask_n),
     .scan_en(scan_en),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
@@ -159,7 +176,7 @@ module rrm
     if (!rst_n) begin
       stamp_sent <= 1'b0;
     end else begin
-      stamp_sent <= stamp_valid & stamp_ready;
+      stamp_sent <= link_valid & stamp_ready;
     end
   end
 
@@ -175,7 +192,7 @@ module rrm
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       stall_cycles <= 4'd0;
-    end else if (~stamp_valid | stamp_ready) begin
+    end else if (~link_valid | stamp_ready) begin
       stall_cycles <= 4'd0;
     end else if (~dispatch_stalled) begin
       stall_cycles <= stall_cycles + 4'd1;
@@ -236,7 +253,7 @@ module rrm
     .rst_n(rst_n),
     .scan_en(scan_en),
     .prim_valid(prim_valid),
-    .prim_ready(prim_ready),
+    .prim_ready(ready_out),
     .prim_data(prim_data),
     .accept_enable(accept_enable),
     .table_wait(table_wait),
@@ -285,9 +302,9 @@ module rrm
     .tables_free(tables_free),
     .empty(pipe_empty),
     .tile_busy(tile_busy),
-    .stamp_valid(stamp_valid),
+    .stamp_valid(link_valid),
     .stamp_ready(stamp_ready),
-    .stamp_data(stamp_data)
+    .stamp_data(link_data)
   );
 
 endmodule
