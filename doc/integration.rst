@@ -452,8 +452,8 @@ sequence in *Interface of rrm*, section Empty records.
 A core reset loses every primitive and record that the block held, and
 setup and dispatch must be reset with it or discard what they expect from
 it. Dispatch frees its scoreboard entries as given in Records at dispatch.
-The reset also clears the tile codes and ``CTRL``, and the driver must
-repeat steps 4 to 6.
+The reset also clears the tile codes and ``CTRL``. The driver first writes 1
+to ``STATUS.ORDER_ERROR``, then repeats steps 4 to 6.
 
 A configuration reset leaves the core, its tables and ``CTRL`` as they were.
 The driver repeats the access that it was making, which the block may or
@@ -461,8 +461,7 @@ may not have performed.
 
 To change a view's rates while traffic flows, the driver clears
 ``CTRL.ACCEPT`` (keeping ``SKIP_EMPTY``), waits until ``STATUS.IDLE`` is
-set, rewrites the view's entries from the first changed index to its last
-tile, and sets
+set, rewrites the view's entries from index 0 to its last tile, and sets
 ``CTRL.ACCEPT`` again. Without the pause, primitives accepted between two
 table writes would see a table that is only partly updated.
 

@@ -12,8 +12,8 @@ and is written so that a testbench can be built from it alone.
 Clocks and ports
 ----------------
 
-``core_clk`` runs at 1.1 GHz (909 ps) and ``cfg_clk`` at 200 MHz (5 ns). The
-two are asynchronous. Every port below is sampled or driven on the rising
+``core_clk`` runs at 1.1 GHz (909 ps). ``cfg_clk`` may run at any frequency
+up to 200 MHz, and may stop between accesses. The two are asynchronous. Every port below is sampled or driven on the rising
 edge of the clock given for it.
 
 .. list-table::
@@ -231,9 +231,11 @@ The largest offset is 63 x 255 = 16065, which fits the 14-bit physical
 coordinate of a record.
 
 A table write waits in the block until every primitive accepted before it has
-had all its table entries read, and ``prim_ready`` is low while it waits. So
-each primitive is rasterized with the tables as they stood when it was
-accepted. Note that a write issued while dispatch is stalled can wait until
+had all its table entries read, and ``prim_ready`` is low while it waits. A
+primitive accepted before ``cfg_req`` rises for a table write uses the old
+entries and one accepted after ``cfg_ack`` rises the new ones. Of those
+accepted in between, all that use the old entries come before all that use
+the new. Note that a write issued while dispatch is stalled can wait until
 dispatch takes records again.
 
 Rasterization
@@ -414,6 +416,11 @@ ports, taking the records that the walk forms, in order:
   follows the new value.
 - Any other record follows one value or the other, each record on its own.
 
+With several writes, each record follows a value that the bit held at some
+time between the edge that accepted its primitive and the edge that sends
+the record, each write taking effect at some time between its ``cfg_req``
+and its ``cfg_ack`` rising.
+
 The third case exists because each record is decided as it is formed, and up
 to 259 decided records can wait in the block while dispatch stalls. Only a
 record of mask 0 that is neither first nor last can differ between the two
@@ -441,6 +448,9 @@ idle cycle between stamps, tiles or primitives. This holds for tiles of a single
 axes) and for back-to-back single-tile primitives arriving one per cycle.
 Skipped tiles of code 0 cost no cycle. A primitive that gives no record at
 all may cost one cycle. At 16 samples a record, this is 17.6 Gsamples/s.
+The first record of a primitive accepted while the block is busy is sent no
+later than 18 cycles after its accepting edge or in the cycle after the
+previous record, whichever is later.
 
 Latency is counted from the ``core_clk`` edge that accepts a primitive into an
 idle block (every earlier record sent) to the first edge at which
@@ -448,10 +458,11 @@ idle block (every earlier record sent) to the first edge at which
 ``stamp_ready`` high throughout. It is at most 18 cycles for every primitive
 that gives a record, including those whose first stamp is uncovered and those
 whose bounding box starts with tiles of code 0, with ``CTRL.SKIP_EMPTY`` at
-either value.
+either value. Each primitive that gives no record and is still held when a
+primitive is accepted may add one cycle to its latency.
 
 With dispatch stalled, the block keeps accepting primitives until at least
-128 are held, and then lowers ``prim_ready``. It holds at least 256 records
+128 primitives are in flight, and then lowers ``prim_ready``. It holds at least 256 records
 before it stops rasterizing. When dispatch takes records again, no record is
 lost, repeated or reordered.
 
@@ -460,8 +471,8 @@ ahead for the walker can meet in one cycle. Through a stall of fewer than 12
 cycles (counted from the edge at which a record starts to wait on the link)
 reading wins, so short stalls never cost the walker a cycle. From the 12th
 cycle on, accepting wins, so that setup can fill the buffer to 128. The walker
-can then run dry, and once dispatch resumes the link can idle for a few
-cycles while the buffer reads ahead again. The full-rate rule above holds
+can then run dry, and once dispatch resumes the link can idle, for at most
+18 cycles in all, while the buffer reads ahead again. The full-rate rule above holds
 from the first cycle at which the walker is fed again.
 
 Register port
@@ -472,11 +483,12 @@ An access is a four-phase handshake on ``cfg_clk``. The master raises
 The block performs the access in the core and raises ``cfg_ack``, with the
 read data on ``cfg_rdata`` for a read. The master then lowers ``cfg_req`` and
 the block lowers ``cfg_ack``. The master must keep the request fields stable
-until it sees ``cfg_ack`` high, and must not raise ``cfg_req`` again before
-``cfg_ack`` is low. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low and after
-a write. An access takes a few ``cfg_clk`` cycles, because it crosses into the
-core and back through two-flop synchronizers. A write has taken effect in the
-core by the time ``cfg_ack`` rises.
+while ``cfg_req`` is high, and must not raise ``cfg_req`` again before
+``cfg_ack`` is low. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low and
+after a write. ``cfg_ack`` rises at the fourth rising edge of ``cfg_clk`` after
+``cfg_req`` rises, and later only while a table write waits or a reset holds
+the access. A write has taken effect in the core by the time ``cfg_ack``
+rises.
 
 Register map
 ------------
@@ -511,7 +523,9 @@ ignores writes, and is acknowledged like any other.
      - 0x1
      - Bit 0 ``IDLE`` (RO): no primitive or record is held anywhere in the block.
        Bit 1 ``ORDER_ERROR``: set by an ignored table write, cleared by
-       writing 1 to it.
+       writing 1 to it. A read returns ``STATUS`` as at some core cycle
+       during the access, and ``IDLE`` sets one cycle after dispatch takes
+       the last record.
    * - 0x000C
      - ``PRIM_COUNT``
      - RO
@@ -529,8 +543,8 @@ ignores writes, and is acknowledged like any other.
      - 0
      - Write: bits 7:0 code, 13:8 tile index, 17:16 view. Read: the last
        entry written to a column table, bits 7:0 code, 13:8 tile, 17:16 view,
-       31:18 its offset. Bits 15:14 and 31:18 are ignored on write. There is
-       one such value for all four views, an ignored write leaves it
+       31:18 its offset, bits 15:14 read 0. Bits 15:14 and 31:18 are ignored
+       on write. There is one such value for all four views, an ignored write leaves it
        unchanged, and a core reset clears it.
    * - 0x0024
      - ``ROW_ENTRY``
@@ -583,8 +597,10 @@ Where requests meet
      - Outcome
    * - Table write while primitives are in flight
      - The write waits, with ``prim_ready`` low, until every earlier primitive
-       has read its tables. Records of earlier primitives use the old entries,
-       later ones the new.
+       has read its tables. A primitive accepted before ``cfg_req`` rises
+       uses the old entries and one accepted after ``cfg_ack`` rises the new
+       ones. Of those accepted in between, all that use the old entries come
+       before all that use the new.
    * - ``CTRL`` write while primitives are in flight
      - ``ACCEPT`` takes effect at once. Clearing it stops new transfers but
        finishes every accepted primitive.

@@ -324,9 +324,6 @@ Open, and not checked:
   of M2 and M3 against held wiring. Rounds that widen the held wire at each
   such marker cleared all of them for release 2.0.1 in two rounds; a larger
   change may need more than the four rounds allowed.
-- The port rule for writes of `SKIP_EMPTY` while records flow covers one
-  write at a time. Two writes in close succession are not specified, and
-  the bench lets the block drain between writes.
 - Setup at SS is +5.2 ps, on a path inside the block from the walker's
   issue slot into the third edge's re-derivation.
 - The power goal of release 1.1: standard cells at most 28.6 mW over the
