@@ -421,7 +421,7 @@ tell it when the block's core reset is asserted.
 Resets and bring-up
 -------------------
 
-Each reset is released through a synchronizer on its own clock, two edges
+Each reset is released through a synchronizer on its own clock, three edges
 after the pin rises, so both clocks must run while the resets are released.
 The reset pins have no timing relation to either clock, and inside the
 block each reaches its synchronizers within 900 ps. The two resets may be

@@ -484,8 +484,9 @@ The block performs the access in the core and raises ``cfg_ack``, with the
 read data on ``cfg_rdata`` for a read. The master then lowers ``cfg_req`` and
 the block lowers ``cfg_ack``. The master must keep the request fields stable
 while ``cfg_req`` is high, and must not raise ``cfg_req`` again before
-``cfg_ack`` is low. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low and
-after a write. ``cfg_ack`` rises at the fourth rising edge of ``cfg_clk`` after
+``cfg_ack`` is low. ``cfg_ack`` rises only while the request that it answers
+is raised. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low and after a
+write. ``cfg_ack`` rises at the fourth rising edge of ``cfg_clk`` after
 ``cfg_req`` rises, and later only while a table write waits or a reset holds
 the access. A write has taken effect in the core by the time ``cfg_ack``
 rises.
@@ -559,8 +560,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own domain, two edges of its own clock after the pin rises. The tables'
-SRAM contents survive both resets.
+its own domain. The block's logic sees a reset from the second edge of its
+own clock after the pin falls until the third edge after the pin rises. The
+tables' SRAM contents survive both resets.
 
 While ``core_rst_n`` is low, ``prim_ready`` and ``stamp_valid`` are low, from
 the moment the pin falls and not from the next edge, so no primitive or

@@ -275,16 +275,25 @@ Resets
 ~~~~~~
 
 Each reset pin is asserted asynchronously and released through an
-``rrm_reset_sync`` clocked in its own domain. Its two stages are
-asynchronous-reset flops (DFFASRHQNx1) outside the scan chains. Every other
-flop has a synchronous reset or none, because ASAP7 has no scan flop with an
+``rrm_reset_sync`` clocked in its own domain. Its first two stages are
+asynchronous-reset flops (DFFASRHQNx1), the second preset straight from the
+pin, and a third, plain flop samples the second. The logic takes its reset
+from the third stage, so every register of a domain sees a reset at the same
+edge, the second after the pin falls, and leaves it at the third edge after
+the pin rises. A reset that reached the logic from the second stage could
+fall just before an edge and reset some registers there and others one edge
+later. All three stages stay outside the scan chains. Every other flop has a
+synchronous reset or none, because ASAP7 has no scan flop with an
 asynchronous reset. ``rrm_clock_gate`` opens while its domain's reset is
 asserted, because otherwise a flop behind a closed gate never sees its
 reset (finding R5).
 
 ``prim_ready``, ``stamp_valid`` and ``cfg_ack`` are registered and then
-ANDed with their domain's synchronized reset. They fall when the reset pin
-falls, and not at the next edge. ``stamp_data`` and ``cfg_rdata`` are
+ANDed with their domain's reset mask, which is low while either the second
+or the third stage holds the reset. They fall when the reset pin falls, and
+not at the next edge. The mask reaches the ports alone, and the block's own
+transfers use the unmasked valid and ready, since the logic is reset an edge
+later anyway. ``stamp_data`` and ``cfg_rdata`` are
 masked in the same way, since they must be zero whenever their valid or
 acknowledge is low. Outputs with only a synchronous reset let a transfer
 complete after the reset pin had fallen (finding R6). The outcome of each
@@ -321,6 +330,25 @@ bridge keeps its request raised meanwhile. Once the core leaves reset, it sees
 the request as a new one and performs it. An access is therefore performed
 again after a core reset, and it is never completed with read data that the
 reset changed.
+
+That output reaches the bridge an edge after the pin falls, but ``cfg_ack``
+must not rise at all while ``core_rst_n`` is low, and must stay high through a
+core reset once it has risen. Its register is therefore the kit's
+asynchronous flop, whose clear takes this synchronizer's mask unless the
+register's answer flag, set at the same edge, is already high. An
+acknowledge taken in the edges before the bridge sees the reset is then
+lost rather than shown, the bridge notices the answer flag without the
+acknowledge at the next edge, and starts the request again. Its clear only
+ever holds the register low, so its output never moves between edges for a
+reset.
+
+A master that lowers ``cfg_req`` before its acknowledge, as one does that
+holds a request through a configuration reset and then sees its earlier
+acknowledge, leaves the bridge with a request to the core that it no longer
+wants. The bridge remembers that ``cfg_req`` fell while its request was up,
+completes the access with the core, and takes that acknowledge without
+raising ``cfg_ack``. The next request starts only once the synchronized
+acknowledge is low, so each acknowledge answers its own request.
 
 Table writes wait for primitives in flight as *Interface of rrm*, section
 Rate tables, requires. The loader writes an entry only in a cycle where the

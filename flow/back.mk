@@ -214,6 +214,7 @@ define own_checks
 	$(call run_check,scan_shift_case,! tclsh scripts/scan_shift.tcl tests/cases/scan_chain_broken.v > $(LOG_DIR)/scan_shift_case.txt 2>&1 && grep "SCAN FAIL" $(LOG_DIR)/scan_shift_case.txt)
 	$(call run_check,reset_states,tclsh scripts/reset_states.tcl)
 	$(call run_check,reset_states_netlist,tclsh scripts/reset_states.tcl $(BUILD_DIR)/6_final.v)
+	$(call run_check,reset_reach,REACH_NETLIST=$(BUILD_DIR)/6_final.v $(OPENROAD) scripts/reset_reach.tcl)
 	$(call run_check,utilization,$(OPENROAD) scripts/utilization.tcl)
 	$(call run_check,vt_mix,$(OPENROAD) scripts/vt_mix.tcl)
 	$(call run_check,leakage,$(OPENROAD) scripts/leakage.tcl)

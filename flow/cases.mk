@@ -4,7 +4,7 @@
 # input is a miss. Nothing here rebuilds the design, so the build must
 # reach extraction first.
 CASE_DIR := $(BUILD_DIR)/cases
-CASES := vt_mix leakage utilization clock_tree reset_states_rtl reset_states_netlist scan_shift spare_power
+CASES := vt_mix leakage utilization clock_tree reset_states_rtl reset_states_netlist reset_reach scan_shift spare_power
 comma := ,
 
 .PHONY: check-cases $(addprefix check-case-,$(CASES))
@@ -66,6 +66,15 @@ case_reset_states_netlist = $(call run_case,reset_states_netlist,\
 	BUILD_DIR=$(CASE_DIR)/reset_states_netlist tclsh scripts/reset_states.tcl $(CASE_DIR)/reset_states_netlist/6_final.v,\
 	RESET FAIL: prim_ready unknown)
 
+# Final netlist with the link's ready register fed from the reset's
+# asynchronous stage
+case_reset_reach = $(call run_case,reset_reach,\
+	CASE_SOURCE=$(BUILD_DIR)/6_final.v CASE_NETLIST=$(CASE_DIR)/reset_reach/6_final.v \
+	$(OPENROAD) tests/cases/reset_reach_direct.tcl,\
+	REACH_NETLIST=$(CASE_DIR)/reset_reach/6_final.v \
+	REACH_REPORT=$(CASE_DIR)/reset_reach/reports/reset_reach.txt $(OPENROAD) scripts/reset_reach.tcl,\
+	FAIL reset_reach: core_rst_n reaches 1 register)
+
 # Small netlist whose chain skips a flop
 case_scan_shift = $(call run_case,scan_shift,\
 	test -s tests/cases/scan_chain_broken.v,\
@@ -88,6 +97,7 @@ check-cases:
 	$(case_clock_tree)
 	$(case_reset_states_rtl)
 	$(case_reset_states_netlist)
+	$(case_reset_reach)
 	$(case_scan_shift)
 	$(case_spare_power)
 	@test ! -s $(CASE_DIR)/missed

@@ -170,6 +170,14 @@ command = "tclsh scripts/reset_states.tcl build/flow/6_final.v"
 says = "RESET FAIL: prim_ready unknown"
 needs = ["build/flow/6_final.v"]
 
+# The link's ready register fed from the core reset's preset stage
+[[fault]]
+name = "reset_reach_direct"
+build = "env CASE_SOURCE=build/flow/6_final.v CASE_NETLIST=build/flow/6_final.v openroad -no_init -exit -threads 4 tests/cases/reset_reach_direct.tcl"
+command = "env REACH_NETLIST=build/flow/6_final.v REACH_REPORT=build/flow/reports/reset_reach.txt openroad -no_init -exit -threads 4 scripts/reset_reach.tcl"
+says = "FAIL reset_reach: core_rst_n reaches 1 register"
+needs = ["build/flow/6_final.v"]
+
 [[fault]]
 name = "scan_chain_broken"
 build = "cp tests/cases/scan_chain_broken.v build/flow/6_final.v"
