@@ -91,8 +91,14 @@ PYTHON ?= /usr/bin/python3
 model-test:
 	$(PYTHON) -m pytest -q tests
 
-bench:
-	signoff run signoff/rrm.toml --only lock,design,bench,mutants,coverage
+# CI runs the bench of the release that is delivered. A release made as an
+# ECO names its own configuration here, with the recipe of its patched copy
+# as a prerequisite.
+DELIVERED := signoff/rrm.toml
+DELIVERED_SOURCES :=
+
+bench: $(DELIVERED_SOURCES)
+	signoff run $(DELIVERED) --only lock,design,bench,mutants,coverage
 
 ci: model-test bench ci-flow
 
@@ -100,7 +106,6 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 -include flow/*.mk
--include eco/*/*.mk
 
 # Stamps
 # Every run of make brings the stamps up to date with the inputs before

@@ -231,14 +231,11 @@ signoff-scripts: $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef $(VIEWS)
 	@test ! -s $(LOG_DIR)/checks_failed
 
 # The spare power check reads sign-off's power run, so it runs after it.
-# An ECO adds its layout to the prerequisites and its sign-off and own
-# checks to eco_signoff, after release 2.0's.
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.spef $(VIEWS)
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(LOG_DIR)/checks_failed
 	@signoff run signoff/rrm.toml || echo signoff >> $(LOG_DIR)/checks_failed
 	$(own_checks)
-	$(eco_signoff)
 	@test ! -s $(LOG_DIR)/checks_failed
 
 # Layout picture of the finished block, full size; the README's copy is
