@@ -23,9 +23,12 @@ Stimulus
 ``core_clk`` runs at the period given by ``+period_ns`` (0.909 ns) and
 ``cfg_clk`` at 5 ns, started 1.373 ns late so that the two clocks drift
 through every phase. The register-port master makes the four-phase handshake
-of the specification, holds the request fields until it sees ``cfg_ack`` and
-then drives random values on them. Across a configuration reset it either
-withdraws its request or keeps holding it, as each test asks. The primitive
+of the specification. It changes ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` only while ``cfg_req`` is low: it places a request's fields before
+the ``cfg_clk`` edge at which it raises ``cfg_req``, and drives random
+values on them from the first edge after it lowers ``cfg_req``, also when it
+has held the request through a configuration reset. Across a configuration
+reset it either withdraws its request or keeps holding it, as each test asks. The primitive
 source offers a primitive whenever it has one and ``CTRL.ACCEPT`` is set, and
 drives random data while ``prim_valid`` is low. While a table write is in
 flight it holds back primitives of the written view, so that every accepted

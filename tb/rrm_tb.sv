@@ -618,16 +618,22 @@ module rrm_tb;
     task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit done, input int limit = 400);
       int waited;
+      bit held;
+      logic idle_write;
+      logic [15:0] idle_addr;
+      logic [31:0] idle_wdata;
       while (cfg_busy) cfg_edge();
       cfg_busy = 1;
       master_abort = 0;
       done = 0;
       read_data = '0;
-      cfg_edge();
-      cfg_req <= 1;
+
+      // request fields placed while cfg_req is low, then raised at the next edge
       cfg_write <= write;
       cfg_addr <= address;
       cfg_wdata <= data;
+      cfg_edge();
+      cfg_req <= 1;
       request_ns = $realtime;
       requests_raised++;
       waited = 0;
@@ -645,16 +651,32 @@ module rrm_tb;
           break;
         end
       end
+
+      // The fields must not change while cfg_req is high. Their idle values
+      // are drawn here, as the request falls, and driven from the next edge,
+      // or at once when a configuration reset has already withdrawn it.
+      idle_write = 1'($urandom);
+      idle_addr = 16'($urandom);
+      idle_wdata = $urandom;
+      held = cfg_req;
       cfg_req <= 0;
-      cfg_write <= 1'($urandom);
-      cfg_addr <= 16'($urandom);
-      cfg_wdata <= $urandom;
+      if (!held) begin
+        cfg_write <= idle_write;
+        cfg_addr <= idle_addr;
+        cfg_wdata <= idle_wdata;
+      end
       if (done) begin
         checks++;
         if (write && read_data != '0) fail($sformatf("cfg_rdata %08h after a write", read_data));
         waited = 0;
         forever begin
           cfg_edge();
+          if (held) begin
+            cfg_write <= idle_write;
+            cfg_addr <= idle_addr;
+            cfg_wdata <= idle_wdata;
+            held = 0;
+          end
           if (!ack_sample || master_abort) break;
           waited++;
           if (waited > limit) begin
@@ -662,6 +684,12 @@ module rrm_tb;
             break;
           end
         end
+      end
+      if (held) begin
+        cfg_edge();
+        cfg_write <= idle_write;
+        cfg_addr <= idle_addr;
+        cfg_wdata <= idle_wdata;
       end
       cfg_busy = 0;
     endtask
