@@ -110,11 +110,12 @@ Runs
        a waiting write withdrawn or held, then a different write, and a
        waiting write cut at 40 points around the cycle at which the
        primitives ahead of it have read their tables, followed at once by a
-       write to the other table
+       write to the other table. Then the case ``cfg_held_reset`` (below)
      - A read in the first cycle after each reset returns exact values. A
        withdrawn waiting write is never performed, a held write takes effect
        once, and the tables never take a mix of the two writes. Traffic over
-       the written entries checks every offset
+       the written entries checks every offset. ``cfg_ack`` rises only
+       while the request that it answers is raised
      - R6, R7, S1
    * - backpressure
      - ``stamp_ready`` patterns 1,1,1,0 (with single-stamp and with larger
@@ -170,7 +171,8 @@ Verilator and runs all twelve runs (about 4 s of simulation together). Its
 log folder keeps the Verilator command line and one command file per run,
 from which a single run can be repeated. A run is chosen with
 ``+test=NAME``, and ``+seed=N`` and ``+watchdog_ns=T`` change the seed and
-the watchdog.
+the watchdog. The cases that end two of the runs (below) can also be run
+alone, with ``+test=cfg_held_reset``.
 
 The LAST flag
 -------------
@@ -479,6 +481,65 @@ survivors, and its ``gatesim`` check passed all 24 netlist runs of the
 patched bench on the resynthesized and the final netlist. Its planted
 fault ``eco2_first_dropped``, a model that drops an empty first record
 with the bit set, fails the patched bench as it should.
+
+A request held through a configuration reset
+--------------------------------------------
+
+Sign-off allows twelve runs, so this case ends the run ``reset_cfg``, after
+everything that the run did before. It is written from the register port's
+four-phase rule and the configuration reset's rule that a request still held
+when the reset ends is performed again. It counts no cycle of the block, so a
+reset synchronizer that acts or releases a few edges later changes nothing
+in it.
+
+View 1 is loaded with column codes 5, 6 and 7, so ``COL_ENTRY`` reads
+0x002D0207. The master reads ``COL_ENTRY``, and a configuration reset starts
+shortly after ``cfg_ack`` rises, while ``cfg_req`` is still high, so the
+acknowledge falls with the reset. The master keeps ``cfg_req`` high through
+the reset and lowers it at one of the first 12 ``cfg_clk`` edges after the
+reset ends. As soon as it sees ``cfg_ack`` low it raises, at the next edge,
+a read of ``ID``, a write (to ``CTRL`` and to ``ROW_ENTRY`` in turn) or no
+request at all. All 36 combinations are run at seven reset phases, with the
+reset starting 0.6, 2.0, 3.4 or 6.2 ns after ``cfg_ack`` rose and lasting
+3.0 to 7.9 ns, and never ending on a ``cfg_clk`` edge. The checks are these:
+
+- Every acknowledge of the held read, before the reset, while the request is
+  held after it and just after it is lowered, returns 0x002D0207. One comes
+  again when the master holds the request for 12 edges after the reset.
+- ``cfg_ack`` never rises while ``cfg_req`` is low, except in the time step
+  in which the master lowers it. This is judged at every change of
+  ``cfg_ack`` in the case, not only at clock edges.
+- The next read returns 0x52524D01. The next write is acknowledged and then
+  reads back the value written. With no next request, ``cfg_ack`` stays low
+  for 40 cycles, and a read of ``ID`` after them is right.
+
+The case ends with 30 primitives over view 1, which check the offsets of the
+entries after all the resets.
+
+With the RTL of commit 1147e9f the case fails. Once the master lowers
+``cfg_req`` at the second edge after the reset or later, the repeated read's
+acknowledge arrives after the request has fallen, and the first failures of
+``reset_cfg`` are these, all at the first reset phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Next access
+     - Lowered at
+     - Failure
+   * - Read of ``ID``
+     - edge 2
+     - ``ID in the next access read 0x002d0207, expected 0x52524d01``
+   * - None
+     - edge 2
+     - ``cfg_ack rose while cfg_req was low (lowered at 103383.873 ns)``
+   * - Write of ``ROW_ENTRY``
+     - edge 3
+     - ``cfg_rdata 002d0207 after a write``, then ``ROW_ENTRY written in
+       the next access read 0x0002000a, expected 0x0002000c``
+
+Lowered at the first edge after the reset, all three are right.
 
 Mutants
 -------

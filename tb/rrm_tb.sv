@@ -402,6 +402,18 @@ module rrm_tb;
     if (judging && cfg_rst_n && cfg_req) fail("cfg_ack fell while cfg_req was still high");
   end
 
+  // In cfg_held_reset, cfg_ack may rise only while the request that it
+  // answers is raised. A rise in the same time step as the master lowers
+  // cfg_req answers that request and is allowed.
+  bit ack_needs_request = 0;
+  real request_fell_ns = -1.0;
+
+  always @(posedge cfg_ack) begin
+    if (judging && ack_needs_request && !cfg_req && $realtime > request_fell_ns) begin
+      fail($sformatf("cfg_ack rose while cfg_req was low (lowered at %0.3f ns)", request_fell_ns));
+    end
+  end
+
   always @(negedge cfg_clk) begin
     if (judging && !cfg_ack && cfg_rdata != '0) fail($sformatf("cfg_rdata %08h while cfg_ack is low", cfg_rdata));
   end
@@ -2294,6 +2306,7 @@ module rrm_tb;
       end
       write_cut_sweep();
       check_idle_registers("reset_cfg");
+      test_cfg_held_reset();
     endtask
 
     // the model's vectors
@@ -2710,6 +2723,171 @@ module rrm_tb;
       expect_true(cut_before > 0 && cut_after > 0, "the reset sweep missed the final record");
       check_idle_registers("last");
     endtask
+
+    // Register port: a read held through a configuration reset
+    function automatic void note_request_fell();
+      request_fell_ns = $realtime;
+    endfunction
+
+    function automatic void judge_ack_rise();
+      ack_needs_request = 1;
+    endfunction
+
+    // The master reads COL_ENTRY and has its acknowledge when a configuration
+    // reset starts fall_ns after cfg_ack rose. It keeps cfg_req high through
+    // the reset and lowers it at the first cfg_clk edge after the reset ends,
+    // or delay edges later. Once it sees cfg_ack low it raises the next
+    // request at the next edge: a read of ID (follow 0), a write that is then
+    // read back (follow 1), or none (follow 2).
+    task automatic held_read(input real fall_ns, input real low_ns, input int delay, input int follow,
+                             input logic [31:0] entry, inout int writes, inout int repeats);
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [17:0] change;
+      longint deadline;
+      bit done;
+      bit repeated;
+      int waited;
+      string what;
+      what = $sformatf("held COL_ENTRY read, reset %0.1f ns after cfg_ack for %0.1f ns, cfg_req lowered at edge %0d after the reset",
+                       fall_ns, low_ns, delay + 1);
+      while (cfg_busy) cfg_edge();
+      cfg_busy = 1;
+
+      // held read
+      cfg_write <= 0;
+      cfg_addr <= ADDR_COL_ENTRY;
+      cfg_wdata <= '0;
+      cfg_edge();
+      cfg_req <= 1;
+      request_ns = $realtime;
+      requests_raised++;
+      deadline = cfg_cycle + 400;
+      wait (cfg_ack === 1'b1 || cfg_cycle >= deadline);
+      if (cfg_ack !== 1'b1) begin
+        fail({what, ": no cfg_ack before the reset"});
+        cfg_req <= 0;
+        cfg_edge();
+        cfg_busy = 0;
+        return;
+      end
+      #0.01;
+      expect_value({what, ", before the reset"}, cfg_rdata, entry);
+
+      // reset with cfg_req high
+      #(fall_ns - 0.01);
+      cfg_reset_fall_ns = $realtime;
+      cfg_rst_n = 0;
+      #(low_ns);
+      cfg_rst_n = 1;
+
+      // A repeat of the held read may be acknowledged while cfg_req is high,
+      // and must be once the master has held it for 12 edges.
+      repeated = 0;
+      for (int count = 0; count <= delay; count++) begin
+        cfg_edge();
+        if (ack_sample) begin
+          repeated = 1;
+          expect_value({what, ", repeated while held"}, rdata_sample, entry);
+        end
+      end
+      repeats += repeated;
+      if (delay >= 11) expect_true(repeated, {what, ": the held read was not acknowledged again"});
+      cfg_req <= 0;
+      note_request_fell();
+
+      // fields changed from the next edge, and cfg_ack low before the next request
+      waited = 0;
+      do begin
+        cfg_edge();
+        if (waited == 0) begin
+          cfg_write <= 1'($urandom);
+          cfg_addr <= 16'($urandom);
+          cfg_wdata <= $urandom;
+        end
+        if (ack_sample) expect_value({what, ", acknowledged after cfg_req fell"}, rdata_sample, entry);
+        waited++;
+      end while (ack_sample && waited < 400);
+      expect_true(!ack_sample, {what, ": cfg_ack stayed high after cfg_req fell"});
+      cfg_busy = 0;
+
+      case (follow)
+        0: begin
+          cfg_access(0, ADDR_ID, '0, data, done);
+          expect_true(done, {what, ": the next read was not acknowledged"});
+          expect_value({what, ": ID in the next access"}, data, ID_VALUE);
+        end
+        1: begin
+          writes++;
+          if (writes % 2 == 0) begin
+            value = {30'b0, 2'(writes / 2)};
+            cfg_access(1, ADDR_CTRL, value, data, done);
+            expect_true(done, {what, ": the next write, to CTRL, was not acknowledged"});
+            ctrl_accept = value[0];
+            ctrl_skip = value[1];
+            reg_check(ADDR_CTRL, value, {what, ": CTRL written in the next access"});
+          end else begin
+            change = entry_data(2, 0, 9 + writes % 7);
+            cfg_access(1, ADDR_ROW_ENTRY, {14'b0, change}, data, done);
+            expect_true(done, {what, ": the next write, to ROW_ENTRY, was not acknowledged"});
+            if (done) void'(tables.write(ROW, change));
+            reg_check(ADDR_ROW_ENTRY, tables.readback[ROW], {what, ": ROW_ENTRY written in the next access"});
+          end
+        end
+        default: begin
+          repeat (40) begin
+            cfg_edge();
+            checks++;
+            if (ack_sample) fail({what, ": cfg_ack high with no request after it"});
+          end
+          reg_check(ADDR_ID, ID_VALUE, {what, ": ID read after 40 idle cycles"});
+        end
+      endcase
+    endtask
+
+    task automatic test_cfg_held_reset();
+      real fall_ns [7];
+      real low_ns [7];
+      int writes;
+      int repeats;
+      int repeats_then;
+      logic [31:0] entry;
+
+      // view 1 columns of codes 5, 6 and 7, so COL_ENTRY reads 0x002D0207
+      for (int tile = 0; tile < 3; tile++) table_entry(COL, 1, tile, 5 + tile);
+      for (int tile = 0; tile < 3; tile++) table_entry(ROW, 1, tile, 8 + 4 * tile);
+      entry = tables.readback[COL];
+      expect_value("bench model of COL_ENTRY", entry, 32'h002D0207);
+      reg_check(ADDR_COL_ENTRY, entry, "COL_ENTRY before the held reads");
+      judge_ack_rise();
+
+      // Reset phases after cfg_ack rises. None ends on a cfg_clk edge, and the
+      // last starts after the master's first sample of cfg_ack.
+      fall_ns = '{0.6, 2.0, 3.4, 0.6, 2.0, 3.4, 6.2};
+      low_ns = '{3.3, 3.3, 3.3, 7.9, 7.9, 7.9, 3.0};
+      writes = 0;
+      repeats = 0;
+      foreach (fall_ns[phase]) begin
+        repeats_then = repeats;
+        for (int delay = 0; delay <= 11; delay++) begin
+          for (int follow = 0; follow < 3; follow++) begin
+            held_read(fall_ns[phase], low_ns[phase], delay, follow, entry, writes, repeats);
+          end
+        end
+        $display("cfg_held_reset: reset %0.1f ns after cfg_ack for %0.1f ns, cfg_req lowered at edges 1 to 12 after it, 36 held reads, %0d acknowledged again while held",
+                 fall_ns[phase], low_ns[phase], repeats - repeats_then);
+      end
+      reg_check(ADDR_COL_ENTRY, entry, "COL_ENTRY after the held reads");
+
+      // traffic over the view 1 entries
+      set_control(1, 0);
+      ready_mode = READY_ON;
+      feed_random(30, 4'b0010, 0, 2, 0, 1, 60);
+      feed_on = 1;
+      wait_drained(20000, "traffic after the held reads");
+      feed_on = 0;
+      check_idle_registers("cfg_held_reset");
+    endtask
   endclass
 
   sequencer run = new();
@@ -2740,6 +2918,7 @@ module rrm_tb;
       "random": run.test_case_run("random", 1);
       "mixed": run.test_mixed();
       "last": run.test_last();
+      "cfg_held_reset": run.test_cfg_held_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d checks, %0d records compared, %0d primitives accepted since the last core reset, %0d core cycles",
