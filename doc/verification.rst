@@ -83,7 +83,7 @@ Runs
        primitives with no record
      - Cycles from the accepting edge to the edge at which the first record
        transfers, at most 18 each. Prints ``FIGURE latency_cycles`` as the
-       worst
+       worst. Then the case ``busy_latency`` (below)
      - R1
    * - reset_core
      - Core reset 0.3 ns after an edge while primitives are taken, and again
@@ -172,7 +172,7 @@ log folder keeps the Verilator command line and one command file per run,
 from which a single run can be repeated. A run is chosen with
 ``+test=NAME``, and ``+seed=N`` and ``+watchdog_ns=T`` change the seed and
 the watchdog. The cases that end two of the runs (below) can also be run
-alone, with ``+test=cfg_held_reset``.
+alone, with ``+test=cfg_held_reset`` and ``+test=busy_latency``.
 
 The LAST flag
 -------------
@@ -540,6 +540,80 @@ acknowledge arrives after the request has fallen, and the first failures of
        the next access read 0x0002000a, expected 0x0002000c``
 
 Lowered at the first edge after the reset, all three are right.
+
+Latency behind a busy block
+---------------------------
+
+The latency bound of *Interface of rrm* is counted from an idle block. For a
+primitive accepted while the block is busy, its first record must leave no
+later than 18 cycles after its accepting edge, or in the cycle after the
+record before it, whichever is later. So a primitive that arrives in good
+time follows the previous record with no idle cycle. This case ends the run
+``latency``, after everything that the run did before.
+
+It starts with a core reset, loads view 3 with code 32 on tile 0 of both
+axes, view 0 with code 4 on all 64 tiles, and code 0 on tiles 0 to 3 of view
+2, and sets ``CTRL`` to 0x1 with ``stamp_ready`` high. Each probe takes P1
+(view 3, the box of tile 0, every sample inside, 64 records) into an idle
+block at edge 0. P2 (view 0, the box of column 7 and row 9, one record) is
+then offered for edge k, for every k from 1 to 66. A second sweep offers 20
+primitives that give no record from edge 1, 5, 9 and so on up to 61, one a
+cycle, and the one-record primitive right behind them. Their boxes lie on
+the code-0 tiles of view 2 or on view 1, which is not written. For the last
+primitive of each probe the bench takes the edge that accepted it and the
+edge at which the record before it left (P1's ``LAST``), and its record must
+leave no later than the bound above. P1 must give its first record within 18
+cycles and its 64 records in consecutive cycles.
+
+Each probe prints its edges, and the run prints ``FIGURE busy_lag_cycles``,
+the worst over the probes of the record's edge minus its bound, which is 0
+or less when every probe meets the bound.
+
+With the RTL of commit 1147e9f, P1's records leave one a cycle from edge 12
+to its ``LAST`` at edge 75, so the bound is 76 for every k up to 58. The case
+fails, and its worst lag is 26 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Probe
+     - Taken at edge
+     - Record at edge
+     - Bound
+   * - P2 offered for edge 1
+     - 1
+     - 76
+     - 76
+   * - P2 offered for edge 2 to 6
+     - 2 to 6
+     - 77 to 81
+     - 76
+   * - P2 offered for edge 7 to 63
+     - 7 to 63
+     - 82
+     - 76 to 81
+   * - P2 offered for edge 64 to 66
+     - 64 to 66
+     - 82
+     - 82 to 84
+   * - 20 empty from edge 1 or 5, then one record
+     - 21, 25
+     - 96, 100
+     - 76
+   * - 20 empty from edge 9 to 49, then one record
+     - 29 to 69
+     - 102
+     - 76 to 87
+   * - 20 empty from edge 53 to 61, then one record
+     - 89
+     - 102
+     - 107
+
+So 62 of the 66 one-record primitives and 13 of the 16 behind empty ones are
+late. Note that in the last three probes the block stopped taking
+primitives for a while, so the last one was taken at edge 89 and not right
+behind the empty ones.
 
 Mutants
 -------

@@ -1214,6 +1214,7 @@ module rrm_tb;
       check_idle_registers("latency with SKIP_EMPTY");
       skip_isolated();
       $display("FIGURE latency_cycles %0d", worst_latency);
+      test_busy_latency();
     endtask
 
     task automatic latency_probes(input string prefix);
@@ -2888,6 +2889,135 @@ module rrm_tb;
       feed_on = 0;
       check_idle_registers("cfg_held_reset");
     endtask
+
+    // Latency of a primitive taken while the block is busy
+    // The lead primitive is taken into an idle block at edge 0 and the others
+    // from edge gap on, one a cycle. The last of them gives one record, which
+    // must leave no later than 18 cycles after its accepting edge or in the
+    // cycle after the record before it, whichever is later. Returns by how
+    // many cycles it trails that bound, 0 or less when it meets it.
+    task automatic busy_probe(input string what, input prim_t lead, input prim_t behind [$], input int gap,
+                              output int lag, output string outcome);
+      int serial;
+      int count;
+      int waited;
+      int taken;
+      int first_at;
+      int previous_at;
+      int bound;
+      int idle;
+      lag = 0;
+      outcome = "";
+      while (expected.size() > 0) core_edge();
+      repeat (30) core_edge();
+      serial = prim_serial;
+      count = tables.records_of(lead);
+      record_cycles.delete();
+      log_record_cycles = 1;
+      feed.push_back(lead);
+      if (gap == 1) foreach (behind[i]) feed.push_back(behind[i]);
+      feed_on = 1;
+      waited = 0;
+      while (prim_serial == serial && waited < 200) begin
+        core_edge();
+        waited++;
+      end
+      if (gap > 1) begin
+        repeat (gap - 2) core_edge();
+        foreach (behind[i]) feed.push_back(behind[i]);
+      end
+      wait_drained(2000, what);
+      feed_on = 0;
+      log_record_cycles = 0;
+
+      checks++;
+      if (prim_serial != serial + 1 + behind.size() || record_cycles.size() != count + 1) begin
+        fail($sformatf("%s: %0d primitives taken and %0d records sent, expected %0d and %0d", what,
+                       prim_serial - serial, record_cycles.size(), 1 + behind.size(), count + 1));
+        return;
+      end
+
+      // the lead primitive alone in the block
+      idle = 0;
+      for (int i = 1; i < count; i++) idle += int'(record_cycles[i] - record_cycles[i - 1]) - 1;
+      expect_true(latency_of[serial] <= 18 && idle == 0,
+                  $sformatf("%s: lead primitive's first record %0d cycles after its accepting edge, %0d idle cycles among its records",
+                            what, latency_of[serial], idle));
+
+      // the bound for the last primitive
+      taken = int'(accept_cycle[prim_serial - 1] - accept_cycle[serial]);
+      first_at = int'(record_cycles[count] - accept_cycle[serial]);
+      previous_at = int'(record_cycles[count - 1] - accept_cycle[serial]);
+      bound = (taken + 18 > previous_at + 1) ? taken + 18 : previous_at + 1;
+      lag = first_at - bound;
+      outcome = $sformatf("%s: taken at edge %0d, previous record at %0d, its record at %0d, bound %0d", what, taken,
+                          previous_at, first_at, bound);
+      $display("busy_latency %s%s", outcome, (lag > 0) ? ", LATE" : "");
+    endtask
+
+    task automatic test_busy_latency();
+      prim_t lead;
+      prim_t behind [$];
+      int lag;
+      int worst;
+      int late [2];
+      string outcome;
+      string first_late [2];
+
+      // View 3 has one tile of 8 x 8 stamps, view 0 single stamps everywhere,
+      // view 2 code 0 written on tiles 0 to 3 and view 1 nothing written.
+      core_reset(11.0, 0.31);
+      repeat (3) cfg_edge();
+      table_entry(COL, 3, 0, 32);
+      table_entry(ROW, 3, 0, 32);
+      uniform_tables(0, 64, 4);
+      uniform_tables(2, 4, 0);
+      set_control(1, 0);
+      ready_mode = READY_ON;
+      worst = -1000;
+      late = '{0, 0};
+
+      // a one-record primitive offered k edges after one of 64 records
+      for (int k = 1; k <= 66; k++) begin
+        lead = full_box(0, 0, 0, 0, 3);
+        behind = '{full_box(7, 7, 9, 9, 0)};
+        busy_probe($sformatf("one record offered for edge %0d", k), lead, behind, k, lag, outcome);
+        if (lag > worst) worst = lag;
+        if (lag > 0) begin
+          if (late[0] == 0) first_late[0] = outcome;
+          late[0]++;
+        end
+      end
+
+      // twenty primitives without records between them
+      for (int gap = 1; gap <= 61; gap += 4) begin
+        lead = full_box(0, 0, 0, 0, 3);
+        behind.delete();
+        for (int n = 0; n < 20; n++) begin
+          case (n % 3)
+            0: behind.push_back(full_box(0, 3, 0, 3, 2));
+            1: behind.push_back(full_box(n % 4, n % 4, 3 - n % 4, 3 - n % 4, 2));
+            default: behind.push_back(full_box(0, 5, 0, 5, 1));
+          endcase
+        end
+        behind.push_back(full_box(7, 7, 9, 9, 0));
+        busy_probe($sformatf("20 empty offered from edge %0d, then one record", gap), lead, behind, gap, lag, outcome);
+        if (lag > worst) worst = lag;
+        if (lag > 0) begin
+          if (late[1] == 0) first_late[1] = outcome;
+          late[1]++;
+        end
+      end
+
+      checks++;
+      if (late[0] > 0) fail($sformatf("busy_latency: %0d of 66 one-record primitives late, the first %s", late[0],
+                                      first_late[0]));
+      checks++;
+      if (late[1] > 0) fail($sformatf("busy_latency: %0d of 16 one-record primitives behind 20 empty ones late, the first %s",
+                                      late[1], first_late[1]));
+      $display("FIGURE busy_lag_cycles %0d", worst);
+      check_idle_registers("busy_latency");
+    endtask
   endclass
 
   sequencer run = new();
@@ -2919,6 +3049,7 @@ module rrm_tb;
       "mixed": run.test_mixed();
       "last": run.test_last();
       "cfg_held_reset": run.test_cfg_held_reset();
+      "busy_latency": run.test_busy_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d checks, %0d records compared, %0d primitives accepted since the last core reset, %0d core cycles",
