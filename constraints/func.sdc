@@ -73,7 +73,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
 # Both resets are asserted asynchronously at any time. A pin reaches only
 # its synchronizers' first two stages, and through them the clocked third
 # stage, the masks on the link and register port outputs and the clear of
-# cfg_ack's register. We bound these paths like any other crossing and
+# cfg_ack's gate. We bound these paths like any other crossing and
 # exempt them from hold.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # Asynchronous reset pins have no hold relation to either clock.

@@ -53,7 +53,7 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 # Resets
 # Both resets are asserted asynchronously at any time and reach only
 # their synchronizers' first two stages, and through them the clocked third
-# stage, the output masks and the clear of cfg_ack's register, which we
+# stage, the output masks and the clear of cfg_ack's gate, which we
 # bound like any other crossing.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # Asynchronous reset pins have no hold relation to either clock.

@@ -333,14 +333,15 @@ reset changed.
 
 That output reaches the bridge an edge after the pin falls, but ``cfg_ack``
 must not rise at all while ``core_rst_n`` is low, and must stay high through a
-core reset once it has risen. Its register is therefore the kit's
-asynchronous flop, whose clear takes this synchronizer's mask unless the
-register's answer flag, set at the same edge, is already high. An
+core reset once it has risen. ``cfg_ack`` is therefore the bridge's
+acknowledge register ANDed with a gate, a kit asynchronous flop that this
+synchronizer's mask clears while no acknowledge is set. Once cleared, the
+gate stays low until the acknowledge that it held back has been dropped. An
 acknowledge taken in the edges before the bridge sees the reset is then
-lost rather than shown, the bridge notices the answer flag without the
-acknowledge at the next edge, and starts the request again. Its clear only
-ever holds the register low, so its output never moves between edges for a
-reset.
+never shown, the bridge drops it at the next edge and starts the request
+again. While the gate is cleared, ``cfg_ack`` and the gate's own input
+depend on the acknowledge register alone, so the clear changes nothing
+between edges.
 
 A master that lowers ``cfg_req`` before its acknowledge, as one does that
 holds a request through a configuration reset and then sees its earlier

@@ -30,14 +30,11 @@ module cfg_bridge (
   logic        ack_synced;
   logic        request;
   logic        withdrawn;
-  logic        cancel;
   logic        start;
   logic        accept;
-  logic        answer;
-  logic        ack_kept;
-  logic        ack_held;
-  logic        ack_held_qn;
-  logic        ack_lost;
+  logic        ack_set;
+  logic        ack_gate;
+  logic        ack_gate_qn;
   logic        capture_clk;
   logic        rdata_clk;
   logic [31:0] rdata_held;
@@ -54,49 +51,49 @@ module cfg_bridge (
     .q(ack_synced)
   );
 
-  // A request that the master lowers before its acknowledge is still
-  // completed with the core, but answers nothing. Its acknowledge would
-  // otherwise answer the master's next request.
-  assign cancel = withdrawn | ~cfg_req;
-  assign start = rst_n & cfg_req & ~request & ~ack_kept & ~ack_synced;
+  assign start = rst_n & cfg_req & ~request & ~ack_set & ~ack_synced;
   assign accept = rst_n & core_rst_n & request & ack_synced;
-  assign answer = accept & ~cancel;
 
   // handshake state
+  // A request that the master lowers before its acknowledge is still
+  // completed with the core, but answers nothing, since its acknowledge would
+  // otherwise answer the master's next request. An acknowledge that the gate
+  // below held back is dropped, and the request starts again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b0;
       withdrawn <= 1'b0;
-      ack_kept <= 1'b0;
+      ack_set <= 1'b0;
     end else begin
       if (start) begin
         request <= 1'b1;
       end else if (accept) begin
         request <= 1'b0;
       end
-      withdrawn <= request & ~accept & cancel;
-      if (answer) begin
-        ack_kept <= 1'b1;
-      end else if (!cfg_req || ack_lost) begin
-        ack_kept <= 1'b0;
+      withdrawn <= request & ~accept & (withdrawn | ~cfg_req);
+      if (accept && cfg_req && !withdrawn) begin
+        ack_set <= 1'b1;
+      end else if (!cfg_req || !ack_gate) begin
+        ack_set <= 1'b0;
       end
     end
   end
 
   // cfg_ack must not rise while core_rst_n is low, and must stay high once
-  // it has risen. Its register is therefore cleared at the pin through its
-  // asynchronous reset, which the register's own answer then holds off. An
-  // answer that the reset cleared is lost, and the request starts again.
-  DFFASRHQNx1_ASAP7_75t_R u_ack_held (
+  // it has risen, which only the pin can decide at the edge. The gate is
+  // cleared at the pin through its asynchronous reset while no acknowledge is
+  // set, and stays low until that acknowledge has been dropped. Its clear
+  // never changes anything downstream between edges, because cfg_ack and the
+  // gate's own input then depend on ack_set alone.
+  DFFASRHQNx1_ASAP7_75t_R u_ack_gate (
     .CLK(clk),
-    .D(rst_n & (answer | (ack_held & cfg_req))),
-    .RESETN(core_rst_mask_n | ack_kept),
+    .D(~ack_set | ack_gate),
+    .RESETN(core_rst_mask_n | ack_set),
     .SETN(1'b1),
-    .QN(ack_held_qn)
+    .QN(ack_gate_qn)
   );
 
-  assign ack_held = ~ack_held_qn;
-  assign ack_lost = ack_kept & ~ack_held;
+  assign ack_gate = ~ack_gate_qn;
 
   // The core sees the request fall at the edge after the reset pin falls.
   assign core_req = request & rst_n;
@@ -120,7 +117,7 @@ module cfg_bridge (
   // read data
   rrm_clock_gate u_rdata_gate (
     .clk(clk),
-    .enable(answer),
+    .enable(accept),
     .scan_en(scan_en),
     .gated_clk(rdata_clk)
   );
@@ -130,7 +127,7 @@ module cfg_bridge (
   end
 
   // outputs fall with the reset pin
-  assign cfg_ack = ack_held & rst_mask_n;
+  assign cfg_ack = ack_set & ack_gate & rst_mask_n;
   assign cfg_rdata = rdata_held & {32{cfg_ack}};
 
 endmodule

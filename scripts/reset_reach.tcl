@@ -25,13 +25,13 @@ proc is_async_pin {pin} {
     return [expr {$pin in {RESETN SETN}}]
 }
 
-# Endpoints cfg_ack's register may reach through its clear. It is cleared
-# only while its own answer flag is low, and then it is already low, so its
-# output never moves between edges for a reset.
-set held_register_pattern {*u_ack_held*}
+# Endpoints behind the clear of cfg_ack's gate. The gate is cleared only
+# while no acknowledge is set, and everything that it drives then depends
+# on that acknowledge alone, so nothing moves between edges for a reset.
+set held_register_pattern {*u_ack_gate*}
 
 # Walk
-# A direct reach outranks one behind cfg_ack's register.
+# A direct reach outranks one behind cfg_ack's gate.
 proc add_endpoint {dictionary name via} {
     upvar $dictionary endpoints
     if {![dict exists $endpoints $name] || $via eq ""} {
@@ -129,7 +129,7 @@ foreach port {core_rst_n cfg_rst_n} {
         puts "FAIL reset_reach: $port reaches nothing"
         set failed 1
     } else {
-        puts "PASS reset_reach: $port reaches [llength [dict get $classes async]] asynchronous pins, [llength [dict get $classes synchronizer]] synchronizer inputs, [llength [dict get $classes output]] output ports and [llength [dict get $classes held]] inputs behind cfg_ack's register"
+        puts "PASS reset_reach: $port reaches [llength [dict get $classes async]] asynchronous pins, [llength [dict get $classes synchronizer]] synchronizer inputs, [llength [dict get $classes output]] output ports and [llength [dict get $classes held]] inputs behind cfg_ack's gate"
     }
 }
 close $handle

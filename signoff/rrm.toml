@@ -193,6 +193,21 @@ patch = "tests/cases/last_first.patch"
 build = "python3 model/make_cases.py"
 fails = "bench"
 
+# SKIP_EMPTY dropping an empty first record in the model and its vectors:
+# the bench must fail
+[[fault]]
+name = "skip_first_dropped"
+patch = "tests/cases/eco2_first_dropped.patch"
+build = "python3 model/make_cases.py"
+fails = "bench"
+
+# The register port answering an acknowledge whose request the master has
+# lowered: the bench must fail
+[[fault]]
+name = "answer_lowered"
+patch = "tests/cases/answer_lowered.patch"
+fails = "bench"
+
 # Every spare gate within 40 um of the LAST flag registers' input cones
 # removed: the spare reach check must fail
 [[fault]]
