@@ -1,23 +1,32 @@
-// Valid bits and tile fields of the pairs in the re-derivation stages
+// Valid bits, stage enables and tile fields of the pairs between the walker
+// and the evaluator.
+// A stage takes the pair behind it when it is empty, when a stage ahead of
+// it is empty, or when the evaluator takes its next tile, so bubbles close up
+// while the evaluator works through a tile. The enables of the read stage and
+// the four re-derivation stages are registers, formed a cycle ahead from the
+// next valid bits, so that the gates in all three edge columns are driven
+// from flops.
 module pair_track
   import rrm_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic                      advance,
+  input  logic                      advance_next,
+  input  logic                      issue_valid,
   input  logic                      read_valid,
   input  logic [1:0]                read_view,
   input  logic [PRIM_ID_WIDTH-1:0]  read_prim_id,
   input  logic                      read_last,
   input  logic [ENTRY_WIDTH-1:0]    tbl_col_q,
   input  logic [ENTRY_WIDTH-1:0]    tbl_row_q,
+  output logic                      read_enable,
   output logic                      load_capture,
   output logic                      load_products,
   output logic                      load_tree,
   output logic                      load_levels,
-  output logic                      tree_valid,
   output logic                      level_valid,
+  output logic                      level_valid_next,
   output logic [7:0]                level_code_x,
   output logic [7:0]                level_code_y,
   output logic [OFFSET_WIDTH-1:0]   level_offset_x,
@@ -25,6 +34,7 @@ module pair_track
   output logic [1:0]                level_view,
   output logic [PRIM_ID_WIDTH-1:0]  level_prim_id,
   output logic                      level_last,
+  output logic                      full,
   output logic                      held
 );
 
@@ -33,19 +43,55 @@ module pair_track
 
   // Stage valids
   logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] enable;
   logic [STAGES-1:0] load;
+  logic [STAGES-1:0] valid_behind;
 
-  assign load[0] = advance && read_valid;
-
-  for (genvar stage = 1; stage < STAGES; stage++) begin : g_load
-    assign load[stage] = advance && valid[stage - 1];
-  end
+  assign valid_behind = {valid[STAGES-2:0], read_valid};
+  assign load = enable & valid_behind;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-    end else if (advance) begin
-      valid <= {valid[STAGES-2:0], read_valid};
+    end else begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        if (enable[stage]) begin
+          valid[stage] <= valid_behind[stage];
+        end
+      end
+    end
+  end
+
+  // Stage enables for the next edge
+  // A stage can move when any stage from it to the levels stage will be
+  // empty. Only advance_next arrives late, and it passes one gate.
+  logic [STAGES-1:0] valid_next;
+  logic              read_valid_next;
+  logic [STAGES-1:0] room_next;
+  logic              read_room_next;
+
+  assign read_valid_next = read_enable ? issue_valid : read_valid;
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_next
+    assign valid_next[stage] = enable[stage] ? valid_behind[stage] : valid[stage];
+  end
+
+  assign room_next[STAGES-1] = !valid_next[STAGES-1];
+
+  for (genvar stage = 0; stage < STAGES - 1; stage++) begin : g_room
+    assign room_next[stage] = !valid_next[stage] || room_next[stage + 1];
+  end
+
+  assign read_room_next = !read_valid_next || room_next[0];
+
+  // Set at reset, when every stage is empty
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= '1;
+      read_enable <= 1'b1;
+    end else begin
+      enable <= {STAGES{advance_next}} | room_next;
+      read_enable <= advance_next || read_room_next;
     end
   end
 
@@ -94,10 +140,11 @@ module pair_track
   assign load_products = load[1];
   assign load_tree = load[2];
   assign load_levels = load[3];
-  assign tree_valid = valid[2];
   assign level_valid = valid[3];
+  assign level_valid_next = valid_next[3];
   assign {level_code_x, level_code_y, level_offset_x, level_offset_y, level_view, level_prim_id} = fields[STAGES];
   assign level_last = last[STAGES];
+  assign full = issue_valid && read_valid && &valid;
   assign held = |valid;
 
 endmodule

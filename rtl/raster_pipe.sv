@@ -1,10 +1,11 @@
 // Rasterization pipeline from the primitive buffer's head to the stamp link.
-// The walker issues one primitive-tile pair per stage enable, the three edge
-// columns re-derive and evaluate their edge for each stamp of the tile, and
-// the merge builds one coverage record a cycle into the output FIFO. The
-// walker, table read and re-derivation stages all advance on one registered
-// enable, raised when the evaluator will take the next tile at the coming
-// edge, so there is no queue and no credit loop between them.
+// The walker issues primitive-tile pairs, the three edge columns re-derive
+// and evaluate their edge for each stamp of the tile, and the merge builds
+// one coverage record a cycle into the output FIFO. Each stage between the
+// walker and the evaluator has a registered enable and takes a pair whenever
+// a stage ahead of it is empty or the evaluator takes its next tile, so
+// pairs close up behind a tile of many stamps without a queue or a credit
+// loop.
 module raster_pipe
   import rrm_pkg::*;
 (
@@ -35,7 +36,8 @@ module raster_pipe
   output logic [RECORD_WIDTH-1:0] stamp_data
 );
 
-  logic advance;
+  logic advance_next;
+  logic read_enable;
   logic accept;
   logic accept_next;
 
@@ -58,7 +60,7 @@ module raster_pipe
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .advance(advance),
+    .read_enable(read_enable),
     .buf_valid(buf_valid),
     .buf_data(buf_data),
     .buf_take(buf_take),
@@ -88,8 +90,8 @@ module raster_pipe
   logic                     load_products;
   logic                     load_tree;
   logic                     load_levels;
-  logic                     tree_valid;
   logic                     level_valid;
+  logic                     level_valid_next;
   logic [7:0]               level_code_x;
   logic [7:0]               level_code_y;
   logic [OFFSET_WIDTH-1:0]  level_offset_x;
@@ -97,25 +99,28 @@ module raster_pipe
   logic [1:0]               level_view;
   logic [PRIM_ID_WIDTH-1:0] level_prim_id;
   logic                     level_last;
+  logic                     pipe_full;
   logic                     track_held;
 
   pair_track u_track (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance_next(advance_next),
+    .issue_valid(issue_valid),
     .read_valid(read_valid),
     .read_view(read_view),
     .read_prim_id(read_prim_id),
     .read_last(read_last),
     .tbl_col_q(tbl_col_q),
     .tbl_row_q(tbl_row_q),
+    .read_enable(read_enable),
     .load_capture(load_capture),
     .load_products(load_products),
     .load_tree(load_tree),
     .load_levels(load_levels),
-    .tree_valid(tree_valid),
     .level_valid(level_valid),
+    .level_valid_next(level_valid_next),
     .level_code_x(level_code_x),
     .level_code_y(level_code_y),
     .level_offset_x(level_offset_x),
@@ -123,6 +128,7 @@ module raster_pipe
     .level_view(level_view),
     .level_prim_id(level_prim_id),
     .level_last(level_last),
+    .full(pipe_full),
     .held(track_held)
   );
 
@@ -148,8 +154,8 @@ module raster_pipe
     .scan_en(scan_en),
     .accept(accept),
     .accept_next(accept_next),
-    .tree_valid(tree_valid),
     .level_valid(level_valid),
+    .level_valid_next(level_valid_next),
     .level_code_x(level_code_x),
     .level_code_y(level_code_y),
     .level_offset_x(level_offset_x),
@@ -157,7 +163,8 @@ module raster_pipe
     .level_view(level_view),
     .level_prim_id(level_prim_id),
     .level_last(level_last),
-    .advance(advance),
+    .pipe_full(pipe_full),
+    .advance_next(advance_next),
     .load_tile(load_tile),
     .step_column(step_column),
     .step_row(step_row),
@@ -191,7 +198,7 @@ module raster_pipe
     rederive u_rederive (
       .clk(clk),
       .scan_en(scan_en),
-      .load_read(advance && issue_valid),
+      .load_read(read_enable && issue_valid),
       .load_capture(load_capture),
       .load_products(load_products),
       .load_tree(load_tree),

@@ -1,10 +1,10 @@
-// Stamp stepping and the stage enable of the walker and re-derivation.
+// Stamp stepping and the evaluator's tile enable.
 // The evaluator's first stage walks the stamps of its tile in raster order.
 // When it holds the last stamp, or nothing, and the output side will take a
-// record, it takes the next tile at the coming edge, and that is when the
-// walker and every re-derivation stage advance. The enable and the three
-// stepping actions are registers whose inputs are formed one cycle ahead
-// from the next state, so that the wide broadcast starts at a flop.
+// record, it takes the next tile at the coming edge. That enable and the
+// three stepping actions are registers whose inputs are formed one cycle
+// ahead from the next state, so that the wide broadcast starts at a flop, and
+// the stages behind take the same next-state term for their own enables.
 module stamp_step
   import rrm_pkg::*;
 (
@@ -13,8 +13,8 @@ module stamp_step
   input  logic                      scan_en,
   input  logic                      accept,
   input  logic                      accept_next,
-  input  logic                      tree_valid,
   input  logic                      level_valid,
+  input  logic                      level_valid_next,
   input  logic [7:0]                level_code_x,
   input  logic [7:0]                level_code_y,
   input  logic [OFFSET_WIDTH-1:0]   level_offset_x,
@@ -22,7 +22,8 @@ module stamp_step
   input  logic [1:0]                level_view,
   input  logic [PRIM_ID_WIDTH-1:0]  level_prim_id,
   input  logic                      level_last,
-  output logic                      advance,
+  input  logic                      pipe_full,
+  output logic                      advance_next,
   output logic                      load_tile,
   output logic                      step_column,
   output logic                      step_row,
@@ -65,7 +66,7 @@ module stamp_step
   logic [5:0] row_next;
   logic [5:0] last_column_next;
   logic [5:0] last_row_next;
-  logic       level_valid_next;
+  logic       advance;
 
   always_comb begin
     valid_next = current_valid;
@@ -88,20 +89,20 @@ module stamp_step
     end
   end
 
-  assign level_valid_next = advance ? tree_valid : level_valid;
-
   // Actions at the edge after
   logic last_next;
 
   assign row_end_next = column_next == last_column_next;
   assign last_next = !valid_next || (row_end_next && row_next == last_row_next);
+  assign advance_next = accept_next && last_next;
 
-  // Tile held for two more edges
-  // Set after a stamp with at least three more of its tile behind it, so that
-  // the stage enable stays low at the next two edges. The primitive buffer
-  // reads it to let a write go ahead of a read. The test uses the stamp
-  // registers alone to stay shallow, and it misses a few stamps of tiles two
-  // columns wide, which only costs the buffer a read.
+  // Walker held for two more edges
+  // Set after a stamp with at least three more of its tile behind it while
+  // every stage from the walker to the evaluator holds a pair, so that no
+  // stage enable rises at the next two edges. The primitive buffer reads it
+  // to let a write go ahead of a read. The test uses the stamp registers
+  // alone to stay shallow, and it misses a few stamps of tiles two columns
+  // wide, which only costs the buffer a read.
   logic [5:0] column_gap;
   logic [5:0] row_gap;
   logic       three_left;
@@ -119,12 +120,12 @@ module stamp_step
       current_valid <= 1'b0;
       tile_busy <= 1'b0;
     end else begin
-      advance <= accept_next && last_next;
-      load_tile <= accept_next && last_next && level_valid_next;
+      advance <= advance_next;
+      load_tile <= advance_next && level_valid_next;
       step_column <= accept_next && !last_next && !row_end_next;
       step_row <= accept_next && !last_next && row_end_next;
       current_valid <= valid_next;
-      tile_busy <= current_valid && three_left;
+      tile_busy <= current_valid && three_left && pipe_full;
     end
   end
 

@@ -1,18 +1,18 @@
 // Tile walker with its two prefetch registers.
 // The head of the primitive buffer is taken into a free prefetch register,
 // and the walker visits the tiles of each bounding box in raster order, one
-// primitive-tile pair per stage enable. Each axis is kept as a mask of the
-// tiles above the current one, and a prefix OR over it finds the next tile
-// with a nonzero flag, so skipped tiles cost no cycle and the loop decodes no
-// index. The issued pair drives the table addresses, and the read stage keeps
-// its own so that a stalled read can be repeated.
+// primitive-tile pair whenever the read stage can take one. Each axis is kept
+// as a mask of the tiles above the current one, and a prefix OR over it finds
+// the next tile with a nonzero flag, so skipped tiles cost no cycle and the
+// loop decodes no index. The issued pair drives the table addresses, and the
+// read stage keeps its own so that a stalled read can be repeated.
 module tile_walker
   import rrm_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
-  input  logic                       advance,
+  input  logic                       read_enable,
 
   input  logic                       buf_valid,
   input  logic [PRIM_WIDTH-1:0]      buf_data,
@@ -142,6 +142,14 @@ module tile_walker
   assign start = issue_done && candidate_valid && candidate_tiles;
   assign drop = issue_done && candidate_valid && !candidate_tiles;
 
+  // Walk enable
+  // The walker steps when its pair moves on to the read stage or when it
+  // holds none, so a primitive without tiles is dropped while the stages
+  // ahead are busy.
+  logic walk_enable;
+
+  assign walk_enable = read_enable || !issue_valid;
+
   // Prefetch control
   // A register freed by the last pair of its primitive at this edge takes
   // the next primitive at the same edge, which keeps single-tile primitives
@@ -149,7 +157,7 @@ module tile_walker
   logic [1:0] prefetch_free;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_free
-    assign prefetch_free[slot] = advance && issue_last && issue_slot == slot;
+    assign prefetch_free[slot] = read_enable && issue_last && issue_slot == slot;
     assign prefetch_load[slot] = buf_take && write_slot == slot;
   end
 
@@ -164,7 +172,7 @@ module tile_walker
       for (int slot = 0; slot < 2; slot++) begin
         if (prefetch_load[slot]) begin
           prefetch_valid[slot] <= 1'b1;
-        end else if (prefetch_free[slot] || (advance && drop && start_slot == slot)) begin
+        end else if (prefetch_free[slot] || (walk_enable && drop && start_slot == slot)) begin
           prefetch_valid[slot] <= 1'b0;
         end
       end
@@ -173,7 +181,7 @@ module tile_walker
         write_slot <= !write_slot;
       end
 
-      if (advance && (start || drop)) begin
+      if (walk_enable && (start || drop)) begin
         start_slot <= !start_slot;
       end
     end
@@ -185,14 +193,14 @@ module tile_walker
 
   rrm_clock_gate u_gate_issue (
     .clk(clk),
-    .enable(advance),
+    .enable(walk_enable),
     .scan_en(scan_en),
     .gated_clk(issue_clk)
   );
 
   rrm_clock_gate u_gate_primitive (
     .clk(clk),
-    .enable(advance && issue_done),
+    .enable(walk_enable && issue_done),
     .scan_en(scan_en),
     .gated_clk(primitive_clk)
   );
@@ -200,7 +208,7 @@ module tile_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (walk_enable) begin
       issue_valid <= !issue_done || start;
     end
   end
@@ -255,7 +263,7 @@ module tile_walker
 
   rrm_clock_gate u_gate_read (
     .clk(clk),
-    .enable(advance && issue_valid),
+    .enable(read_enable && issue_valid),
     .scan_en(scan_en),
     .gated_clk(read_clk)
   );
@@ -263,7 +271,7 @@ module tile_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (read_enable) begin
       read_valid <= issue_valid;
     end
   end
@@ -282,12 +290,12 @@ module tile_walker
   end
 
   // Table port
-  // The tables read the issued pair at each stage enable. While the stages
-  // hold, the read stage's entry is read again so that the SRAM output stays
+  // The tables read the issued pair as it enters the read stage. While the
+  // read stage holds, its entry is read again so that the SRAM output stays
   // valid for the capture behind it.
-  assign tbl_read = advance ? issue_valid : read_valid;
-  assign tbl_col_addr = advance ? {issue_view, issue_x} : {read_view, read_tile_x};
-  assign tbl_row_addr = advance ? {issue_view, issue_y} : {read_view, read_tile_y};
+  assign tbl_read = read_enable ? issue_valid : read_valid;
+  assign tbl_col_addr = read_enable ? {issue_view, issue_x} : {read_view, read_tile_x};
+  assign tbl_row_addr = read_enable ? {issue_view, issue_y} : {read_view, read_tile_y};
 
   assign tables_free = !(|prefetch_valid) && !read_valid;
   assign held = |prefetch_valid || read_valid;
