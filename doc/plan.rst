@@ -207,23 +207,51 @@ them, and its latency run measures the 12 cycles above.
 Stage enable
 ~~~~~~~~~~~~
 
-The walker, the table read and the re-derivation stages have no queue
-between them and the evaluator. They advance together, through their clock
-gates, on one enable that is true when the evaluator will take the next
-pair at the coming edge. The evaluator knows a cycle ahead that its next
-stamp is the last of its tile. The enable is therefore driven from
-registers and has almost the whole cycle to reach the gates in all three
-columns. A tile of many stamps holds the stages still, and a tile of one
-stamp lets them move every cycle, with no credit loop to limit single-stamp
-tiles.
+Six stages lie between the walker and the evaluator, with no queue: the
+walker's issue register, the table read and the four re-derivation stages.
+Each holds at most one pair and has a valid bit. A stage takes the pair
+behind it at an edge when it is empty, when any stage ahead of it up to the
+last re-derivation stage is empty, or when the evaluator takes its next
+tile at that edge. So empty stages close up while the evaluator works
+through a tile of many stamps, and the next pair waits in the last stage.
+With no empty stage, every enable equals the evaluator's own, and a tile of
+one stamp lets all stages move every cycle with no credit loop to limit
+single-stamp tiles.
+
+For example, take a primitive with one tile of code 32 (64 stamps) accepted
+into an idle block at edge 0, and a single-stamp primitive accepted at edge
+5. The first primitive's records leave at edges 12 to 75. The second one's
+pair reaches the last re-derivation stage at edge 12 and waits there, and
+its record leaves at edge 76, with no idle cycle on the link. The walker
+also moves whenever it holds no pair, so a primitive whose box has no tile
+of nonzero code is dropped from its prefetch register within a cycle, even
+while the evaluator is busy. A run of such primitives behind a long tile
+then costs the link nothing.
+
+The enables must reach the clock gates in all three edge columns, so none
+of them is a chain of "empty or moving" terms rippling across the stages.
+Instead the enable of the table read and of each re-derivation stage is a
+register of its own, loaded a cycle ahead. The evaluator knows a cycle
+ahead whether it will take the next tile, because it knows that its next
+stamp is the last of its tile, and the output side forms its admission from
+registers with only ``stamp_ready`` arriving late. Each stage's enable
+register loads that term ORed with whether any stage from it to the last
+re-derivation stage will be empty after the coming edge. Each valid bit
+after the edge is a select between two valid flops by an enable flop, so
+the OR covers at most five such bits, and the late term passes one gate on
+its way to the enable flops. The gates in the three columns are then driven
+straight from flops, with almost the whole cycle to reach them. The walker's issue stage moves
+when the read stage's enable is set or when it holds no pair, an OR of two
+flops that stays inside the walker. A stage's clock gate also needs a valid
+pair behind it, so an empty stage taking an empty one loads nothing.
 
 A queue in that place would need a credit loop, and the first plan's queue
 lost rate on single-stamp tiles as soon as its loop gained one travel
-register (finding R2 in *Design review of rrm*). If the floorplan ever needs
-a register on the enable itself, a queue at least as deep as the new round
-trip must replace it. The walker's next-tile step is a single-cycle loop,
-and its logic is kept together for that reason. In the built block it sits
-below bank 0 at the west end.
+register (finding R2 in *Design review of rrm*). If the floorplan ever
+needs a travel register on the enables, a queue at least as deep as the new
+round trip must replace it. The walker's next-tile step is a single-cycle
+loop, and its logic is kept together for that reason. In the built block it
+sits below bank 0 at the west end.
 
 Primitive buffer and output FIFO
 --------------------------------
@@ -238,8 +266,9 @@ touching the banks. When the banks hold primitives, a read into a free
 prefetch register takes priority over a write, and ``prim_ready`` is low in
 that cycle, so the walker still gets one primitive a cycle. A write wins
 instead in two cases. The first is when the walker cannot run dry before a
-later read lands, because the evaluator's tile has three or more stamps left
-and the walker and the buffer's head hold primitives. The second is when a
+later read lands, because every stage from the walker to the evaluator
+holds a pair, the evaluator's tile has three or more stamps left, and the
+walker and the buffer's head hold primitives. The second is when a
 record has waited at the south pins for 12 cycles, so that a long dispatch
 stall fills the buffer to 128 rather than refusing setup. The first plan's
 single prefetch register sent every single-tile primitive through the banks
@@ -360,7 +389,7 @@ Clock gating and modes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Clock gates (``rrm_clock_gate`` around ICGx1) sit on every register group
-with a natural enable: pipeline valids, the stage enable, the buffer and
+with a natural enable: pipeline valids, the stage enables, the buffer and
 output registers, and the register file. Their test enable is ``scan_en``.
 
 There are two modes, ``func`` and ``shift``, and the test inputs select
@@ -784,7 +813,7 @@ Vt plan
 
 The first closure may use any Vt, and we expect it to use SLVT on the
 multiplier columns, the table read into re-derivation, the walker's
-next-tile loop and the stage enable. A recovery stage, run as a script on the
+next-tile loop and the stage enables. A recovery stage, run as a script on the
 routed block, then swaps cells by slack until SLVT is at most 28% and RVT at
 least 30% of cells, with LVT for the rest. The RVT share comes from cells
 with large slack: the register port, the counters, buffer and FIFO control,
