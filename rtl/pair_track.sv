@@ -2,17 +2,17 @@
 // and the evaluator.
 // A stage takes the pair behind it when it is empty, when a stage ahead of
 // it is empty, or when the evaluator takes its next tile, so bubbles close up
-// while the evaluator works through a tile. The enables of the read stage and
-// the four re-derivation stages are registers, formed a cycle ahead from the
-// next valid bits, so that the gates in all three edge columns are driven
-// from flops.
+// while the evaluator works through a tile. Whether a stage will have room
+// is a register formed a cycle ahead from the next valid bits, and each
+// enable is that flag ORed with the evaluator's registered tile enable, so
+// the gates in all three edge columns see one gate after two flops.
 module pair_track
   import rrm_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic                      advance_next,
+  input  logic                      advance,
   input  logic                      issue_valid,
   input  logic                      read_valid,
   input  logic [1:0]                read_view,
@@ -62,9 +62,11 @@ module pair_track
     end
   end
 
-  // Stage enables for the next edge
-  // A stage can move when any stage from it to the levels stage will be
-  // empty. Only advance_next arrives late, and it passes one gate.
+  // Room after the coming edge
+  // A stage will have room when any stage from it to the levels stage will
+  // be empty.
+  logic [STAGES-1:0] room;
+  logic              read_room;
   logic [STAGES-1:0] valid_next;
   logic              read_valid_next;
   logic [STAGES-1:0] room_next;
@@ -87,13 +89,16 @@ module pair_track
   // Set at reset, when every stage is empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable <= '1;
-      read_enable <= 1'b1;
+      room <= '1;
+      read_room <= 1'b1;
     end else begin
-      enable <= {STAGES{advance_next}} | room_next;
-      read_enable <= advance_next || read_room_next;
+      room <= room_next;
+      read_room <= read_room_next;
     end
   end
+
+  assign enable = {STAGES{advance}} | room;
+  assign read_enable = advance || read_room;
 
   // Tile fields
   // Captured from the tables next to the read stage, then carried along.

@@ -2,10 +2,9 @@
 // The walker issues primitive-tile pairs, the three edge columns re-derive
 // and evaluate their edge for each stamp of the tile, and the merge builds
 // one coverage record a cycle into the output FIFO. Each stage between the
-// walker and the evaluator has a registered enable and takes a pair whenever
-// a stage ahead of it is empty or the evaluator takes its next tile, so
-// pairs close up behind a tile of many stamps without a queue or a credit
-// loop.
+// walker and the evaluator takes a pair whenever a stage ahead of it is empty
+// or the evaluator takes its next tile, both known from registers, so pairs
+// close up behind a tile of many stamps without a queue or a credit loop.
 module raster_pipe
   import rrm_pkg::*;
 (
@@ -36,7 +35,7 @@ module raster_pipe
   output logic [RECORD_WIDTH-1:0] stamp_data
 );
 
-  logic advance_next;
+  logic advance;
   logic read_enable;
   logic accept;
   logic accept_next;
@@ -106,7 +105,7 @@ module raster_pipe
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .advance_next(advance_next),
+    .advance(advance),
     .issue_valid(issue_valid),
     .read_valid(read_valid),
     .read_view(read_view),
@@ -164,7 +163,7 @@ module raster_pipe
     .level_prim_id(level_prim_id),
     .level_last(level_last),
     .pipe_full(pipe_full),
-    .advance_next(advance_next),
+    .advance(advance),
     .load_tile(load_tile),
     .step_column(step_column),
     .step_row(step_row),

@@ -1,10 +1,10 @@
 // Stamp stepping and the evaluator's tile enable.
 // The evaluator's first stage walks the stamps of its tile in raster order.
 // When it holds the last stamp, or nothing, and the output side will take a
-// record, it takes the next tile at the coming edge. That enable and the
-// three stepping actions are registers whose inputs are formed one cycle
-// ahead from the next state, so that the wide broadcast starts at a flop, and
-// the stages behind take the same next-state term for their own enables.
+// record, it takes the next tile at the coming edge, and every stage behind
+// it moves too. The enable and the three stepping actions are registers
+// whose inputs are formed one cycle ahead from the next state, so that the
+// wide broadcast starts at a flop.
 module stamp_step
   import rrm_pkg::*;
 (
@@ -23,7 +23,7 @@ module stamp_step
   input  logic [PRIM_ID_WIDTH-1:0]  level_prim_id,
   input  logic                      level_last,
   input  logic                      pipe_full,
-  output logic                      advance_next,
+  output logic                      advance,
   output logic                      load_tile,
   output logic                      step_column,
   output logic                      step_row,
@@ -66,7 +66,6 @@ module stamp_step
   logic [5:0] row_next;
   logic [5:0] last_column_next;
   logic [5:0] last_row_next;
-  logic       advance;
 
   always_comb begin
     valid_next = current_valid;
@@ -94,7 +93,6 @@ module stamp_step
 
   assign row_end_next = column_next == last_column_next;
   assign last_next = !valid_next || (row_end_next && row_next == last_row_next);
-  assign advance_next = accept_next && last_next;
 
   // Walker held for two more edges
   // Set after a stamp with at least three more of its tile behind it while
@@ -120,8 +118,8 @@ module stamp_step
       current_valid <= 1'b0;
       tile_busy <= 1'b0;
     end else begin
-      advance <= advance_next;
-      load_tile <= advance_next && level_valid_next;
+      advance <= accept_next && last_next;
+      load_tile <= accept_next && last_next && level_valid_next;
       step_column <= accept_next && !last_next && !row_end_next;
       step_row <= accept_next && !last_next && row_end_next;
       current_valid <= valid_next;
