@@ -230,20 +230,20 @@ then costs the link nothing.
 
 The enables must reach the clock gates in all three edge columns, so none
 of them is a chain of "empty or moving" terms rippling across the stages.
-Instead the enable of the table read and of each re-derivation stage is a
-register of its own, loaded a cycle ahead. The evaluator knows a cycle
-ahead whether it will take the next tile, because it knows that its next
-stamp is the last of its tile, and the output side forms its admission from
-registers with only ``stamp_ready`` arriving late. Each stage's enable
-register loads that term ORed with whether any stage from it to the last
-re-derivation stage will be empty after the coming edge. Each valid bit
-after the edge is a select between two valid flops by an enable flop, so
-the OR covers at most five such bits, and the late term passes one gate on
-its way to the enable flops. The gates in the three columns are then driven
-straight from flops, with almost the whole cycle to reach them. The walker's issue stage moves
-when the read stage's enable is set or when it holds no pair, an OR of two
-flops that stays inside the walker. A stage's clock gate also needs a valid
-pair behind it, so an empty stage taking an empty one loads nothing.
+The evaluator's tile enable is a register, set a cycle ahead when its next
+stamp is the last of its tile, or it holds none, and the output side will
+take a record. Beside it, the table read and each re-derivation stage have
+a room flag, a register set a cycle ahead when any stage from that one to
+the last re-derivation stage will be empty after the coming edge. Each valid
+bit after the edge is a select between two valid flops by the stage's
+enable, so a room flag is an OR of at most five such bits and does not see
+the late ``stamp_ready``, which reaches only the evaluator's own registers.
+A stage's enable is its room flag ORed with the evaluator's enable, and its
+clock gate ANDs that with the valid bit of the pair behind it, so every gate
+in the three columns sees one gate after flops and has almost the whole
+cycle to be reached. An empty stage that takes an empty one therefore loads
+nothing. The walker's issue stage moves when the read stage's enable is set
+or when it holds no pair, an OR of flops that stays inside the walker.
 
 A queue in that place would need a credit loop, and the first plan's queue
 lost rate on single-stamp tiles as soon as its loop gained one travel
