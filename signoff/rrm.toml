@@ -95,8 +95,17 @@ reason = "bits 15:14 and 31:18 of a table entry write are ignored, and every oth
 # register port crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["bridge_req", "bridge_ack"]
+from = ["u_cfg_bridge.request", "bridge_ack"]
 reason = "request and acknowledge levels of the four-phase handshake"
+
+# The bridge's request is ANDed with the configuration reset's clocked stage,
+# so that the core sees it fall at the edge after the reset pin falls. Both
+# are cfg_clk flops into the same two-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset_sync.u_reset_stage3"]
+modes = ["func"]
+reason = "the configuration reset withdraws the request to the core through the request's own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
