@@ -2794,7 +2794,7 @@ module rrm_tb;
       end
       repeats += repeated;
       if (delay >= 11) expect_true(repeated, {what, ": the held read was not acknowledged again"});
-      cfg_req <= 0;
+      cfg_req = 0;
       note_request_fell();
 
       // fields changed from the next edge, and cfg_ack low before the next request
