@@ -10,8 +10,9 @@ is made as an ECO on release 1.1, and rows B1 to B5 from the review of
 release 2.0, the next base-layer revision with that change in its RTL and
 spare cells in its layout. Rows C1 to C6 come from the review of release
 2.0.1, the ``SKIP_EMPTY`` bit made in metal alone on release 2.0's routed
-database. The runs named in the last column are runs of the testbench
-unless stated. Release 1.2's ECO files and its configuration
+database. Rows F1 to F4 are faults found in release 2.0.1 after it was
+released, mended in release 2.1. The runs named in the last column are runs
+of the testbench unless stated. Release 1.2's ECO files and its configuration
 ``rrm_eco1`` are at its own commit, 9dea52e; at release 2.0 the E rows are
 covered by the tests named for release 2.0.
 
@@ -42,9 +43,11 @@ covered by the tests named for release 2.0.
        register on the table broadcast gave 8 pairs in 9 cycles on
        single-stamp tiles, 15.6 Gsamples/s against 17.6.
      - high
-     - No queue. The walker, table read and re-derivation stages advance
-       together on one enable driven from registers. A queue as deep as the
-       round trip replaces it if the enable ever needs a register.
+     - No queue. The walker, table read and re-derivation stages move on
+       enables driven from registers: the evaluator's next-tile enable, ORed
+       in each stage with a registered flag that a stage ahead of it will be
+       empty. A queue as deep as the round trip replaces them if the
+       evaluator's enable ever needs a register.
      - workload, on tiles of code 4 (one stamp each)
    * - R3
      - With one prefetch register and a bypass only into an empty buffer,
@@ -81,9 +84,9 @@ covered by the tests named for release 2.0.
        complete a transfer at the next edge, which the input register then
        discarded.
      - high
-     - Both synchronizer stages are asynchronous-reset flops outside the
-       chains, and the three outputs are gated by the synchronized reset
-       after their registers.
+     - The first two synchronizer stages are asynchronous-reset flops outside
+       the chains, and the three outputs are gated after their registers by
+       a mask that falls with the pin (see F2 for the logic's own reset).
      - reset_core and reset_cfg, each asserting one reset in mid-transfer,
        checking that no transfer completes while it is low, with an access in
        the first cycle after it ends
@@ -304,6 +307,57 @@ covered by the tests named for release 2.0.
        ``eco/eco2/views/``. Make builds the netlist, SPEF and GDS.
      - the release commit's file list and the ``rebuilt`` entries of
        ``rrm_eco2``
+
+   * - F1
+     - A read held through a configuration reset and lowered two or more
+       ``cfg_clk`` cycles after it was performed again, and its acknowledge
+       answered the master's next request: ``ID`` read 0x002D0207, a write
+       in its place was acknowledged and not performed, and with no request
+       ``cfg_ack`` pulsed while ``cfg_req`` was low.
+     - high
+     - The bridge remembers that ``cfg_req`` fell while its request to the
+       core was up and takes that acknowledge without raising ``cfg_ack``,
+       which is set only at an edge where ``cfg_req`` is high.
+     - ``reset_cfg``, whose case ``cfg_held_reset`` holds a ``COL_ENTRY``
+       read through a configuration reset at seven phases, lowers it 1 to 12
+       edges after, and follows with a read of ``ID``, a write or nothing; it
+       fails on release 2.0.1's RTL
+   * - F2
+     - Each synchronizer's second stage is preset from the pin, and its
+       output went into the synchronous resets, the bridge's start and
+       accept terms and the clock-gate enables. A core reset falling just
+       before a ``cfg_clk`` edge could set the acknowledge with the request
+       still up, or with the read-data gate closed.
+     - high
+     - The logic takes each reset from a clocked third stage. The pin
+       reaches only the first two stages, the output masks and the clear of
+       a gate on ``cfg_ack``, which holds back an acknowledge taken while
+       ``core_rst_n`` is low.
+     - our own check ``reset_reach`` on the final netlist (724 register and
+       gate inputs reached by ``core_rst_n`` and 4 by ``cfg_rst_n`` on
+       release 2.0.1's RTL, none now), with its bad input
+       ``reset_reach_direct``; ``reset_core`` and ``reset_cfg`` for the
+       outcomes at the ports
+   * - F3
+     - A primitive taken while the evaluator worked on a 64-stamp tile
+       crossed the six stages ahead of it only after that tile's last stamp,
+       so its record left six cycles after the previous ``LAST``, 21 cycles
+       after it was accepted. Record-less primitives held the walker in the
+       same way.
+     - high
+     - Each stage between the walker and the evaluator takes the pair
+       behind it when a stage ahead of it will be empty, and the walker
+       drops record-less primitives while the evaluator works.
+     - ``latency``, whose case ``busy_latency`` offers a one-record
+       primitive at each edge from 1 to 66 behind a 64-stamp tile, and
+       behind 20 record-less ones, against the bound of Throughput and
+       latency; it fails on release 2.0.1's RTL
+   * - F4
+     - CI ran the bench of release 2.0's RTL while release 2.0.1 was
+       delivered, so a broken ECO patch landed green.
+     - medium
+     - ``make bench`` runs the configuration that ``DELIVERED`` names.
+     - ``make ci``
 
 The reviews left three questions to measurement, and the runs answer them:
 the cell count and die size, the timing of the stage enable across the

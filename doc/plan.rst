@@ -892,7 +892,10 @@ Change 2 in metal alone
 Release 2.0.1 adds ``CTRL.SKIP_EMPTY`` (*Interface of rrm*, section Empty
 records) to release 2.0's routed layout, using only its spare cells and
 new wiring. Release 2.0's RTL, flow and database stay as they are, and the
-change is built under ``build/eco2`` from the files in ``eco/eco2/``.
+change is built under ``build/eco2`` from the files in ``eco/eco2/``, at
+the release's commit, 45e54fe. From release 2.1 the RTL holds the change
+and the layout is closed again from synthesis, so those files are no longer
+part of the build.
 
 We write the change as an RTL patch first, in the shapes that the spare
 kinds can take, and let the frozen synthesis script map the patched copy.
@@ -953,9 +956,9 @@ one by SAT before anything is routed.
      - the base layers are made; a change that needs a new cell is not a
        metal-only change
 
-A hold miss may be fixed only with spare buffers and inverters. The
-release commit's ``make signoff`` builds release 2.0 first, signs it off
-as released, and then builds and signs off the change.
+A hold miss may be fixed only with spare buffers and inverters. Release
+2.0.1's ``make signoff`` built release 2.0 first, signed it off as
+released, and then built and signed off the change.
 
 Stamp size parameter
 --------------------

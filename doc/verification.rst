@@ -292,10 +292,10 @@ but each is the only record of its primitive, so none is dropped.
 Runs for SKIP_EMPTY (release 2.0.1)
 -----------------------------------
 
-The bench change for the bit is ``eco/eco2/tb.patch``, a patch on release
-2.0's ``tb/``. ``python3 eco/eco2/make_copy.py`` applies it in the patched copy
-``build/eco2/src``, and the patched bench reads its vector sets from that
-copy's ``tests/cases/``. Sign-off allows twelve runs at most and release 2.0
+The bench change for the bit was ``eco/eco2/tb.patch``, a patch on release
+2.0's ``tb/`` that release 2.0.1 ran in its patched copy. From release 2.1
+``tb/`` is that patched bench, with the vector path returned to
+``tests/cases/``. Sign-off allows twelve runs at most and release 2.0
 already has twelve, so the cases for the bit were added to the end of six
 existing runs instead of becoming runs of their own. Each of the six first
 does everything it did in release 2.0, with the bit at 0.
@@ -386,17 +386,9 @@ copy of the patched bench, ``fill`` fails on the patched copy at 13,053.695
 ns, expecting an empty record that the block was allowed to drop, as if
 the judging had never been turned on.
 
-The port rule is written for one write at a time, and that leaves a gap in
-the specification. If the bit is written twice before the records left
-open by the first write have left the block, a record can be open under
-both writes, and the rule does not say whether it follows the value before
-the first write, the value between them or the value after the second.
-Read one write at a time, the two rules can even disagree, since a record
-that was decided before the first write and is sent between the two
-requests may follow the old value by the first rule but must follow the
-first write's new value by the second. The bench avoids this case by
-letting the block drain after each write, so it never tests two writes in
-close succession. It also takes any mix in the open window, as the rule
+The interface gives a rule for several writes (Empty records), but the
+bench lets the block drain after each write, so it never tests two writes
+in close succession. It also takes any mix in the open window, as the rule
 allows, so it cannot tell how soon the block takes up a new value.
 
 The results below were measured at commit e25e970. With release 2.0's RTL
