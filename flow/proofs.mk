@@ -1,9 +1,9 @@
 # Proofs that the mutants surviving sign-off change no output
 
-MUTANT_PROOFS := mutant_06 mutant_27 mutant_99
+MUTANT_PROOFS := mutant_05 mutant_25 mutant_99
 
 # Observable changes of the same signals, each of which must fail its proof
-MUTANT_PROOF_CASES := mutant_06:const0 mutant_27:inv mutant_99:const0
+MUTANT_PROOF_CASES := mutant_05:const0 mutant_25:inv mutant_99:const0
 
 .PHONY: mutant-proofs mutant-proofs-case
 

@@ -1,4 +1,4 @@
-# Mutant 6 of the sign-off draw, in out_fifo
+# Mutant 5 of the sign-off draw, in out_fifo
 source [file join [file dirname [info script]] out_fifo_prepare.tcl]
 
 # Mutated input
