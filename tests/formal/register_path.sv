@@ -27,6 +27,8 @@ module register_path (
   logic        rst_n;
   logic        cfg_rst_sync_n;
   logic        core_rst_cfg_n;
+  logic        cfg_rst_mask_n;
+  logic        core_rst_cfg_mask_n;
   logic        bridge_req;
   logic        bridge_write;
   logic [15:0] bridge_addr;
@@ -47,28 +49,33 @@ module register_path (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(rst_n)
+    .rst_n_out(rst_n),
+    .rst_n_mask()
   );
 
   rrm_reset_sync u_cfg_reset_sync (
     .clk(cfg_clk),
     .rst_n_in(cfg_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(cfg_rst_sync_n)
+    .rst_n_out(cfg_rst_sync_n),
+    .rst_n_mask(cfg_rst_mask_n)
   );
 
   rrm_reset_sync u_core_reset_cfg_sync (
     .clk(cfg_clk),
     .rst_n_in(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n_out(core_rst_cfg_n)
+    .rst_n_out(core_rst_cfg_n),
+    .rst_n_mask(core_rst_cfg_mask_n)
   );
 
   // register port
   cfg_bridge u_cfg_bridge (
     .clk(cfg_clk),
     .rst_n(cfg_rst_sync_n),
+    .rst_mask_n(cfg_rst_mask_n),
     .core_rst_n(core_rst_cfg_n),
+    .core_rst_mask_n(core_rst_cfg_mask_n),
     .scan_en(scan_en),
     .cfg_req(cfg_req),
     .cfg_write(cfg_write),
