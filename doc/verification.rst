@@ -611,12 +611,14 @@ Mutants
 -------
 
 The mutants check of sign-off draws 30 mutants over all modules and 20 more
-in control logic, and the bench catches 28 and 19 of them. The three that
-survive change nothing that a port can show, so no test can catch them.
-Each has an unbounded proof of that in ``tests/formal``, which
-``make mutant-proofs`` runs in about four minutes. The sign-off check still
+in control logic. On the current RTL the bench catches 26 and 18 of them,
+above the bars of 85% and 70%. The two survivors in ``out_fifo`` change
+nothing that a port can show, and each has an unbounded proof of that in
+``tests/formal``, which ``make mutant-proofs`` runs. The sign-off check still
 lists them as survivors, because its own proof on the whole block is
-undecided within its time limit.
+undecided within its time limit. The draw is numbered afresh when the RTL
+changes, so the proofs carry the numbers of the current draw: release 2.0's
+survivors 6 and 27 are now 5 and 25, with the same change at the same line.
 
 .. list-table::
    :header-rows: 1
@@ -626,14 +628,14 @@ undecided within its time limit.
      - Change
      - Why no output shows it
      - Proof and result
-   * - 6
+   * - 5
      - ``out_fifo``, in the case for ``stamp_ready`` high: ``pop`` stuck at
        1 in ``keep_skid = !pop && skid_valid``
      - The two differ only while the skid register is full and the output
        register empty, and the skid register is never full alone.
-     - ``mutant_06.tcl``, sat induction: ``Induction step proven:
+     - ``mutant_05.tcl``, sat induction: ``Induction step proven:
        SUCCESS!`` at length 1
-   * - 27
+   * - 25
      - ``out_fifo``, in the case for ``stamp_ready`` low: ``count_zero``
        stuck at 1 in ``count_zero || (count_one && take_head)`` of
        ``take_record``
@@ -641,7 +643,7 @@ undecided within its time limit.
        registers and the bank head are full. With ``stamp_ready`` low the
        skid register then stays full, so the record goes to the banks either
        way.
-     - ``mutant_27.tcl``, sat induction: ``Induction step proven:
+     - ``mutant_25.tcl``, sat induction: ``Induction step proven:
        SUCCESS!`` at length 2
    * - 99
      - ``cfg_regs``: ``capture`` inverted, so the access registers load in
@@ -652,7 +654,9 @@ undecided within its time limit.
        core uses them, unless the bridge withdraws a request and raises
        another while the core still sees the first, which needs ``cfg_clk``
        to run faster than ``core_clk``.
-     - ``mutant_99.tcl``, ABC ``pdr``: ``Property proved`` in about 230 s
+     - ``mutant_99.tcl``, ABC ``pdr``: proved on release 2.0's RTL in about
+       230 s. On the current RTL ``pdr`` finds a difference in frame 25, see
+       below.
 
 Both ``out_fifo`` proofs take the module alone against its mutant, with
 ``miter -equiv -flatten -make_outputs`` and
@@ -670,7 +674,7 @@ when the output register is.
 Because every input is free, the result holds for ``out_fifo`` wherever it
 sits in the block.
 
-Mutant 99 is proved on the register path of the block: the three reset
+On release 2.0's RTL, mutant 99 was proved on the register path of the block: the three reset
 synchronizers, ``cfg_bridge`` and ``cfg_regs``, wired as in ``rrm``.
 ``clk2fflogic`` turns both clocks into inputs sampled on one global clock,
 the reset synchronizer flops take their function from the kit's Liberty, and
@@ -716,11 +720,11 @@ these changes, written into a copy of the RTL, also fails the bench.
    * - Proof
      - Observable change
      - Proof result, and bench
-   * - ``mutant_06``
+   * - ``mutant_05``
      - ``pop`` stuck at 0 instead of 1
      - Base case fails at step 4. Seven runs get a wrong record, the first
        in ``reset_cfg`` at record 3.
-   * - ``mutant_27``
+   * - ``mutant_25``
      - ``count_zero`` inverted instead of stuck
      - Base case fails at step 2. ``backpressure`` finds 292 of 876 ready
        cycles without a record.
@@ -728,3 +732,61 @@ these changes, written into a copy of the RTL, also fails the bench.
      - ``capture`` stuck at 0 instead of inverted
      - ``pdr`` finds a difference in frame 12. All eleven runs of release
        1.1's bench fail.
+
+Open survivors
+--------------
+
+The current draw leaves four survivors that have neither a failing case nor
+a proof. Each was applied by hand to a copy of the RTL, and every run of the
+bench was traced on that copy and on the RTL and compared cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - What the ports show
+   * - 13
+     - ``rrm_reset_sync``, instance ``u_core_reset_cfg_sync``: ``rst_n_out``
+       stuck at 1, so the acknowledge synchronizer is not cleared during a
+       core reset
+     - An acknowledge taken while the port side sees the core reset is
+       still dropped by the acknowledge gate, and the request is raised
+       again. Only ``cfg_ack`` timing differs. For a write held through a
+       core reset in ``reset_core``, ``cfg_ack`` rose at the fourth
+       ``cfg_clk`` edge after ``core_rst_n`` rose instead of the sixth. The
+       interface specification allows both, since it bounds that time only
+       by the reset that holds the access. The outputs differ, so no
+       equivalence proof applies.
+   * - 14
+     - ``raster_pipe``: ``walker_held || track_held`` stuck at 0 in
+       ``empty``
+     - ``STATUS.IDLE`` is 1 in the seven cycles in which a primitive
+       accepted into an idle block is in the walker or the re-derivation
+       stages. A ``STATUS`` read raised 2.4 ns after a ``cfg_clk`` edge,
+       behind a primitive accepted less than 2.3 ns after that edge, took
+       its value 11.8 to 13 ns after the acceptance, past that window. So a
+       read can see the wrong value only for a primitive accepted during the
+       access, and for it the specification allows either value. The
+       outputs differ, so no equivalence proof applies.
+   * - 99
+     - ``cfg_regs``: ``capture`` inverted
+     - Proved on release 2.0's RTL. With the present register port
+       (clocked resets, the acknowledge gate and the lowered request)
+       ``pdr`` finds a difference in frame 25. The proof's register path now
+       wires the reset masks as ``rrm`` does. The trace has not been read,
+       so whether the difference breaks a rule of the interface
+       specification, or needs an input order that the proof does not
+       exclude, is not known.
+   * - 100
+     - ``pair_track``: ``&valid`` stuck at 1 in ``full``
+     - The buffer lets a write go ahead of a read also while the stages
+       between the walker and the evaluator have a gap. In six runs
+       ``prim_ready`` differs in a few cycles, and no record leaves in a
+       different cycle. Streams with ``stamp_ready`` high of 16-stamp,
+       four-stamp and single-stamp tiles, with primitives that give no
+       record and with setup gaps of 0 to 75%, gave no idle link cycle with
+       a record due, on either version. The specification does not fix the
+       cycles of ``prim_ready`` with dispatch ready, and ``prim_ready`` is an
+       output, so no equivalence proof applies.
