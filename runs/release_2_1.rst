@@ -142,3 +142,75 @@ CI
 signed off from ``signoff/rrm_eco2.toml``. ``DELIVERED`` in the Makefile now
 names the delivered release's configuration, and with release 2.1 that is
 ``signoff/rrm.toml`` again. ``eco/eco2/eco2.mk`` is no longer included.
+
+Release build rel-210
+---------------------
+
+A clean clone of 6d5281f built every stage from an empty build folder
+with eight threads (``make views``, 172 min beside the checks of other
+runs). The clone was then pulled to ee63489, whose changes touch no input
+of a stage, for the views, the sign-off record and the sign-off runs.
+
+.. code-block:: text
+
+   5_4_eco slow  setup      5.2 ps  tns        0.0 ps  hold     34.7 ps
+   5_4_eco fast  setup    233.6 ps  tns        0.0 ps  hold     15.0 ps
+   SIGNOFF FAIL rrm (not signed off): 28 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, record
+   fail slew/func/TT: 62.265 ps (at most 60), u_core_reset_sync.u_reset_stage1/CLK; 10 of 7117 pins over
+   fail clock_slew_ps: 62.265 (at most 57)
+   fail std_cell_power_mw: 31.722 (at most 28.6)
+   FAIL clock_tree: core_clk at slow, skew 67.6 ps (limit 45.5)
+
+``signoff run signoff/rrm.toml --record`` passed every other check:
+bench, coverage, mutants (26 of 30, 18 of 20), ``gatesim`` (24 of 24),
+equivalence, crossings, structure, slack, corners, electrical, routing,
+drc, lvs, power, IR drop and the eleven faults that are planted without
+``--release``. ``--release`` failed on the same checks and on ``faults``,
+because the clean copy already fails the own clock tree check that
+``clock_tree_weak`` plants against. Our own checks: scan shift (16 chains,
+7,107 flops) and its case, both reset checks, ``reset_reach``,
+utilization (54.4% at start, 61.5% final), Vt mix (SLVT 3.1%, RVT 91.6%)
+and leakage (33.9 uW at TT) pass, ``clock_tree`` fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0.1 (rel-201)
+     - Release 2.1 (rel-210)
+   * - Setup at SS, TT, FF (ps)
+     - +5.2, +153.7, +228.5
+     - +5.2, +159.6, +233.4
+   * - Hold at SS, TT, FF (ps)
+     - +27.1, +22.3, +3.8
+     - +34.7, +23.1, +15.0
+   * - Clock pin slew at TT (ps)
+     - 50.9
+     - 62.3
+   * - Register clock skew at SS (ps)
+     - 44.2
+     - 67.6
+   * - Standard-cell power (mW)
+     - 32.04
+     - 31.72
+   * - IR drop, VSS
+     - 2.74%
+     - 2.66%
+   * - Wire (um)
+     - 298,904
+     - 296,216
+   * - Cells after synthesis
+     -
+     - 50,979
+
+The slew miss is on the leaf net ``clknet_3_1__leaf_core_clk_regs``, which
+a trunk buffer (``clkbuf_3_1__f_core_clk_regs``, BUFx16f) drives straight
+to 13 pins: the core reset synchronizer's three stages and ten registers.
+The new third stage (``u_reset_stage3``) was placed at x = 20.8 um, 16 um
+east of the other two stages, which lengthened the net. The skew miss comes
+from ``eco_clock_delay_127``, a delay element that the ECO stage put in
+front of 10 registers (``u_track.valid[3]`` is the latest, at 321.9 ps);
+its group arrives at 318.5 ps against 302.1 ps for the next latest and
+255.2 ps for the earliest (``scripts/clock_groups.tcl`` at SS). Neither was
+mended, for want of time: a buffer for the reset stages near them, and a
+smaller delay element, each in a scripted ECO stage, are the next work.

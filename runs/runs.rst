@@ -413,3 +413,24 @@ run that decided something is beside this table.
      - 0 (sign-off); 144 checker markers, none on changed nets
      - 11,700
      - ECO 2
+   * - flow-a
+     - b203afd (reset and register port mends, before the walker mend)
+     - detailed route, stopped to start the release build
+     - -6.9 (global route)
+     - -46.5
+     - +14.8 (global route)
+     - 0
+     -
+     -
+     - Release 2.1
+   * - rel-210
+     - 6d5281f clean checkout, views and record in the release commit
+     - sign-off: ``rrm`` FAIL on clock pin slew at TT (62.3 ps) and goals;
+       own clock tree check fails (skew 67.6 ps at SS), other own checks pass
+     - +5.2
+     - 0
+     - +15.0
+     - 0
+     - 0 (sign-off); 168 checker markers
+     - 8,665 cells
+     - Release 2.1

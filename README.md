@@ -9,18 +9,18 @@ cycle and sends one 64-bit coverage record per stamp to pixel dispatch. The
 driver loads the rate tables through a request/acknowledge register port on
 its own clock.
 
-![Release 2.0, finished, spare cells highlighted, built from commit 761b0d8](runs/final_761b0d8_spares.png)
+![Release 2.1, finished, built from commit 6d5281f](runs/final_6d5281f.png)
 
-The picture is the finished block of release 2.0 (build rel-21 of commit
-761b0d8), without its wires: four primitive buffer banks along
-the north edge, the column and row tables west of the second bank, the two
-output FIFO banks at the south edge, and the 64 clusters of spare cells
-highlighted over the standard-cell area (the SRAMs in the same colour).
+The picture is the finished block of release 2.1 (build rel-210 of commit
+6d5281f) with its signal wires: four primitive buffer banks along the north
+edge, the column and row tables west of the second bank, and the two output
+FIFO banks at the south edge.
 
 ## Releases
 
 | Release | Commit | What it is |
 |---|---|---|
+| 2.1 | 7ddbb29 | The next base-layer revision: release 2.0.1's function with `SKIP_EMPTY` in the RTL, and three faults of 2.0.1 mended (an acknowledge that answered the next request, the resets' assertion reaching the logic between edges, idle link cycles behind a long tile). Layout closed again from synthesis with release 2.0's outline, pins, macros, straps, flow and LEF. **Not signed off**: SIGNOFF FAIL on clock pin slew at TT (62.3 ps against 60) and its goal, besides release 1.1's 28.6 mW goal, and our own register clock skew check fails (67.6 ps at SS); the misses are listed in `signoff/pending`. |
 | 2.0.1 | 45e54fe | Change 2 as ECO 2 on release 2.0's routed database, in metal alone: `CTRL` bit 1, `SKIP_EMPTY`, drops records of mask 0 that are neither the first nor the last of their primitive. 28 spare gates and 2 spare flops, 66 nets rerouted with every other net held; base layers, clock tree and masks V0, V7, M8, V8, M9 and V9 as release 2.0. SIGNOFF PASS for `rrm_eco2`, also with `--release`; release 2.0 rebuilt exactly in the same build. |
 | 2.0 | ff713e2 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone, our own checks passing, and `--release` failing on that goal alone. |
 | 1.2 | 9dea52e | ECO 1 on release 1.1's routed database: bit 63 of `stamp_data` is LAST, set on the last record of each primitive. SIGNOFF PASS, also with `--release`. |
@@ -29,11 +29,71 @@ highlighted over the standard-cell area (the SRAMs in the same colour).
 
 Each release builds with `make signoff` from a clean checkout of its own
 commit: 1.0.1, 1.1 and 1.2 from theirs (runs/release_1_0_1.rst,
-runs/release_1_1.rst, runs/eco1.rst), and 2.0 from ff713e2. From 45e54fe
-on, `make signoff` builds release 2.0, signs it off, and then builds and
-signs off release 2.0.1 on it (runs/eco2.rst). The commits after 45e54fe
-change docs only. Release 1.2's ECO scripts, patches and
-views are at 9dea52e; its RTL change is in `rtl/` from 2.0 on.
+runs/release_1_1.rst, runs/eco1.rst), 2.0 from ff713e2, 2.0.1 from 45e54fe,
+where `make signoff` builds release 2.0, signs it off, and then builds and
+signs off release 2.0.1 on it (runs/eco2.rst), and 2.1 from 7ddbb29
+(runs/release_2_1.rst). Release 1.2's ECO scripts, patches and views are at
+9dea52e. Release 2.0.1's are in `eco/eco2/` and `signoff/rrm_eco2.toml`,
+outside the build and CI, and run at 45e54fe. The RTL changes of both are in
+`rtl/` from 2.0 and 2.1 on.
+
+## Release 2.1
+
+Release 2.1 is the next base-layer revision after release 2.0.1. Its RTL
+holds `CTRL.SKIP_EMPTY`, which release 2.0.1 made in metal alone, and mends
+three faults of release 2.0.1 (rows F1 to F3 of doc/design_review.rst,
+runs/release_2_1.rst):
+
+- a register read held through a configuration reset and lowered late was
+  acknowledged after `cfg_req` fell, and that acknowledge answered the
+  master's next request;
+- each reset synchronizer's second stage, preset from the pin, was the
+  reset of the logic, so a reset falling just before an edge reached some
+  registers at that edge and others one edge later;
+- a primitive taken while the evaluator worked on a long tile waited behind
+  six empty stages, and its record left up to six cycles after the
+  previous `LAST`.
+
+The bench gained a case for the first (`cfg_held_reset`, in the run
+`reset_cfg`) and the third (`busy_latency`, in `latency`), each failing on
+release 2.0.1's RTL and passing on release 2.1's; our own check
+`scripts/reset_reach.tcl` covers the second. CI now runs the bench of the
+delivered release's configuration (`DELIVERED` in the Makefile).
+
+Release 2.1 is build rel-210: a clean clone of 6d5281f, `make views` from
+an empty build folder with eight threads (172 min, with other runs beside
+it), whose views and sign-off record were committed as f7f5fa4 and 7ddbb29.
+`signoff run signoff/rrm.toml --record` on rel-210 gave **SIGNOFF FAIL**
+for `rrm`, 28 checks passed and two failed: `clocks`, on clock pin slew at
+TT (62.3 ps against 60 on the 10 clock pins of one leaf net, which drives
+the core reset synchronizer's stages), and `goals`, on that slew against
+the goal of 57 ps and on release 1.1's 28.6 mW goal (31.72 mW). Our own
+clock tree check also fails: register clock skew of `core_clk` is 67.6 ps
+at SS against 45.5. The four misses are listed in `signoff/pending` with
+their causes. `--release` failed on the same checks and on
+`faults`, where the planted fault `clock_tree_weak` cannot be told apart
+from the failing clock tree check. Every other own check passed. Release
+2.1 is therefore **not signed off**; release 2.0.1 stays the signed-off
+release until a layout of this RTL closes the clock pin slew and skew.
+
+| Target | Specification or bar | Measured | Run |
+|---|---|---|---|
+| The three mends | the faults' cases fail on release 2.0.1's RTL and pass on 2.1's | `cfg_held_reset` and `busy_latency` pass (worst lag 0 cycles); `reset_reach` passes, 0 register or gate inputs reached between edges (724 and 4 on release 2.0.1's RTL) | rel-210; runs/release_2_1.rst |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants caught | twelve runs pass on the RTL and both netlists (`gatesim` 24 of 24); 100% of lines and branches; 26 of 30 and 18 of 20 caught, survivors 5, 13, 14, 25, 99 and 100 | rel-210 |
+| Fill rate, latency | at least 17.6 Gsamples/s, at most 18 cycles | 17.602 Gsamples/s, 12 cycles | rel-210 |
+| Equivalence, crossings, structure | the specification's | pass | rel-210 |
+| Setup, 909 ps, extracted, 5% OCV | not negative at SS, TT and FF | +5.2 / +159.6 / +233.4 ps in `func` (2.0.1: +5.2 / +153.7 / +228.5) | rel-210 |
+| Hold | not negative | +34.7 / +23.1 / +15.0 ps (2.0.1: +27.1 / +22.3 / +3.8) | rel-210 |
+| Clock pin slew at TT | at most 60 ps (limit), 57 ps (goal) | **62.3 ps**, 10 of 7,117 pins over, on the core reset synchronizer's leaf net | rel-210 |
+| Port registers' clock skew | within 45.45 ps | 33.7 ps at SS | rel-210 |
+| Register clock skew (own check) | at most 45.5 ps | **67.6 / 57.7 / 53.2 ps** at SS, TT and FF | rel-210 |
+| Standard-cell power, busy window | at most 32.9 mW (goal `std_cell_power_2_0_mw`); 28.6 mW (release 1.1's goal) | 31.72 mW; 68.43 mW with the SRAMs' estimate | rel-210 |
+| Static IR drop | at most 3% | 2.66% (18.7 mV) on VSS, 2.57% on VDD | rel-210 |
+| Vt mix, leakage (own checks) | SLVT at most 28%, RVT at least 30%; leakage below the record before recovery | SLVT 3.1%, RVT 91.6% of 62,985 cells; 33.9 uW at TT, 22.1% below 43.5 | rel-210 |
+| Scan, reset (own checks) | every chain shifts; control outputs known after reset | 16 chains, 7,107 flops; RTL and final netlist pass | rel-210 |
+| Outline and LEF | release 2.0's | LEF equal to `views/rrm.lef` (`rebuilt`) | rel-210 |
+| Routing, DRC, LVS | the specification's | 0 router violations, drc and lvs pass, wire 296,216 um; the router's own checker counts 168 markers | rel-210 |
+| Sign-off | SIGNOFF PASS, also with `--release` | **FAIL** on `clocks` and `goals` (`--release` also on `faults`); misses in `signoff/pending` | rel-210 |
 
 ## Release 2.0.1
 
@@ -249,6 +309,19 @@ gave SIGNOFF PASS, also with `--release`, at 70.36 mW over the busy window
 ## Status
 
 Closed:
+- Release 2.1's RTL, bench and checks: `SKIP_EMPTY` in `rtl/` and `tb/`; the
+  register port answers only a raised request; every reset reaches the
+  logic through a clocked third stage, with masks on the outputs and a gate
+  on `cfg_ack`; pairs close up between the walker and the evaluator; cases
+  `cfg_held_reset` and `busy_latency`, the own check `reset_reach` with its
+  bad input, and rows F1 to F4 of the review table (runs/release_2_1.rst).
+  Release 2.1's layout, build rel-210, is not signed off (see Open).
+- CI runs the bench of the delivered release's configuration
+  (`DELIVERED`), and release 2.0.1's ECO stages are outside the build.
+- The interface's figures for the register port's access time, `cfg_clk`'s
+  range, `STATUS` reads, table-write boundaries at the ports, the bound on
+  a busy block's first record, several `SKIP_EMPTY` writes, and the two
+  bring-up procedures of the integration notes.
 - Release 2.0.1, change 2 (`SKIP_EMPTY`) as ECO 2 on release 2.0's routed
   database in metal alone: the RTL and bench patches, the model's option
   and vector sets, the functional patch on 30 spares proved before
@@ -271,7 +344,7 @@ Closed:
   the timed metal-only trial (runs/release_2_0.rst, Spare cells).
 - Rows B1 to B5 of the review table with their tests and runs
   (doc/design_review.rst).
-- Release 2.0, build rel-21 of 761b0d8, with its views in `views/` and its
+- Release 2.0, build rel-21 of 761b0d8, with its views (at ff713e2) and its
   sign-off records: SIGNOFF OPEN on the 28.6 mW goal alone, our own checks
   passing, `--release` failing on that goal alone (runs/release_2_0.rst).
 - The register clock skew of rel-20 (54.4 ps at SS): its causes were read
@@ -287,8 +360,8 @@ Closed:
   the integration notes and the test plan.
 - The Python reference model with its tests, and the four vector sets.
 - The self-checking bench of twelve runs, written from the specification,
-  with 100% line and branch coverage. The three mutants that survive the
-  mutants check are proved by `make mutant-proofs` to change no output
+  with 100% line and branch coverage. Survivors 5 and 25 of the mutants
+  check are proved by `make mutant-proofs` to change no output
   (doc/verification.rst, Mutants).
 - The clock tree, built as copies of each clock gate at its registers under
   a trunk that stays common down to the gates, balanced by gate size and
@@ -303,6 +376,23 @@ Closed:
   (runs/own_check_cases.rst, `make check-cases`).
 
 Open, and not checked:
+- Release 2.1 (rel-210) misses clock pin slew at TT: 62.3 ps against the
+  limit of 60 and the goal of 57, on the 10 pins of the leaf net that drives
+  the core reset synchronizer's stages straight from a trunk buffer. Its
+  new third stage was placed 16 um east of the other two. Not mended by an
+  ECO; listed in `signoff/pending`.
+- Release 2.1's register clock skew (own check `clock_tree`) is 67.6 ps at
+  SS, 57.7 at TT and 53.2 at FF against 45.5: a delay element that the ECO
+  stage put in front of 10 registers arrives 16 ps after the next group.
+  With it, `--release` cannot plant `clock_tree_weak` (the clean copy
+  already fails). Listed in `signoff/pending`.
+- Mutants 13, 14 and 100 survive with no test: each changes the ports only
+  in ways that the interface allows (doc/verification.rst, Mutants).
+  Mutant 99's proof, which held on release 2.0's RTL, finds a difference on
+  release 2.1's, which has not been read, so `make mutant-proofs` fails.
+- The walker starts or drops one primitive a cycle, so record-less
+  primitives that alternate with single-stamp ones behind a long tile cost
+  a cycle each, as Throughput and latency allows.
 - Release 2.0's register clock skew at SS is 44.2 ps, 1.3 ps inside the
   limit of 45.5, and its hold at FF is +3.6 ps, 6.1 ps below release
   1.2's. Its leaf groups stand from 262.8 to 306.1 ps at SS: the latest
@@ -312,9 +402,9 @@ Open, and not checked:
   net (runs/release_2_0.rst, Results of rel-21). Sizing such buffers up
   (fdad579, build rel-21b) was stopped before routing and is not in the
   flow; a tree with that net split or shortened was not tried.
-- The router's own checker counts 144 markers in release 2.0's final
-  layout (81 of them end-of-line keep-out); the ECO's detailed routing
-  ended at 0 violations, and sign-off's routing, drc and lvs checks pass.
+- The router's own checker counts 168 markers in release 2.1's final
+  layout and 144 in release 2.0's (81 of them end-of-line keep-out). The
+  detailed routing ended at 0 violations, and sign-off's routing, drc and lvs checks pass.
   They were not cleared by an ECO.
 - The metal-only trial on release 2.0 (`make spare-trial`) still routes
   with a plain detailed route and ended at 33 markers. Release 2.0.1 uses
@@ -324,8 +414,7 @@ Open, and not checked:
   of M2 and M3 against held wiring. Rounds that widen the held wire at each
   such marker cleared all of them for release 2.0.1 in two rounds; a larger
   change may need more than the four rounds allowed.
-- Setup at SS is +5.2 ps, on a path inside the block from the walker's
-  issue slot into the third edge's re-derivation.
+- Setup at SS is +5.2 ps in release 2.1, as in release 2.0.
 - The power goal of release 1.1: standard cells at most 28.6 mW over the
   busy window, listed in `signoff/pending` with release 2.0's figure, so
   the sign-off verdict of `rrm` is SIGNOFF OPEN. Flops and datapath are two
@@ -358,12 +447,12 @@ Open, and not checked:
 | `model/` | Python reference model and the generator of the vector sets |
 | `tb/` | Self-checking testbench and the simulation model of `fakeram7_128x64` |
 | `tests/` | Model and script tests, vector sets, the bad inputs of our own checks (`tests/cases/`) and the mutant proofs (`tests/formal/`) |
-| `views/` | Committed hand-off views of release 2.0: LEF, Liberty for setup and hold at SS, TT and FF, the Vt mix report and the spare list |
+| `views/` | Committed hand-off views of release 2.1: LEF, Liberty for setup and hold at SS, TT and FF, the Vt mix report and the spare list |
 | `eco/spare_trial/` | The metal-only trial on the spare cells, the start of the metal-only flow |
-| `eco/eco2/` | Release 2.0.1: RTL and bench patches, the patched copy's recipe, the netlist comparison, the functional patch on spares and its proof, the held-net routing, the final stage, its make rules and the committed views |
+| `eco/eco2/` | Release 2.0.1: RTL and bench patches, the patched copy's recipe, the netlist comparison, the functional patch on spares and its proof, the held-net routing, the final stage, its make rules and the committed views; outside the build and CI, run at 45e54fe |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules of the later stages |
-| `scripts/` | Our own checks: floorplan and scan targets, scan shift, four-state reset, Vt mix, leakage, utilization, clock tree, view read-back, spare power and spare reach, and the Liberty comparison |
+| `scripts/` | Our own checks: floorplan and scan targets, scan shift, four-state reset, reset reach, Vt mix, leakage, utilization, clock tree, view read-back, spare power and spare reach, and the Liberty comparison |
 | `signoff/` | Sign-off configuration, the specification's limits and the open items |
 | `runs/` | Table of runs, a record of each run that decided something, and layout pictures |
 
@@ -379,7 +468,8 @@ kit is copied into this repository.
 
 The test command is `make ci`, which `.ci/run` calls after installing its
 packages. It runs the model's and scripts' tests, `signoff run
-signoff/rrm.toml --only lock,design,bench,mutants,coverage`, and the flow
+signoff/rrm.toml --only lock,design,bench,mutants,coverage` on the
+configuration of the delivered release, which `DELIVERED` names, and the flow
 through global placement, spare cells included, with the floorplan and
 scan check (and its failure on a spoiled placement) and `signoff run
 --early` on the placed database.
@@ -393,12 +483,14 @@ since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
 build. `make signoff` builds everything from a clean checkout to GDS and
 the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
 checks. Build rel-21 took 84 min up to the views with eight threads, and
-about 20 min more for sign-off and our own checks.
+about 20 min more for sign-off and our own checks; rel-210 took 172 min up
+to the views, beside other runs, and 37 min for sign-off.
 
 `make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
 check-cases` runs our own checks on their bad inputs, and `make
-mutant-proofs` proves the surviving mutants. `make spare-reach` maps the
+mutant-proofs` runs the proofs of surviving mutants (mutant 99's fails on
+release 2.1's RTL). `make spare-reach` maps the
 LAST flag registers' input cones onto the free spares, `make
 spare-reach-case` shows it failing on a layout without spares near them,
 `make spare-trial` rebuilds one cone from spares in metal only on a copy
@@ -407,15 +499,15 @@ draws the spares. `make stage-power STAGE=<stage>` estimates the power of
 any stage's database at the bench's workload (runs/power_recovery.rst),
 which is no sign-off figure.
 
-Release 2.0.1 builds under `build/eco2/` from release 2.0's final
+At 45e54fe, release 2.0.1 builds under `build/eco2/` from release 2.0's final
 database: `make eco2-copy` and `eco2-synth` write and resynthesize the
 patched copy, `eco2-patch` maps the change onto spares, `eco2-prove`
 proves its cones, `eco2-route` routes the changed nets with every other
 net held, `eco2` finishes and extracts the layout, and `eco2-views`,
 `eco2-views-commit`, `eco2-checks`, `eco2-signoff`, `eco2-paths` (slack
 through every new cell at each corner) and `eco2-picture` follow. The ECO's
-stages run at four threads whatever `NUM_THREADS` says. `make signoff`
-runs release 2.0.1's sign-off and own checks after release 2.0's.
-`make unchanged-wiring` compares every unchanged net's wiring with release
+stages run at four threads whatever `NUM_THREADS` says, and `make signoff`
+there runs release 2.0.1's sign-off and own checks after release 2.0's.
+From release 2.1 those rules are no longer included. `make unchanged-wiring` compares every unchanged net's wiring with release
 2.0's, and `make unchanged-wiring-case` shows it failing on a moved clock
 segment and a deleted signal segment.
