@@ -37,7 +37,7 @@ $(5_3_vt_outputs): $(STAMP_DIR)/5_3_vt
 	$(call timed,5_3_vt,$(OPENROAD) flow/vt_recover.tcl)
 
 5_4_eco_outputs := $(BUILD_DIR)/5_4_eco.odb
-5_4_eco_inputs := $(BUILD_DIR)/5_3_vt.odb flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl $(BACK_DEPS)
+5_4_eco_inputs := $(BUILD_DIR)/5_3_vt.odb flow/eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/extract.tcl $(BACK_DEPS)
 $(5_4_eco_outputs): $(STAMP_DIR)/5_4_eco
 	$(call timed,5_4_eco,$(OPENROAD) flow/eco.tcl)
 
