@@ -793,6 +793,23 @@ to the gates:
   that brings it within 10 ps of the registers' mean. Otherwise the builder
   gives the macros a tree of their own with a different arrival, which
   costs hold buffers on every SRAM input.
+* The ECO times the nets that it changes on placement estimates until they
+  are routed, and on release 2.1's first layout a delay element that it
+  added in front of the pair tracker's ten flops, read as early there,
+  arrived 16 ps after every other group once routed. The same layout left
+  one trunk buffer driving the core reset synchronizer over 60 um, with
+  62.3 ps of slew at TT. From release 2.1.1 a clock ECO stage follows
+  (``flow/clock_eco.tcl``). It works on the routed design with the
+  extracted parasitics of every net that it leaves alone, and judges
+  register clock pin slew at TT, where sign-off does, to 54 ps, and the
+  flops' skew at SS to 40 ps. A driver over the slew limit is sized up. A
+  trunk buffer with no larger size gets a twin on its own input net among
+  the pins over the limit, and a gate at its largest size gets a twin with
+  its enables for the far half of its registers. For the skew, elements in
+  front of groups later than the latest group without one are made faster
+  or taken out, and groups more than 40 ps earlier are slowed by a smaller
+  or RVT gate first, by a new element only where that cannot reach. Each
+  round is routed and extracted before it is judged.
 
 The budgets at the ports count from the mean clock arrival at the port
 registers, and with every register one gate below a common trunk the port

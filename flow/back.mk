@@ -1,20 +1,21 @@
-# rrm back end: clock tree, routing, Vt recovery, ECO, finish, hand-off views and sign-off
+# rrm back end: clock tree, routing, Vt recovery, ECO, clock ECO, finish, hand-off views and sign-off
 
 VIEW_DIR := $(BUILD_DIR)/views
 REPORT_DIR := $(BUILD_DIR)/reports
 BACK_DEPS := flow/back.tcl constraints/func.sdc
 
-.PHONY: cts grt route vt-recover eco finish views views-commit check-views check-views-case signoff-scripts signoff picture picture-spares
+.PHONY: cts grt route vt-recover eco clock-eco finish views views-commit check-views check-views-case signoff-scripts signoff picture picture-spares
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 vt-recover: $(BUILD_DIR)/5_3_vt.odb
 eco: $(BUILD_DIR)/5_4_eco.odb
+clock-eco: $(BUILD_DIR)/5_5_clock.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 # Stages, stamped as in the Makefile
-STAGES += 4_cts 5_1_grt 5_2_route 5_3_vt 5_4_eco 6_final 6_extract
+STAGES += 4_cts 5_1_grt 5_2_route 5_3_vt 5_4_eco 5_5_clock 6_final 6_extract
 
 4_cts_outputs := $(BUILD_DIR)/4_cts.odb
 4_cts_inputs := $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/clock_balance.tcl $(BACK_DEPS)
@@ -41,8 +42,13 @@ $(5_3_vt_outputs): $(STAMP_DIR)/5_3_vt
 $(5_4_eco_outputs): $(STAMP_DIR)/5_4_eco
 	$(call timed,5_4_eco,$(OPENROAD) flow/eco.tcl)
 
+5_5_clock_outputs := $(BUILD_DIR)/5_5_clock.odb
+5_5_clock_inputs := $(BUILD_DIR)/5_4_eco.odb flow/clock_eco.tcl flow/eco_procs.tcl flow/clock_balance.tcl flow/extract.tcl $(BACK_DEPS)
+$(5_5_clock_outputs): $(STAMP_DIR)/5_5_clock
+	$(call timed,5_5_clock,$(OPENROAD) flow/clock_eco.tcl)
+
 6_final_outputs := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
-6_final_inputs := $(BUILD_DIR)/5_4_eco.odb flow/finish.tcl flow/stream.py $(BACK_DEPS)
+6_final_inputs := $(BUILD_DIR)/5_5_clock.odb flow/finish.tcl flow/stream.py $(BACK_DEPS)
 $(6_final_outputs) &: $(STAMP_DIR)/6_final
 	$(call timed,6_final,$(OPENROAD) flow/finish.tcl)
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $root_dir/flow/back.tcl
 file mkdir $report_dir
 
-open_stage 5_4_eco.odb
+open_stage 5_5_clock.odb
 set block [ord::get_db_block]
 
 # Last setup misses mended by Vt
@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # RVT cell on a path that misses the ECO's margin moves to LVT, and the
 # paths are timed again, until none misses or no RVT cell is left on them.
 read_built_constraints
-read_extracted 5_4_eco.odb
+read_extracted 5_5_clock.odb
 set vt_swaps 0
 for {set pass 0} {$pass < 10} {incr pass} {
     set ends [find_timing_paths -path_delay max -group_path_count 50 -slack_max $eco_setup_margin -sort_by_slack]

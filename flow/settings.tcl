@@ -137,6 +137,14 @@ set eco_rounds 2
 set eco_clock_slew_ps 74.0
 set eco_clock_tolerance_ps 12.0
 
+# clock ECO
+# Sign-off holds register clock pins to 60 ps of slew at TT against a goal
+# of 57, and the own check holds flop skew to 45.5 ps. The stage works to
+# lower figures, since the router moves each by a few ps after a change.
+set clock_eco_slew_ps 54.0
+set clock_eco_skew_ps 40.0
+set clock_eco_rounds 2
+
 # Kit and design loading for the OpenROAD stages
 proc read_kit {} {
     read_lef $::tech_lef

@@ -42,6 +42,7 @@ set section_stage {
     placement 3_1_global
     {spare cells} 3_1_global
     ECO 5_4_eco
+    {clock ECO} 5_5_clock
     {Kit and design loading for the OpenROAD stages} 1_synth_odb
 }
 dict for {label stage} $section_stage {
