@@ -438,6 +438,20 @@ module rrm_tb;
   real request_ns = 0.0;
   int requests_raised = 0;
 
+  // Requests raised between cfg_clk edges
+  // A write from the sequencer's tasks reaches the block's logic in Verilator
+  // only at the next clock edge, which would move a late request onto that
+  // edge. A late request is therefore raised here, outside the class.
+  real late_request_ns = 0.0;
+  event raise_late;
+
+  always @(raise_late) begin
+    #(late_request_ns);
+    cfg_req = 1;
+    request_ns = $realtime;
+    requests_raised++;
+  end
+
   // Random traffic
   int next_id = 0;
 
@@ -3017,6 +3031,78 @@ module rrm_tb;
                                       late[1], first_late[1]));
       $display("FIGURE busy_lag_cycles %0d", worst);
       check_idle_registers("busy_latency");
+      status_behind_accept();
+    endtask
+
+    // STATUS read raised 2.4 ns after a cfg_clk edge, behind a one-record
+    // primitive taken into an idle block with stamp_ready low. When the
+    // primitive was taken before cfg_req rose, its record is held through the
+    // whole access, so IDLE must read 0. The primitive is offered at 25 points
+    // 0.1 ns apart, so that it is taken at one of the last three core_clk
+    // edges before the request.
+    task automatic status_behind_accept();
+      int judged;
+      int close;
+      int serial;
+      int waited;
+      real before_ns;
+      logic [31:0] data;
+      judged = 0;
+      close = 0;
+      set_control(1, 0);
+      for (int step = 0; step < 25; step++) begin
+        ready_mode = READY_ON;
+        wait_drained(2000, "STATUS behind an accepted primitive");
+        ready_mode = READY_OFF;
+        repeat (4) core_edge();
+        while (cfg_busy) cfg_edge();
+        cfg_busy = 1;
+        cfg_write <= 0;
+        cfg_addr <= ADDR_STATUS;
+        cfg_wdata <= '0;
+        serial = prim_serial;
+        cfg_edge();
+        fork
+          begin
+            #(3.6 + 0.1 * step);
+            feed.push_back(full_box(0, 0, 0, 0, 0));
+            feed_on = 1;
+          end
+        join_none
+        cfg_edge();
+        late_request_ns = 2.4;
+        -> raise_late;
+        waited = 0;
+        do begin
+          cfg_edge();
+          waited++;
+        end while (!ack_sample && waited < 400);
+        expect_true(ack_sample, "STATUS behind an accepted primitive: no cfg_ack");
+        data = rdata_sample;
+        cfg_req <= 0;
+        do cfg_edge(); while (ack_sample);
+        cfg_busy = 0;
+        feed_on = 0;
+
+        checks++;
+        if (prim_serial != serial + 1) begin
+          fail("STATUS behind an accepted primitive: the primitive was not taken");
+          continue;
+        end
+        before_ns = request_ns - accept_ns_of[serial];
+        $display("latency: STATUS raised %0.3f ns after its primitive was taken, read 0x%08h", before_ns, data);
+        if (before_ns <= 0.0) continue;
+        judged++;
+        if (before_ns < 2.0) close++;
+        expect_value($sformatf("STATUS read raised %0.3f ns after its primitive was taken", before_ns), data,
+                     status_expected(0));
+      end
+      ready_mode = READY_ON;
+      wait_drained(2000, "STATUS behind an accepted primitive");
+      $display("latency: %0d STATUS reads raised after their primitive was taken, %0d of them within 2 ns", judged,
+               close);
+      expect_true(close >= 8, $sformatf("only %0d STATUS reads raised within 2 ns after their primitive", close));
+      check_idle_registers("STATUS behind an accepted primitive");
     endtask
   endclass
 
