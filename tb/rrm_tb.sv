@@ -439,9 +439,10 @@ module rrm_tb;
   int requests_raised = 0;
 
   // Requests raised between cfg_clk edges
-  // A write from the sequencer's tasks reaches the block's logic in Verilator
-  // only at the next clock edge, which would move a late request onto that
-  // edge. A late request is therefore raised here, outside the class.
+  // A late request is raised here, outside the sequencer's class. While the
+  // class alone wrote cfg_req, Verilator 5.046 passed each change of it to
+  // the block's logic only at the next cfg_clk edge, so every access took a
+  // cycle longer than the RTL gives. With this process in place it does not.
   real late_request_ns = 0.0;
   event raise_late;
 
@@ -1967,6 +1968,8 @@ module rrm_tb;
       // a read or write performed just before a core reset but not yet acknowledged
       access_time(access_ns);
       $display("reset_core: a read takes %0.1f ns from cfg_req to cfg_ack", access_ns);
+      expect_true(access_ns > 3.5 * cfg_period_ns && access_ns < 4.5 * cfg_period_ns,
+                  $sformatf("cfg_ack rose %0.1f ns after cfg_req, not at the fourth cfg_clk edge", access_ns));
       completed_before = 0;
       completed_after = 0;
       for (int step = 0; step < 36; step++) begin
