@@ -1,8 +1,12 @@
 // Clock assumption for proofs with both clocks
 // Two rising edges of cfg_clk have at least MIN_CORE_EDGES rising edges of
 // core_clk between them. Time advances on the global clock of the proof.
+// cfg_clk runs at 200 MHz at most and core_clk at 1.1 GHz, so every cfg_clk
+// period holds at least five core_clk edges. With fewer, a stale acknowledge
+// of a request withdrawn by a configuration reset can end the next request
+// while the core still sees it.
 module clock_ratio #(
-  parameter MIN_CORE_EDGES = 1
+  parameter MIN_CORE_EDGES = 5
 ) (
   input core_clk,
   input cfg_clk
