@@ -27,8 +27,10 @@ of the specification. It changes ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` only while ``cfg_req`` is low: it places a request's fields before
 the ``cfg_clk`` edge at which it raises ``cfg_req``, and drives random
 values on them from the first edge after it lowers ``cfg_req``, also when it
-has held the request through a configuration reset. Across a configuration
-reset it either withdraws its request or keeps holding it, as each test asks. The primitive
+has held the request through a configuration reset. One case raises
+``cfg_req`` 2.4 ns after a ``cfg_clk`` edge instead, which still meets the
+block's setup at the next edge. Across a configuration reset the master
+either withdraws its request or keeps holding it, as each test asks. The primitive
 source offers a primitive whenever it has one and ``CTRL.ACCEPT`` is set, and
 drives random data while ``prim_valid`` is low. While a table write is in
 flight it holds back primitives of the written view, so that every accepted
@@ -83,7 +85,8 @@ Runs
        primitives with no record
      - Cycles from the accepting edge to the edge at which the first record
        transfers, at most 18 each. Prints ``FIGURE latency_cycles`` as the
-       worst. Then the case ``busy_latency`` (below)
+       worst. Then the cases ``busy_latency`` and ``STATUS`` behind a
+       primitive just taken (below)
      - R1
    * - reset_core
      - Core reset 0.3 ns after an edge while primitives are taken, and again
@@ -91,12 +94,15 @@ Runs
        during the reset. An access and ``prim_valid`` in the first cycle
        after each. A write held through a core reset, table writes pending
        through one, and reads and writes swept across the core's perform
-       point. A write held through a core reset and cut by a configuration
-       reset as the core leaves its reset (48 steps). A core reset that cuts
+       point, and a read of ``ID`` on an idle port. A write held through a
+       core reset and cut by a configuration reset as the core leaves its
+       reset (48 steps). A core reset that cuts
        a tile of code 255, then streams of single-stamp primitives led by a
        few of two to four tiles, with ``stamp_ready`` high
-     - No transfer during the reset. Registers at their reset values, no
-       record and ``prim_ready`` low until ``ACCEPT`` is set again. A pending
+     - The read of ``ID`` acknowledged at the fourth ``cfg_clk`` edge after
+       ``cfg_req`` rises. No transfer during the reset. Registers at their
+       reset values, no record and ``prim_ready`` low until ``ACCEPT`` is set
+       again. A pending
        table write is performed on the cleared loader. Each swept access
        returns the value before the reset only if ``cfg_ack`` rose before it.
        A held write is performed, and a withdrawn one is performed or
@@ -173,6 +179,17 @@ from which a single run can be repeated. A run is chosen with
 ``+test=NAME``, and ``+seed=N`` and ``+watchdog_ns=T`` change the seed and
 the watchdog. The cases that end two of the runs (below) can also be run
 alone, with ``+test=cfg_held_reset`` and ``+test=busy_latency``.
+
+The late request is raised by a process of its own in module scope, outside
+the class that holds the sequencer's tasks. Before it was added, only that
+class wrote ``cfg_req``, and Verilator 5.046 passed each change of
+``cfg_req`` to the block's logic only at the next ``cfg_clk`` edge. Every
+access then took five edges, and ``reset_core`` printed ``a read takes 25.0
+ns``. The RTL gives four edges, which the bench has seen since the process
+was added in commit 5138a55 (``a read takes 20.0 ns``) and checks since
+commit d58a067. Results in this document that were measured before commit
+5138a55, such as the failures of release 1.1's RTL in ``reset_cfg``, were
+measured with the longer access.
 
 The LAST flag
 -------------
@@ -607,18 +624,73 @@ late. Note that in the last three probes the block stopped taking
 primitives for a while, so the last one was taken at edge 89 and not right
 behind the empty ones.
 
+A STATUS read behind a primitive just taken
+-------------------------------------------
+
+A ``STATUS`` read returns ``STATUS`` as at some core cycle during the access,
+and ``IDLE`` is clear while a primitive is held anywhere in the block. So a
+read whose ``cfg_req`` rises after a primitive was accepted must return
+``IDLE`` clear, as long as the primitive's records are still held when
+``cfg_ack`` rises. This case ends the run ``latency``, after
+``busy_latency``.
+
+The tables are those of ``busy_latency``, with view 0 at code 4 on every
+tile, and ``CTRL`` is 0x1. Each of 25 probes waits for an idle block, holds
+``stamp_ready`` low, places a read of ``STATUS`` on the port, offers a
+primitive of one record (view 0, tile 0), and raises ``cfg_req`` 2.4 ns
+after a ``cfg_clk`` edge. The primitive is offered 0.1 ns later in each
+probe, so it is taken at one of the last three ``core_clk`` edges before the
+request. Every read whose primitive was taken before ``cfg_req`` rose must
+return 0x0, and at least 8 of them must have been raised less than 2 ns after
+their primitive.
+
+We raise the request late in the cycle because the block samples ``STATUS``
+a few core cycles after the ``cfg_clk`` edge that takes the request. A
+request raised on an edge is taken 5 ns later, and in a scratch sweep its
+value was sampled 7.8 to 8.6 ns after ``cfg_req`` rose, by which time a
+primitive taken before the request has left the walker and the
+re-derivation stages. Raised 2.4 ns after the edge, the request was sampled
+5.3 to 6.2 ns after it rose.
+
+With the RTL, all 25 reads come after their primitive, taken 0.33 to 2.09 ns
+before the request, 16 of them within 2 ns, and all return 0x0. With
+survivor 14 written into a copy of the RTL, the reads raised 0.33 to 0.35 ns
+and 1.19 to 1.23 ns after their primitive return 0x1, for example
+``STATUS read raised 1.185 ns after its primitive was taken read
+0x00000001, expected 0x00000000``, and the run stops after 12 failures.
+
 Mutants
 -------
 
 The mutants check of sign-off draws 30 mutants over all modules and 20 more
-in control logic. On the current RTL the bench catches 26 and 18 of them,
-above the bars of 85% and 70%. The two survivors in ``out_fifo`` change
-nothing that a port can show, and each has an unbounded proof of that in
-``tests/formal``, which ``make mutant-proofs`` runs. The sign-off check still
-lists them as survivors, because its own proof on the whole block is
-undecided within its time limit. The draw is numbered afresh when the RTL
-changes, so the proofs carry the numbers of the current draw: release 2.0's
-survivors 6 and 27 are now 5 and 25, with the same change at the same line.
+in control logic. On the current RTL the bench catches 27 and 18 of them,
+above the bars of 85% and 70%. Survivor 14 is caught by the case ``STATUS``
+behind a primitive just taken (above) in ``latency``. Three survivors change
+nothing that a port can show: 5 and 25 in ``out_fifo`` and 99 in
+``cfg_regs``. Each has an unbounded proof of that in ``tests/formal``, which
+``make mutant-proofs`` runs. The sign-off check still lists them as
+survivors, because its own proof on the whole block is undecided within its
+time limit. Survivors 13 and 100 are open (below). The draw is numbered
+afresh when the RTL changes, so the proofs carry the numbers of the current
+draw: release 2.0's survivors 6 and 27 are now 5 and 25, with the same
+change at the same line.
+
+.. list-table:: Runs on the current RTL and bench
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/rrm.toml --only
+       lock,design,bench,mutants,coverage``
+     - All five checks pass. 27 of 30 and 18 of 20 mutants caught, 14 by
+       ``test=latency``. Survivors 5, 13, 25, 99 and 100
+   * - ``make mutant-proofs``
+     - ``PROVED`` for ``mutant_05``, ``mutant_25`` and ``mutant_99``
+   * - ``make mutant-proofs-case``
+     - Each observable change fails its proof with a difference found
+   * - ``make model-test``
+     - 72 passed
 
 .. list-table::
    :header-rows: 1
@@ -651,12 +723,11 @@ survivors 6 and 27 are now 5 and 25, with the same change at the same line.
      - The registers then follow the bridge's request fields, which change
        only as the bridge raises a new request, two ``core_clk`` edges
        before the core sees it. Both versions therefore hold the same fields whenever the
-       core uses them, unless the bridge withdraws a request and raises
-       another while the core still sees the first, which needs ``cfg_clk``
-       to run faster than ``core_clk``.
-     - ``mutant_99.tcl``, ABC ``pdr``: proved on release 2.0's RTL in about
-       230 s. On the current RTL ``pdr`` finds a difference in frame 25, see
-       below.
+       core uses them, unless the bridge ends a request and raises another
+       while the core still sees the first, which needs ``cfg_clk`` to run
+       faster than the interface allows.
+     - ``mutant_99.tcl``, ABC ``pdr``: ``Property proved`` in 900 to 1250 s,
+       with an inductive invariant of 7141 clauses
 
 Both ``out_fifo`` proofs take the module alone against its mutant, with
 ``miter -equiv -flatten -make_outputs`` and
@@ -674,7 +745,7 @@ when the output register is.
 Because every input is free, the result holds for ``out_fifo`` wherever it
 sits in the block.
 
-On release 2.0's RTL, mutant 99 was proved on the register path of the block: the three reset
+Mutant 99 is proved on the register path of the block: the three reset
 synchronizers, ``cfg_bridge`` and ``cfg_regs``, wired as in ``rrm``.
 ``clk2fflogic`` turns both clocks into inputs sampled on one global clock,
 the reset synchronizer flops take their function from the kit's Liberty, and
@@ -685,7 +756,35 @@ with ``CLK``. The outputs compared are ``cfg_ack``, ``cfg_rdata``,
 edge that starts a table write. The inputs from the rest of the core are
 free. Sat's induction step failed at every length from 1 to 21 in 15
 minutes, so the miter is written as AIGER and proved by ABC's ``pdr``, which
-ends with an inductive invariant that it checks.
+ends with an inductive invariant that it checks. Note that ``SKIP_EMPTY`` is
+not among the outputs compared. With it added, ``pdr`` was still undecided
+after its 1500 s limit.
+
+On the current RTL, with the clock assumption then at one ``core_clk``
+edge between two ``cfg_clk`` edges, ``pdr`` found a difference in frame 23.
+We turned its counterexample into a trace of both versions and read it
+step by step:
+
+#. The master raises a write of ``COL_ENTRY``. A configuration reset
+   withdraws it, but the core has already seen the request, performs the
+   table write and raises its acknowledge.
+#. After the reset the master raises a second write of ``COL_ENTRY`` and
+   lowers it before any acknowledge. The bridge's acknowledge synchronizer
+   still holds the core's acknowledge of the first write, because only one
+   ``core_clk`` edge falls in each ``cfg_clk`` period of the trace, and the
+   bridge takes it as the answer to the second request and lowers that
+   request.
+#. At the next ``cfg_clk`` edge it raises a third request, a read of
+   ``CTRL``, while the core is still in ``ACCESS`` for the second. The
+   mutant's access registers load the new address at the next ``core_clk``
+   edge, and the table request that follows carries row bit 1
+   (``table_request`` 0x10000 against 0x0).
+
+The difference needs ``cfg_clk`` about as fast as ``core_clk``. The
+interface runs ``core_clk`` at 1.1 GHz and ``cfg_clk`` at 200 MHz at most,
+so every ``cfg_clk`` period holds at least five ``core_clk`` edges, and the
+proof now assumes exactly that. The trace lies outside the interface, so
+no bench case was written for it.
 
 .. list-table:: What the proof of mutant 99 assumes
    :header-rows: 1
@@ -696,22 +795,25 @@ ends with an inductive invariant that it checks.
    * - ``scan_en`` and ``scan_mode`` are 0
      - This is the functional mode. In shift mode ``scan_en`` opens the
        access gate whatever ``capture`` is.
-   * - ``core_clk`` rises at least once between two rising edges of
+   * - ``core_clk`` rises at least five times between two rising edges of
        ``cfg_clk``
-     - The clocks are 1.1 GHz and 200 MHz, which gives five or six. Without
-       this, ``pdr`` finds a difference after 14 steps. A configuration reset
-       withdraws a write, and the bridge raises a write to another address
-       before the core has seen the first one fall.
+     - The interface gives 909 ps for ``core_clk`` and at least 5 ns for
+       ``cfg_clk``, so there are five or more. With one, ``pdr`` finds the
+       difference above in frame 23. With two, it was undecided after
+       1500 s.
    * - The proof starts with every register at 0
-     - That is the state with both synchronized resets asserted. The reset
+     - Every register with a reset clears to 0, and the synchronizer flops
+       at 0 put a reset on both domains at their first edges. The reset
        pins are free from then on, and the registers without a reset can
        take any value later from the free inputs.
 
 Nothing is assumed about the ``cfg_`` pins, so the master need not even keep
 to the handshake. Every proof takes ``MUTANT_MODE`` to replace its survivor
 by another change of the same signal, and ``make mutant-proofs-case`` runs
-one such observable change for each and requires the proof to fail. Each of
-these changes, written into a copy of the RTL, also fails the bench.
+one such observable change for each and requires the proof to fail with a
+difference found (a failed base case or an asserted frame), so that an
+error in the script does not pass for a failed proof. Each of these changes,
+written into a copy of the RTL, also fails the bench.
 
 .. list-table::
    :header-rows: 1
@@ -730,15 +832,16 @@ these changes, written into a copy of the RTL, also fails the bench.
        cycles without a record.
    * - ``mutant_99``
      - ``capture`` stuck at 0 instead of inverted
-     - ``pdr`` finds a difference in frame 12. All eleven runs of release
-       1.1's bench fail.
+     - ``pdr`` finds a difference in frame 36 in about 2 s. All twelve runs
+       of the current bench fail, ``tables`` first with ``CTRL at reset read
+       0x52524d01``.
 
 Open survivors
 --------------
 
-The current draw leaves four survivors that have neither a failing case nor
-a proof. Each was applied by hand to a copy of the RTL, and every run of the
-bench was traced on that copy and on the RTL and compared cycle by cycle.
+The current draw leaves two survivors that have neither a failing case nor
+a proof. Each was applied by hand to a copy of the RTL and run against the
+bench and scratch stimulus on both versions.
 
 .. list-table::
    :header-rows: 1
@@ -753,40 +856,25 @@ bench was traced on that copy and on the RTL and compared cycle by cycle.
        core reset
      - An acknowledge taken while the port side sees the core reset is
        still dropped by the acknowledge gate, and the request is raised
-       again. Only ``cfg_ack`` timing differs. For a write held through a
-       core reset in ``reset_core``, ``cfg_ack`` rose at the fourth
-       ``cfg_clk`` edge after ``core_rst_n`` rose instead of the sixth. The
-       interface specification allows both, since it bounds that time only
-       by the reset that holds the access. The outputs differ, so no
-       equivalence proof applies.
-   * - 14
-     - ``raster_pipe``: ``walker_held || track_held`` stuck at 0 in
-       ``empty``
-     - ``STATUS.IDLE`` is 1 in the seven cycles in which a primitive
-       accepted into an idle block is in the walker or the re-derivation
-       stages. A ``STATUS`` read raised 2.4 ns after a ``cfg_clk`` edge,
-       behind a primitive accepted less than 2.3 ns after that edge, took
-       its value 11.8 to 13 ns after the acceptance, past that window. So a
-       read can see the wrong value only for a primitive accepted during the
-       access, and for it the specification allows either value. The
-       outputs differ, so no equivalence proof applies.
-   * - 99
-     - ``cfg_regs``: ``capture`` inverted
-     - Proved on release 2.0's RTL. With the present register port
-       (clocked resets, the acknowledge gate and the lowered request)
-       ``pdr`` finds a difference in frame 25. The proof's register path now
-       wires the reset masks as ``rrm`` does. The trace has not been read,
-       so whether the difference breaks a rule of the interface
-       specification, or needs an input order that the proof does not
-       exclude, is not known.
+       again, so only the time of ``cfg_ack`` differs. A read of ``ID``
+       raised at the first ``cfg_clk`` edge after ``core_rst_n`` rose, 0.8 to
+       4.9 ns after it, was acknowledged at the fifth edge after
+       ``cfg_req`` on the RTL and at the fourth on the copy, and from the
+       second edge on both took four. The interface lets a reset hold an
+       access past the fourth edge, and by its Resets rule, read for the
+       port's own clock, the port sees the core reset until the third
+       ``cfg_clk`` edge after the pin rises. Both times are therefore
+       allowed.
    * - 100
      - ``pair_track``: ``&valid`` stuck at 1 in ``full``
-     - The buffer lets a write go ahead of a read also while the stages
-       between the walker and the evaluator have a gap. In six runs
-       ``prim_ready`` differs in a few cycles, and no record leaves in a
-       different cycle. Streams with ``stamp_ready`` high of 16-stamp,
-       four-stamp and single-stamp tiles, with primitives that give no
-       record and with setup gaps of 0 to 75%, gave no idle link cycle with
-       a record due, on either version. The specification does not fix the
-       cycles of ``prim_ready`` with dispatch ready, and ``prim_ready`` is an
-       output, so no equivalence proof applies.
+     - The buffer lets a write go ahead of a read also while a stage between
+       the walker and the evaluator is empty. We ran about 60 scratch streams
+       of 3600 primitives on both versions (single-stamp, four-stamp, 16 to
+       64-stamp and empty primitives, setup gaps of 0, 10 and 30%,
+       ``stamp_ready`` high or at random from 80%). Every record left in the
+       same cycle on both, except in one stream, where the copy took a
+       primitive one cycle earlier (edge 4704 against 4705) and the records
+       after it moved with it. There neither version had a ready cycle with a
+       record due and none sent. Only ``prim_ready`` can differ, and
+       no rule fixes its cycles here, since the design plan's priority rule
+       depends on which stages hold a pair, which the ports do not show.

@@ -386,10 +386,12 @@ Open, and not checked:
   stage put in front of 10 registers arrives 16 ps after the next group.
   With it, `--release` cannot plant `clock_tree_weak` (the clean copy
   already fails). Listed in `signoff/pending`.
-- Mutants 13, 14 and 100 survive with no test: each changes the ports only
-  in ways that the interface allows (doc/verification.rst, Mutants).
-  Mutant 99's proof, which held on release 2.0's RTL, finds a difference on
-  release 2.1's, which has not been read, so `make mutant-proofs` fails.
+- Mutants 13 and 100 survive with no test: each changes the ports only in
+  ways that the interface allows (doc/verification.rst, Open survivors).
+  Mutant 14 is caught by the `latency` run since its STATUS case was added
+  (27 of 30 and 18 of 20 caught on the current bench), and mutant 99's proof
+  passes once it assumes the interface's clock ratio, at least five
+  `core_clk` edges per `cfg_clk` period.
 - The walker starts or drops one primitive a cycle, so record-less
   primitives that alternate with single-stamp ones behind a long tile cost
   a cycle each, as Throughput and latency allows.
@@ -489,8 +491,8 @@ to the views, beside other runs, and 37 min for sign-off.
 `make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
 check-cases` runs our own checks on their bad inputs, and `make
-mutant-proofs` runs the proofs of surviving mutants (mutant 99's fails on
-release 2.1's RTL). `make spare-reach` maps the
+mutant-proofs` runs the proofs of surviving mutants (about 15 to 21 min,
+most of it mutant 99's). `make spare-reach` maps the
 LAST flag registers' input cones onto the free spares, `make
 spare-reach-case` shows it failing on a layout without spares near them,
 `make spare-trial` rebuilds one cone from spares in metal only on a copy
