@@ -726,8 +726,8 @@ change at the same line.
        core uses them, unless the bridge ends a request and raises another
        while the core still sees the first, which needs ``cfg_clk`` to run
        faster than the interface allows.
-     - ``mutant_99.tcl``, ABC ``pdr``: ``Property proved`` in 900 to 1250 s,
-       with an inductive invariant of 7141 clauses
+     - ``mutant_99.tcl``, ABC ``pdr``: ``Property proved`` in 2200 to
+       2560 s, with an inductive invariant of 10033 clauses
 
 Both ``out_fifo`` proofs take the module alone against its mutant, with
 ``miter -equiv -flatten -make_outputs`` and
@@ -751,14 +751,16 @@ synchronizers, ``cfg_bridge`` and ``cfg_regs``, wired as in ``rrm``.
 the reset synchronizer flops take their function from the kit's Liberty, and
 the clock gate cell is modeled as a latch open while ``CLK`` is low, ANDed
 with ``CLK``. The outputs compared are ``cfg_ack``, ``cfg_rdata``,
-``CTRL.ACCEPT``, ``table_req`` and the table request fields while
+``CTRL.ACCEPT``, ``CTRL.SKIP_EMPTY``, ``table_req`` and the table request fields while
 ``table_req`` is high, because the loader stores those fields only at the
 edge that starts a table write. The inputs from the rest of the core are
 free. Sat's induction step failed at every length from 1 to 21 in 15
 minutes, so the miter is written as AIGER and proved by ABC's ``pdr``, which
-ends with an inductive invariant that it checks. Note that ``SKIP_EMPTY`` is
-not among the outputs compared. With it added, ``pdr`` was still undecided
-after its 1500 s limit.
+ends with an inductive invariant that it checks. The register path
+left ``SKIP_EMPTY`` unconnected until the proof was revised for release
+2.1's RTL, so earlier results did not cover it. Without it the proof took
+900 to 1250 s (invariant of 7141 clauses), and with it ``pdr`` needs 2200 to
+2560 s, so the runner allows an hour.
 
 On the current RTL, with the clock assumption then at one ``core_clk``
 edge between two ``cfg_clk`` edges, ``pdr`` found a difference in frame 23.

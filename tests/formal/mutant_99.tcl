@@ -62,8 +62,8 @@ write_aiger -zinit $aiger
 # Sat's temporal induction does not close on this miter. States that no reset
 # leads to, such as request fields changed under a request the core still
 # sees, can last any number of steps before an output differs. pdr takes
-# 15 to 21 minutes, so its limit sits just below the runner's 30.
-set result [exec yosys-abc -c "read_aiger $aiger; print_stats; fold; pdr -T 1700"]
+# 37 to 43 minutes, so its limit sits just below the runner's hour.
+set result [exec yosys-abc -c "read_aiger $aiger; print_stats; fold; pdr -T 3300"]
 puts $result
 if {![regexp {Property proved} $result]} {
     error "mutant 99 is not proved equivalent"

@@ -7,7 +7,7 @@ log=$log_dir/$name${MUTANT_MODE:+.$MUTANT_MODE}.log
 mkdir -p $log_dir
 
 # An undecided or timed-out proof fails like a disproved one.
-timeout 1800 yosys -c tests/formal/$name.tcl > $log 2>&1
+timeout 3600 yosys -c tests/formal/$name.tcl > $log 2>&1
 status=$?
 verdict=$(grep -o -m 1 -e 'Induction step proven: SUCCESS!' -e 'Property proved\.' $log)
 

@@ -491,8 +491,8 @@ to the views, beside other runs, and 37 min for sign-off.
 `make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
 check-cases` runs our own checks on their bad inputs, and `make
-mutant-proofs` runs the proofs of surviving mutants (about 15 to 21 min,
-most of it mutant 99's). `make spare-reach` maps the
+mutant-proofs` runs the proofs of surviving mutants (about 45 min, most of
+it mutant 99's). `make spare-reach` maps the
 LAST flag registers' input cones onto the free spares, `make
 spare-reach-case` shows it failing on a layout without spares near them,
 `make spare-trial` rebuilds one cone from spares in metal only on a copy
