@@ -1,25 +1,25 @@
 name,figure,value
-rrm,bench_busy_from_ns,18031.4
+rrm,bench_busy_from_ns,15470.7
 rrm,bench_busy_lag_cycles,0
-rrm,bench_busy_to_ns,22575.5
+rrm,bench_busy_to_ns,20014.8
 rrm,bench_gsamples_per_s,17.602
 rrm,bench_latency_cycles,12
 rrm,bench_skip_dropped_percent,46
-rrm,cell_area_um2,8665.38
+rrm,cell_area_um2,8689.16
 rrm,core_area_um2,18947
 rrm,die_area_um2,20323.4
 rrm,excepted_endpoints,292
 rrm,exceptions,24
-rrm,hold_slack_ns,0.015042
+rrm,hold_slack_ns,0.010546
 rrm,max_delays_ns,0.9
 rrm,period_ns,0.909
-rrm,power_mw,68.4304
-rrm,setup_slack_ns,0.005184
-rrm,std_cell_power_2_0_mw,31.7223
-rrm,std_cell_power_mw,31.7223
+rrm,power_mw,68.8959
+rrm,setup_slack_ns,0.005121
+rrm,std_cell_power_2_0_mw,32.1878
+rrm,std_cell_power_mw,32.1878
 rrm,synth_cells,50979
-rrm,timed_endpoints,30701
-rrm,wire_length_um,296216
+rrm,timed_endpoints,30703
+rrm,wire_length_um,296341
 rrm_eco1,bench_busy_from_ns,18031.4
 rrm_eco1,bench_busy_to_ns,22575.5
 rrm_eco1,bench_gsamples_per_s,17.602
