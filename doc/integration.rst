@@ -733,19 +733,21 @@ At the final mix, 3.5% of the block's 62,510 cells are SLVT, 6.2% LVT and
 90.3% RVT, against the limits of at most 28% SLVT
 and at least 30% RVT.
 
-Views of release 2.1
-~~~~~~~~~~~~~~~~~~~~
+Views of release 2.1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 is the next base-layer revision of ``rrm``: it builds from RTL
+Release 2.1.1 is the next base-layer revision of ``rrm``: it builds from RTL
 that holds ``SKIP_EMPTY`` and the mends of rows F1 to F3 of *Design review
 of rrm*, and closes its layout again from synthesis, with spare cells in it
-(section Spare cells). It keeps the outline, the pins and their order, the
+(section Spare cells). It is release 2.1's layout with the clock ECO stage
+added, and release 2.1's own views, which were never signed off, are at
+its commit, f7f5fa4. It keeps the outline, the pins and their order, the
 macro places, the halos and the supply straps of releases 1.1 to 2.0.1, and
 sign-off holds the LEF built from it equal to ``views/rrm.lef``, the LEF of
 release 1.1. It replaces any of them without a change at the chip level,
 but its Liberty models, netlist, SPEF and GDS are its own and must never be
 mixed with those of an earlier release. ``views/`` holds the views of
-release 2.1. Those of release 2.0 are at its commit, ff713e2, those of
+release 2.1.1. Those of release 2.0 are at its commit, ff713e2, those of
 release 2.0.1 under ``eco/eco2/views/``, and those of release 1.2 under
 ``eco/eco1/views/`` at its commit, 9dea52e.
 
@@ -754,7 +756,7 @@ path from ``core_clk`` through the output register, like those of the other
 record bits, and the engine times it with the rest of ``stamp_data``
 against the dispatch link's budget.
 
-Where the models of release 2.1 differ from those of release 2.0.1
+Where the models of release 2.1.1 differ from those of release 2.0.1
 (``python3 scripts/compare_liberty.py`` on each pair of files, tolerance
 0.5 ps).
 
@@ -763,8 +765,8 @@ six models, with no pin or arc only in one of them, and the same timing
 types and related pins. The resets' new clocked stage and output masks add
 no arc, because the models give each reset pin a setup arc to its clock
 alone. What differs is the numbers: the layout is new, so nearly every arc
-moves. At 0.5 ps, 731 of the 738 arcs differ in the setup model at SS, 728
-at TT and 722 at FF, and 730, 722 and 714 in the hold models; 427 pins
+moves. At 0.5 ps, 735 of the 738 arcs differ in the setup model at SS, 728
+at TT and 729 at FF, and 733, 722 and 721 in the hold models; 427 pins
 change their capacitance. The largest change is on ``cfg_rdata``
 (clock-to-output up to 197.4 ps later at SS). The two tables below group
 the changes by port for the setup model at SS and the hold model at FF,
@@ -784,7 +786,7 @@ Port             Related pin  Timing type          Arcs that differ  Largest dif
 ``cfg_addr``     cfg_clk      hold_rising          16                -9.4 to +27.7             -
 ``cfg_addr``     cfg_clk      setup_rising         16                -24.3 to +15.0            -
 ``cfg_clk``      -            max_clock_tree_path  1                 +2.6 to +2.6              -
-``cfg_clk``      -            min_clock_tree_path  1                 +7.5 to +7.5              -
+``cfg_clk``      -            min_clock_tree_path  1                 +7.6 to +7.6              -
 ``cfg_rdata``    cfg_clk      rising_edge          32                -124.2 to +197.4          -
 ``cfg_req``      cfg_clk      hold_rising          1                 +18.9 to +18.9            -
 ``cfg_req``      cfg_clk      setup_rising         1                 -6.9 to -6.9              -
@@ -793,25 +795,25 @@ Port             Related pin  Timing type          Arcs that differ  Largest dif
 ``cfg_wdata``    cfg_clk      setup_rising         16                -51.5 to +21.1            -
 ``cfg_write``    cfg_clk      hold_rising          1                 +6.1 to +6.1              -
 ``cfg_write``    cfg_clk      setup_rising         1                 -5.7 to -5.7              -
-``core_clk``     -            max_clock_tree_path  1                 +20.3 to +20.3            -
-``core_clk``     -            min_clock_tree_path  1                 -4.7 to -4.7              -
+``core_clk``     -            max_clock_tree_path  1                 -8.5 to -8.5              -
+``core_clk``     -            min_clock_tree_path  1                 -3.2 to -3.2              -
 ``core_rst_n``   cfg_clk      setup_rising         1                 +2.0 to +2.0              -
-``core_rst_n``   core_clk     setup_rising         1                 -10.7 to -10.7            -
-``prim_data``    core_clk     hold_rising          253               -51.8 to +38.0            -
-``prim_data``    core_clk     setup_rising         254               -36.4 to +48.1            -
-``prim_ready``   core_clk     rising_edge          1                 -40.2 to -40.2            -
-``prim_valid``   core_clk     hold_rising          1                 -59.0 to -59.0            -
-``prim_valid``   core_clk     setup_rising         1                 +38.0 to +38.0            -
-``scan_in``      cfg_clk      hold_rising          1                 +23.3 to +23.3            -
-``scan_in``      cfg_clk      setup_rising         1                 -26.8 to -26.8            -
-``scan_in``      core_clk     hold_rising          14                -45.2 to +51.0            -
-``scan_in``      core_clk     setup_rising         14                -57.3 to +50.3            -
-``scan_out``     cfg_clk      rising_edge          1                 +39.4 to +39.4            -
-``scan_out``     core_clk     rising_edge          15                -69.6 to +54.0            4 not tables
-``stamp_data``   core_clk     rising_edge          64                -70.3 to +31.7            -
-``stamp_ready``  core_clk     hold_rising          1                 -52.0 to -52.0            -
-``stamp_ready``  core_clk     setup_rising         1                 +23.0 to +23.0            -
-``stamp_valid``  core_clk     rising_edge          1                 +15.6 to +15.6            -
+``core_rst_n``   core_clk     setup_rising         1                 +17.9 to +17.9            -
+``prim_data``    core_clk     setup_rising         256               -39.0 to +48.2            -
+``prim_data``    core_clk     hold_rising          253               -51.7 to +40.8            -
+``prim_ready``   core_clk     rising_edge          1                 -70.1 to -70.1            -
+``prim_valid``   core_clk     hold_rising          1                 -55.9 to -55.9            -
+``prim_valid``   core_clk     setup_rising         1                 +37.4 to +37.4            -
+``scan_in``      cfg_clk      hold_rising          1                 +24.0 to +24.0            -
+``scan_in``      cfg_clk      setup_rising         1                 -27.5 to -27.5            -
+``scan_in``      core_clk     hold_rising          15                -43.4 to +51.0            -
+``scan_in``      core_clk     setup_rising         15                -57.3 to +48.9            -
+``scan_out``     cfg_clk      rising_edge          1                 +39.7 to +39.7            -
+``scan_out``     core_clk     rising_edge          15                -69.5 to +54.1            4 not tables
+``stamp_data``   core_clk     rising_edge          64                -100.4 to -11.8           -
+``stamp_ready``  core_clk     hold_rising          1                 -50.6 to -50.6            -
+``stamp_ready``  core_clk     setup_rising         1                 +22.8 to +22.8            -
+``stamp_valid``  core_clk     rising_edge          1                 -32.5 to -32.5            -
 ===============  ===========  ===================  ================  ========================  ============
 
 ===============  ================  =======================  =====
@@ -824,15 +826,15 @@ Port             Pins that differ  Capacitance change (fF)  Other
 ``cfg_req``      1                 +3.1141 to +3.1141       -
 ``cfg_wdata``    16                -0.6339 to +0.7511       -
 ``cfg_write``    1                 +0.0846 to +0.0846       -
-``core_clk``     1                 -1.6409 to -1.6409       -
-``core_rst_n``   1                 -0.8006 to -0.8006       -
+``core_clk``     1                 -1.6191 to -1.6191       -
+``core_rst_n``   1                 -0.7848 to -0.7848       -
 ``prim_data``    256               -2.1906 to +1.8061       -
-``prim_ready``   1                 -2.8686 to -2.8686       -
-``prim_valid``   1                 +0.2135 to +0.2135       -
+``prim_ready``   1                 -2.8696 to -2.8696       -
+``prim_valid``   1                 +0.2117 to +0.2117       -
 ``scan_en``      1                 -7.5463 to -7.5463       -
 ``scan_in``      16                -1.2595 to +3.2563       -
 ``scan_mode``    1                 -0.0124 to -0.0124       -
-``scan_out``     16                -22.1401 to +4.4992      -
+``scan_out``     16                -22.1401 to +4.4152      -
 ``stamp_data``   64                -1.4473 to +1.6480       -
 ``stamp_ready``  1                 -6.9457 to -6.9457       -
 ``stamp_valid``  1                 -1.4987 to -1.4987       -
@@ -858,25 +860,25 @@ Port             Related pin  Timing type          Arcs that differ  Largest dif
 ``cfg_wdata``    cfg_clk      setup_rising         16                -21.9 to +10.6            -
 ``cfg_write``    cfg_clk      hold_rising          1                 +4.1 to +4.1              -
 ``cfg_write``    cfg_clk      setup_rising         1                 -3.3 to -3.3              -
-``core_clk``     -            max_clock_tree_path  1                 +13.8 to +13.8            -
-``core_clk``     -            min_clock_tree_path  1                 -6.5 to -6.5              -
-``core_rst_n``   cfg_clk      setup_rising         1                 -0.9 to -0.9              -
-``core_rst_n``   core_clk     setup_rising         1                 -9.9 to -9.9              -
-``prim_data``    core_clk     hold_rising          251               -26.4 to +13.9            -
-``prim_data``    core_clk     setup_rising         245               -13.9 to +23.7            -
-``prim_ready``   core_clk     rising_edge          1                 -6.5 to -6.5              -
-``prim_valid``   core_clk     hold_rising          1                 -26.9 to -26.9            -
-``prim_valid``   core_clk     setup_rising         1                 +17.4 to +17.4            -
-``scan_in``      cfg_clk      hold_rising          1                 +29.4 to +29.4            -
-``scan_in``      cfg_clk      setup_rising         1                 -33.1 to -33.1            -
-``scan_in``      core_clk     hold_rising          15                -42.1 to +44.4            -
-``scan_in``      core_clk     setup_rising         15                -49.9 to +45.4            -
-``scan_out``     cfg_clk      rising_edge          1                 +12.9 to +12.9            -
-``scan_out``     core_clk     rising_edge          15                -21.0 to +21.4            4 not tables
-``stamp_data``   core_clk     rising_edge          63                -38.2 to +25.3            -
-``stamp_ready``  core_clk     hold_rising          1                 -29.9 to -29.9            -
-``stamp_ready``  core_clk     setup_rising         1                 +8.0 to +8.0              -
-``stamp_valid``  core_clk     rising_edge          1                 +8.7 to +8.7              -
+``core_clk``     -            max_clock_tree_path  1                 -13.6 to -13.6            -
+``core_clk``     -            min_clock_tree_path  1                 -5.5 to -5.5              -
+``core_rst_n``   cfg_clk      setup_rising         1                 -0.8 to -0.8              -
+``core_rst_n``   core_clk     setup_rising         1                 +10.2 to +10.2            -
+``prim_data``    core_clk     hold_rising          252               -24.8 to +15.7            -
+``prim_data``    core_clk     setup_rising         251               -15.3 to +22.4            -
+``prim_ready``   core_clk     rising_edge          1                 -7.6 to -7.6              -
+``prim_valid``   core_clk     hold_rising          1                 -25.5 to -25.5            -
+``prim_valid``   core_clk     setup_rising         1                 +17.0 to +17.0            -
+``scan_in``      cfg_clk      hold_rising          1                 +29.9 to +29.9            -
+``scan_in``      cfg_clk      setup_rising         1                 -33.6 to -33.6            -
+``scan_in``      core_clk     hold_rising          15                -41.0 to +44.4            -
+``scan_in``      core_clk     setup_rising         15                -50.0 to +44.6            -
+``scan_out``     cfg_clk      rising_edge          1                 +13.0 to +13.0            -
+``scan_out``     core_clk     rising_edge          15                -21.2 to +21.5            4 not tables
+``stamp_data``   core_clk     rising_edge          63                -38.3 to +25.1            -
+``stamp_ready``  core_clk     hold_rising          1                 -28.5 to -28.5            -
+``stamp_ready``  core_clk     setup_rising         1                 +8.4 to +8.4              -
+``stamp_valid``  core_clk     rising_edge          1                 -4.3 to -4.3              -
 ===============  ===========  ===================  ================  ========================  ============
 
 ===============  ================  =======================  =====
@@ -889,15 +891,15 @@ Port             Pins that differ  Capacitance change (fF)  Other
 ``cfg_req``      1                 +3.1142 to +3.1142       -
 ``cfg_wdata``    16                -0.6339 to +0.7511       -
 ``cfg_write``    1                 +0.0846 to +0.0846       -
-``core_clk``     1                 -1.6409 to -1.6409       -
-``core_rst_n``   1                 -0.8007 to -0.8007       -
+``core_clk``     1                 -1.6191 to -1.6191       -
+``core_rst_n``   1                 -0.7848 to -0.7848       -
 ``prim_data``    256               -2.1906 to +1.8061       -
-``prim_ready``   1                 -2.8686 to -2.8686       -
-``prim_valid``   1                 +0.2135 to +0.2135       -
+``prim_ready``   1                 -2.8696 to -2.8696       -
+``prim_valid``   1                 +0.2117 to +0.2117       -
 ``scan_en``      1                 -7.5144 to -7.5144       -
 ``scan_in``      16                -1.2595 to +3.2563       -
 ``scan_mode``    1                 -0.0123 to -0.0123       -
-``scan_out``     16                -22.1401 to +4.4992      -
+``scan_out``     16                -22.1401 to +4.4152      -
 ``stamp_data``   64                -1.4473 to +1.6480       -
 ``stamp_ready``  1                 -6.9456 to -6.9456       -
 ``stamp_valid``  1                 -1.4987 to -1.4987       -
@@ -905,12 +907,12 @@ Port             Pins that differ  Capacitance change (fF)  Other
 
 At the chip level, the ports that need a fresh look are those whose
 budget was tight with release 2.0.1: ``stamp_ready``'s setup at SS rises by
-23.0 ps, and the ``stamp_data`` clock-to-output arcs move between 70.3 ps
-earlier and 31.7 ps later at SS; in the hold model at FF they move between
-38.2 ps earlier and 25.3 ps later. A chip timed with release 2.0.1's models
+22.8 ps, and the ``stamp_data`` clock-to-output arcs move between 100.4 ps
+and 11.8 ps earlier at SS; in the hold model at FF they move between
+38.3 ps earlier and 25.1 ps later. A chip timed with release 2.0.1's models
 must be timed again with these.
 
-The models of release 2.1 are fitted to its layout as those of 1.0.1 to
+The models of release 2.1.1 are fitted to its layout as those of 1.0.1 to
 2.0 were, and ``make signoff`` reads them back with the same check and
 limits.
 
@@ -946,7 +948,7 @@ nets on its inputs.
        clock through the cluster's delay cell
    * - Clock delay cell, LVT or RVT
      - one of ``BUFx2`` and ``HB1xp67`` to ``HB4xp67``, named
-       ``spare_clock_<n>``; in release 2.1, 47 ``BUFx2``, 7 ``HB1xp67``,
+       ``spare_clock_<n>``; in release 2.1.1, 47 ``BUFx2``, 7 ``HB1xp67``,
        8 ``HB2xp67`` and 2 ``HB3xp67``
      - from a net of the register tree that drives clock gates or
        registers, behind no clock gate; sized so that the flops' clock

@@ -434,3 +434,64 @@ run that decided something is beside this table.
      - 0 (sign-off); 168 checker markers
      - 8,665 cells
      - Release 2.1
+   * - clk-1
+     - trial of the clock ECO stage on rel-210's ECO database, not committed
+     - clock ECO, estimates only; stopped before routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.1.1
+   * - clk-2
+     - trial, not committed
+     - clock ECO, round 0 routed; stopped
+     - +1.1
+     - 0
+     - +7.5
+     - 0
+     -
+     -
+     - Release 2.1.1
+   * - clk-3
+     - trial, not committed
+     - clock ECO, stopped with EST-0104 before routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.1.1
+   * - clk-4
+     - trial, not committed
+     - clock ECO, round 0 routed; stopped
+     - -24.8
+     - -274.4
+     - +10.4
+     - 0
+     -
+     -
+     - Release 2.1.1
+   * - clk-5
+     - trial of ac05f27's stage at four threads
+     - clock ECO and finish; its clock ECO database equals rel-211's
+     - -2.5 (clock ECO), +5.1 (finish)
+     - -2.5 (clock ECO)
+     - +10.5
+     - 0
+     -
+     -
+     - Release 2.1.1
+   * - rel-211
+     - aad9315 clean checkout, pulled to fc468c2 for the ECO and ac05f27
+       after it; views 20db52e, record b741113
+     - sign-off: ``rrm`` OPEN (power goal); own checks pass
+     - +5.1
+     - 0
+     - +10.5
+     - 0
+     - 0 (sign-off); 166 checker markers
+     - 8,689 cells
+     - Release 2.1.1

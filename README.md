@@ -9,17 +9,18 @@ cycle and sends one 64-bit coverage record per stamp to pixel dispatch. The
 driver loads the rate tables through a request/acknowledge register port on
 its own clock.
 
-![Release 2.1, finished, built from commit 6d5281f](runs/final_6d5281f.png)
+![Release 2.1.1, finished, built from commit ac05f27](runs/final_ac05f27.png)
 
-The picture is the finished block of release 2.1 (build rel-210 of commit
-6d5281f) with its signal wires: four primitive buffer banks along the north
-edge, the column and row tables west of the second bank, and the two output
-FIFO banks at the south edge.
+The picture is the finished block of release 2.1.1 (build rel-211 of commit
+ac05f27) with its clock wiring; supply and signal wires are not drawn.
+It shows four primitive buffer banks along the north edge, the column and row tables
+west of the second bank, and the two output FIFO banks at the south edge.
 
 ## Releases
 
 | Release | Commit | What it is |
 |---|---|---|
+| 2.1.1 | b741113 | Release 2.1 with a clock ECO stage after the ECO, which mends register clock pin slew at TT and register clock skew on the routed design; RTL, and every stage up to the ECO, as release 2.1. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone (32.19 mW), our own checks passing, and `--release` failing on that goal alone. |
 | 2.1 | 7ddbb29 | The next base-layer revision: release 2.0.1's function with `SKIP_EMPTY` in the RTL, and three faults of 2.0.1 mended (an acknowledge that answered the next request, the resets' assertion reaching the logic between edges, idle link cycles behind a long tile). Layout closed again from synthesis with release 2.0's outline, pins, macros, straps, flow and LEF. **Not signed off**: SIGNOFF FAIL on clock pin slew at TT (62.3 ps against 60) and its goal, besides release 1.1's 28.6 mW goal, and our own register clock skew check fails (67.6 ps at SS); the misses are listed in `signoff/pending`. |
 | 2.0.1 | 45e54fe | Change 2 as ECO 2 on release 2.0's routed database, in metal alone: `CTRL` bit 1, `SKIP_EMPTY`, drops records of mask 0 that are neither the first nor the last of their primitive. 28 spare gates and 2 spare flops, 66 nets rerouted with every other net held; base layers, clock tree and masks V0, V7, M8, V8, M9 and V9 as release 2.0. SIGNOFF PASS for `rrm_eco2`, also with `--release`; release 2.0 rebuilt exactly in the same build. |
 | 2.0 | ff713e2 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone, our own checks passing, and `--release` failing on that goal alone. |
@@ -31,11 +32,63 @@ Each release builds with `make signoff` from a clean checkout of its own
 commit: 1.0.1, 1.1 and 1.2 from theirs (runs/release_1_0_1.rst,
 runs/release_1_1.rst, runs/eco1.rst), 2.0 from ff713e2, 2.0.1 from 45e54fe,
 where `make signoff` builds release 2.0, signs it off, and then builds and
-signs off release 2.0.1 on it (runs/eco2.rst), and 2.1 from 7ddbb29
-(runs/release_2_1.rst). Release 1.2's ECO scripts, patches and views are at
+signs off release 2.0.1 on it (runs/eco2.rst), 2.1 from 7ddbb29
+(runs/release_2_1.rst), and 2.1.1 from b741113 (runs/release_2_1_1.rst). Release 1.2's ECO scripts, patches and views are at
 9dea52e. Release 2.0.1's are in `eco/eco2/` and `signoff/rrm_eco2.toml`,
 outside the build and CI, and run at 45e54fe. The RTL changes of both are in
 `rtl/` from 2.0 and 2.1 on.
+
+## Release 2.1.1
+
+Release 2.1.1 is release 2.1 with a clock ECO stage in the flow after the
+ECO (`flow/clock_eco.tcl`, `make clock-eco`). Release 2.1's build rel-210
+missed clock pin slew at TT on the leaf net that drives the core reset
+synchronizer, and our own register clock skew check, because of a delay
+element that the ECO chose on placement estimates (runs/release_2_1_1.rst).
+The new stage works on the routed design with extracted parasitics. It
+gives a trunk buffer that has no larger size a twin on its own input for
+the pins that it cannot drive within 54 ps at TT, sizes other drivers up,
+and narrows the flop skew at SS to 40 ps by resizing or taking out delay
+elements in front of the latest groups and slowing the earliest, and each
+round is routed and extracted before it is judged. The RTL and every stage
+up to the ECO are release 2.1's. The bench gained a `STATUS` read behind a
+just-accepted primitive and a check of the register port's access time
+(doc/verification.rst).
+
+Release 2.1.1 is build rel-211. A clean clone of aad9315 built the stages
+up to Vt recovery from an empty build folder with eight threads, and was
+pulled to fc468c2 for the ECO and to ac05f27 for the clock ECO, finish and
+views; neither commit changes an input of an earlier stage. Each
+checkpoint from synthesis to the ECO equals rel-210's byte for byte. The
+clone was then pulled to
+20db52e, which holds the views that it wrote, and 817384a, which takes
+the slew rows out of `signoff/pending`, for the sign-off runs.
+`signoff run signoff/rrm.toml --record` on rel-211 gave **SIGNOFF OPEN**
+for `rrm`, on release 1.1's 28.6 mW goal alone (29 checks passed,
+`clocks` among them), and the record was committed as b741113. Every own
+check passed (`make signoff-scripts`). `signoff run --release` on the same build, made before the record was
+committed, failed on that goal and on `record`, whose busy window moved by
+2.6 us against release 2.1's record because the bench's accesses are now
+shorter; it caught all twelve planted faults, `clock_tree_weak` among
+them.
+
+| Target | Specification or bar | Measured | Run |
+|---|---|---|---|
+| Clock pin slew at TT | at most 60 ps (limit), 57 ps (goal) | 52.0 ps, none of 7,117 pins over (2.1: 62.3) | rel-211 |
+| Register clock skew (own check) | at most 45.5 ps | 38.6 / 29.5 / 24.8 ps at SS, TT and FF, insertion 295.6 ps at SS (2.1: 67.6 / 57.7 / 53.2) | rel-211 |
+| Port registers' clock skew | within 45.45 ps | 23.0 ps at SS | rel-211 |
+| Setup, 909 ps, extracted, 5% OCV | not negative at SS, TT and FF | +5.1 / +159.0 / +232.8 ps in `func` (2.1: +5.2 / +159.6 / +233.4) | rel-211 |
+| Hold | not negative | +29.7 / +20.2 / +10.5 ps (2.1: +34.7 / +23.1 / +15.0) | rel-211 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants caught | twelve runs pass on the RTL and both netlists (`gatesim` 24 of 24); 100% of lines and branches; 27 of 30 and 18 of 20 caught, survivors 5, 13, 25, 99 and 100 | rel-211 |
+| Fill rate, latency | at least 17.6 Gsamples/s, at most 18 cycles | 17.602 Gsamples/s, 12 cycles; worst lag behind a busy block 0 cycles | rel-211 |
+| Equivalence, crossings, structure | the specification's | pass | rel-211 |
+| Standard-cell power, busy window | at most 32.9 mW (goal `std_cell_power_2_0_mw`); 28.6 mW (release 1.1's goal) | 32.19 mW (2.1: 31.72); 68.90 mW with the SRAMs' estimate | rel-211 |
+| Static IR drop | at most 3% | 2.66% (18.6 mV) on VSS, 2.58% on VDD | rel-211 |
+| Vt mix, leakage (own checks) | SLVT at most 28%, RVT at least 30%; leakage below the record before recovery | SLVT 3.1%, RVT 91.6% of 63,073 cells; 34.4 uW at TT, 20.8% below 43.5 | rel-211 |
+| Scan, reset, reset reach (own checks) | every chain shifts; control outputs known after reset; no register or gate input reached between edges | 16 chains, 7,107 flops; RTL and final netlist pass; `reset_reach` passes on the final netlist | rel-211 |
+| Outline and LEF | release 2.0's | LEF equal to `views/rrm.lef` (`rebuilt`) | rel-211 |
+| Routing, DRC, LVS | the specification's | 0 router violations, drc and lvs pass, wire 296,340 um; the router's own checker counts 166 markers | rel-211 |
+| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN on the 28.6 mW goal alone (29 passed); `--release` failed on the goal and on the record that it was compared with, release 2.1's, with 12 of 12 faults caught | rel-211 |
 
 ## Release 2.1
 
@@ -73,8 +126,8 @@ at SS against 45.5. The four misses are listed in `signoff/pending` with
 their causes. `--release` failed on the same checks and on
 `faults`, where the planted fault `clock_tree_weak` cannot be told apart
 from the failing clock tree check. Every other own check passed. Release
-2.1 is therefore **not signed off**; release 2.0.1 stays the signed-off
-release until a layout of this RTL closes the clock pin slew and skew.
+2.1 is therefore **not signed off**. Release 2.1.1, the same RTL with the
+clock ECO stage, is the layout that closes the clock pin slew and skew.
 
 | Target | Specification or bar | Measured | Run |
 |---|---|---|---|
@@ -309,13 +362,22 @@ gave SIGNOFF PASS, also with `--release`, at 70.36 mW over the busy window
 ## Status
 
 Closed:
+- Release 2.1.1, build rel-211: release 2.1's RTL and layout with the clock
+  ECO stage (`flow/clock_eco.tcl`), which brought clock pin slew at TT from
+  62.3 to 52.0 ps and register clock skew at SS from 67.6 to 38.6 ps, and
+  its sign-off (runs/release_2_1_1.rst).
+- Mutant 14 is caught by a `STATUS` read behind a just-accepted primitive,
+  the register port's access time is checked in `reset_core`, and mutant
+  99's proof passes under the interface's clock ratio
+  (doc/verification.rst, Mutants).
 - Release 2.1's RTL, bench and checks: `SKIP_EMPTY` in `rtl/` and `tb/`; the
   register port answers only a raised request; every reset reaches the
   logic through a clocked third stage, with masks on the outputs and a gate
   on `cfg_ack`; pairs close up between the walker and the evaluator; cases
   `cfg_held_reset` and `busy_latency`, the own check `reset_reach` with its
   bad input, and rows F1 to F4 of the review table (runs/release_2_1.rst).
-  Release 2.1's layout, build rel-210, is not signed off (see Open).
+  Release 2.1's first layout, build rel-210, was not signed off; release
+  2.1.1 carries the same RTL.
 - CI runs the bench of the delivered release's configuration
   (`DELIVERED`), and release 2.0.1's ECO stages are outside the build.
 - The interface's figures for the register port's access time, `cfg_clk`'s
@@ -376,16 +438,14 @@ Closed:
   (runs/own_check_cases.rst, `make check-cases`).
 
 Open, and not checked:
-- Release 2.1 (rel-210) misses clock pin slew at TT: 62.3 ps against the
-  limit of 60 and the goal of 57, on the 10 pins of the leaf net that drives
-  the core reset synchronizer's stages straight from a trunk buffer. Its
-  new third stage was placed 16 um east of the other two. Not mended by an
-  ECO; listed in `signoff/pending`.
-- Release 2.1's register clock skew (own check `clock_tree`) is 67.6 ps at
-  SS, 57.7 at TT and 53.2 at FF against 45.5: a delay element that the ECO
-  stage put in front of 10 registers arrives 16 ps after the next group.
-  With it, `--release` cannot plant `clock_tree_weak` (the clean copy
-  already fails). Listed in `signoff/pending`.
+- The clock ECO stage allows two rounds. On release 2.1's database one was
+  enough; a layout that needs more is left with the last round's figures,
+  which sign-off and our own clock tree check then judge. Its estimates of
+  changed nets read up to 30 ps early in the trials, so it adds no delay
+  element on a net that the same round has changed.
+- Hold at FF is +10.5 ps in release 2.1.1, 4.5 ps below release 2.1's
+  first layout. The clock ECO stage moved many groups' clocks and mended
+  105 hold endpoints with buffers.
 - Mutants 13 and 100 survive with no test: each changes the ports only in
   ways that the interface allows (doc/verification.rst, Open survivors).
   Mutant 14 is caught by the `latency` run since its STATUS case was added
@@ -404,8 +464,8 @@ Open, and not checked:
   net (runs/release_2_0.rst, Results of rel-21). Sizing such buffers up
   (fdad579, build rel-21b) was stopped before routing and is not in the
   flow; a tree with that net split or shortened was not tried.
-- The router's own checker counts 168 markers in release 2.1's final
-  layout and 144 in release 2.0's (81 of them end-of-line keep-out). The
+- The router's own checker counts 166 markers in release 2.1.1's final
+  layout, 168 in release 2.1's and 144 in release 2.0's (81 of them end-of-line keep-out). The
   detailed routing ended at 0 violations, and sign-off's routing, drc and lvs checks pass.
   They were not cleared by an ECO.
 - The metal-only trial on release 2.0 (`make spare-trial`) still routes
@@ -416,9 +476,9 @@ Open, and not checked:
   of M2 and M3 against held wiring. Rounds that widen the held wire at each
   such marker cleared all of them for release 2.0.1 in two rounds; a larger
   change may need more than the four rounds allowed.
-- Setup at SS is +5.2 ps in release 2.1, as in release 2.0.
+- Setup at SS is +5.1 ps in release 2.1.1 (+5.2 in releases 2.0 and 2.1).
 - The power goal of release 1.1: standard cells at most 28.6 mW over the
-  busy window, listed in `signoff/pending` with release 2.0's figure, so
+  busy window, listed in `signoff/pending` with release 2.1.1's figure, so
   the sign-off verdict of `rrm` is SIGNOFF OPEN. Flops and datapath are two
   thirds of the power and keep their activity at this workload, and no
   RTL change was made for power (runs/power_recovery.rst).
@@ -478,7 +538,7 @@ scan check (and its failure on a spoiled placement) and `signoff run
 
 Stages can be run alone, each saving a database under `build/flow/`:
 `make synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`,
-`vt-recover`, `eco`, `finish`, `views` and `picture`. A stage reruns only
+`vt-recover`, `eco`, `clock-eco`, `finish`, `views` and `picture`. A stage reruns only
 when the content of one of its inputs changes, including the settings
 sections that it reads. `NUM_THREADS` (default 8) pins the thread count,
 since runs repeat exactly only at a fixed count, and `BUILD_DIR` moves the
@@ -486,7 +546,9 @@ build. `make signoff` builds everything from a clean checkout to GDS and
 the hand-off views, then runs `signoff run signoff/rrm.toml` and our own
 checks. Build rel-21 took 84 min up to the views with eight threads, and
 about 20 min more for sign-off and our own checks; rel-210 took 172 min up
-to the views, beside other runs, and 37 min for sign-off.
+to the views, beside other runs, and 37 min for sign-off. In rel-211 the
+clock ECO stage took 30 min, and each sign-off run about 40 min with two
+side by side.
 
 `make views-commit` copies the committed views into `views/`, `make
 check-views` and `check-views-case` read the views back, `make
