@@ -126,21 +126,20 @@ removed at 817384a and both runs made again.
    OPEN  goals        5 of 6 items passed, 0 s
    SIGNOFF OPEN rrm (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
 
-``--release``, made beside it before the record was committed, failed on
-``goals`` for the power goal and on ``record``, which it compared with
-release 2.1's figures: the bench's busy window moved from 18,031 to
-15,471 ns, since the bench's register accesses now take four ``cfg_clk``
-cycles instead of five (doc/verification.rst). It caught all twelve
-planted faults, ``clock_tree_weak`` among them, which rel-210 could not
-plant.
+A ``--release`` run made beside that one, before the record was
+committed, failed on ``record`` as well, since it compared with release
+2.1's figures: the bench's busy window moved from 18,031 to 15,471 ns,
+because the bench's register accesses now take four ``cfg_clk`` cycles
+instead of five (doc/verification.rst). ``--release`` at b741113 then
+failed on the power goal alone and caught all twelve planted faults,
+``clock_tree_weak`` among them, which rel-210 could not plant:
 
 .. code-block:: text
 
-   PASS  faults       12 of 12 items passed, 549 s
-   FAIL  record       21 of 23 items passed, 0 s
-           fail bench_busy_from_ns: 15471, recorded as 18031 (within 361)
-           fail bench_busy_to_ns: 20015, recorded as 22576 (within 452)
-   SIGNOFF FAIL rrm (not signed off): 29 passed; failed: goals, record; not applicable: frozen, antenna, levels
+   FAIL  goals        5 of 6 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 437 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL rrm (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
 
 .. list-table::
    :header-rows: 1

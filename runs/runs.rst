@@ -487,7 +487,8 @@ run that decided something is beside this table.
    * - rel-211
      - aad9315 clean checkout, pulled to fc468c2 for the ECO and ac05f27
        after it; views 20db52e, record b741113
-     - sign-off: ``rrm`` OPEN (power goal); own checks pass
+     - sign-off: ``rrm`` OPEN (power goal), ``--release`` failing on that
+       goal alone; own checks pass
      - +5.1
      - 0
      - +10.5

@@ -20,7 +20,7 @@ west of the second bank, and the two output FIFO banks at the south edge.
 
 | Release | Commit | What it is |
 |---|---|---|
-| 2.1.1 | b741113 | Release 2.1 with a clock ECO stage after the ECO, which mends register clock pin slew at TT and register clock skew on the routed design; RTL, and every stage up to the ECO, as release 2.1. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone (32.19 mW), our own checks passing, and `--release` failing on that goal alone. |
+| 2.1.1 | b741113 | Release 2.1 with a clock ECO stage after the ECO, which mends register clock pin slew at TT and register clock skew on the routed design; RTL, and every stage up to the ECO, as release 2.1. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone (32.19 mW), our own checks passing, and `--release` failing on that goal alone with all twelve planted faults caught. |
 | 2.1 | 7ddbb29 | The next base-layer revision: release 2.0.1's function with `SKIP_EMPTY` in the RTL, and three faults of 2.0.1 mended (an acknowledge that answered the next request, the resets' assertion reaching the logic between edges, idle link cycles behind a long tile). Layout closed again from synthesis with release 2.0's outline, pins, macros, straps, flow and LEF. **Not signed off**: SIGNOFF FAIL on clock pin slew at TT (62.3 ps against 60) and its goal, besides release 1.1's 28.6 mW goal, and our own register clock skew check fails (67.6 ps at SS); the misses are listed in `signoff/pending`. |
 | 2.0.1 | 45e54fe | Change 2 as ECO 2 on release 2.0's routed database, in metal alone: `CTRL` bit 1, `SKIP_EMPTY`, drops records of mask 0 that are neither the first nor the last of their primitive. 28 spare gates and 2 spare flops, 66 nets rerouted with every other net held; base layers, clock tree and masks V0, V7, M8, V8, M9 and V9 as release 2.0. SIGNOFF PASS for `rrm_eco2`, also with `--release`; release 2.0 rebuilt exactly in the same build. |
 | 2.0 | ff713e2 | The next base-layer revision: release 1.1's RTL with the LAST flag of change 1 in it, 896 spare cells (768 gates and tie cells, 128 scan flops) in 64 clusters, and the layout closed again from synthesis. Same outline, pins, pin order, macros, straps and LEF as 1.1 and 1.2. SIGNOFF OPEN on release 1.1's 28.6 mW goal alone, our own checks passing, and `--release` failing on that goal alone. |
@@ -66,11 +66,9 @@ the slew rows out of `signoff/pending`, for the sign-off runs.
 `signoff run signoff/rrm.toml --record` on rel-211 gave **SIGNOFF OPEN**
 for `rrm`, on release 1.1's 28.6 mW goal alone (29 checks passed,
 `clocks` among them), and the record was committed as b741113. Every own
-check passed (`make signoff-scripts`). `signoff run --release` on the same build, made before the record was
-committed, failed on that goal and on `record`, whose busy window moved by
-2.6 us against release 2.1's record because the bench's accesses are now
-shorter; it caught all twelve planted faults, `clock_tree_weak` among
-them.
+check passed (`make signoff-scripts`). `signoff run --release` on the same build at b741113 failed on that goal
+alone (30 passed, `record` among them) and caught all twelve planted
+faults, `clock_tree_weak` among them.
 
 | Target | Specification or bar | Measured | Run |
 |---|---|---|---|
@@ -88,7 +86,7 @@ them.
 | Scan, reset, reset reach (own checks) | every chain shifts; control outputs known after reset; no register or gate input reached between edges | 16 chains, 7,107 flops; RTL and final netlist pass; `reset_reach` passes on the final netlist | rel-211 |
 | Outline and LEF | release 2.0's | LEF equal to `views/rrm.lef` (`rebuilt`) | rel-211 |
 | Routing, DRC, LVS | the specification's | 0 router violations, drc and lvs pass, wire 296,340 um; the router's own checker counts 166 markers | rel-211 |
-| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN on the 28.6 mW goal alone (29 passed); `--release` failed on the goal and on the record that it was compared with, release 2.1's, with 12 of 12 faults caught | rel-211 |
+| Sign-off | SIGNOFF PASS, also with `--release` | SIGNOFF OPEN on the 28.6 mW goal alone (29 passed); `--release` fails on that goal alone, 12 of 12 faults caught | rel-211 |
 
 ## Release 2.1
 
