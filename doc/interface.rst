@@ -450,7 +450,8 @@ Skipped tiles of code 0 cost no cycle. A primitive that gives no record at
 all may cost one cycle. At 16 samples a record, this is 17.6 Gsamples/s.
 The first record of a primitive accepted while the block is busy is sent no
 later than 18 cycles after its accepting edge or in the cycle after the
-previous record, whichever is later.
+previous record, whichever is later, plus one cycle for each primitive
+between the two that gives no record.
 
 Latency is counted from the ``core_clk`` edge that accepts a primitive into an
 idle block (every earlier record sent) to the first edge at which
@@ -487,9 +488,11 @@ while ``cfg_req`` is high, and must not raise ``cfg_req`` again before
 ``cfg_ack`` is low. ``cfg_ack`` rises only while the request that it answers
 is raised. ``cfg_rdata`` is zero whenever ``cfg_ack`` is low and after a
 write. ``cfg_ack`` rises at the fourth rising edge of ``cfg_clk`` after
-``cfg_req`` rises, and later only while a table write waits or a reset holds
-the access. A write has taken effect in the core by the time ``cfg_ack``
-rises.
+``cfg_req`` rises, or at the fourth or fifth for a table write. It rises
+later only while a table write waits, while a reset holds the access, or
+while the block completes a request that it repeated after a configuration
+reset and that the master lowered before its acknowledge. A write has taken
+effect in the core by the time ``cfg_ack`` rises.
 
 Register map
 ------------

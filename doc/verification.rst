@@ -556,9 +556,11 @@ Latency behind a busy block
 The latency bound of *Interface of rrm* is counted from an idle block. For a
 primitive accepted while the block is busy, its first record must leave no
 later than 18 cycles after its accepting edge, or in the cycle after the
-record before it, whichever is later. So a primitive that arrives in good
-time follows the previous record with no idle cycle. This case ends the run
-``latency``, after everything that the run did before.
+record before it, whichever is later, plus one cycle for each primitive
+between the two that gives no record. So a primitive that arrives in good
+time right behind one that gives records follows the previous record with no
+idle cycle. This case ends the run ``latency``, after everything that the run
+did before.
 
 It starts with a core reset, loads view 3 with code 32 on tile 0 of both
 axes, view 0 with code 4 on all 64 tiles, and code 0 on tiles 0 to 3 of view
@@ -571,8 +573,11 @@ cycle, and the one-record primitive right behind them. Their boxes lie on
 the code-0 tiles of view 2 or on view 1, which is not written. For the last
 primitive of each probe the bench takes the edge that accepted it and the
 edge at which the record before it left (P1's ``LAST``), and its record must
-leave no later than the bound above. P1 must give its first record within 18
-cycles and its 64 records in consecutive cycles.
+leave no later than 18 cycles after the first or in the cycle after the
+second, whichever is later. In the second sweep this bound leaves out the
+cycle that the interface allows for each of the 20 primitives without a
+record, so there the case asks more than the interface. P1 must give its
+first record within 18 cycles and its 64 records in consecutive cycles.
 
 Each probe prints its edges, and the run prints ``FIGURE busy_lag_cycles``,
 the worst over the probes of the record's edge minus its bound, which is 0

@@ -381,7 +381,11 @@ Closed:
 - The interface's figures for the register port's access time, `cfg_clk`'s
   range, `STATUS` reads, table-write boundaries at the ports, the bound on
   a busy block's first record, several `SKIP_EMPTY` writes, and the two
-  bring-up procedures of the integration notes.
+  bring-up procedures of the integration notes. The access time allows the
+  fifth edge for a table write and a later acknowledge while the block
+  completes a request repeated after a configuration reset; the busy bound
+  allows a cycle for each record-less primitive between (doc/interface.rst,
+  Throughput and latency, Register port).
 - Release 2.0.1, change 2 (`SKIP_EMPTY`) as ECO 2 on release 2.0's routed
   database in metal alone: the RTL and bench patches, the model's option
   and vector sets, the functional patch on 30 spares proved before
@@ -453,6 +457,13 @@ Open, and not checked:
 - The walker starts or drops one primitive a cycle, so record-less
   primitives that alternate with single-stamp ones behind a long tile cost
   a cycle each, as Throughput and latency allows.
+- The bench checks the register port's access time for a read alone: no
+  case times a table write against the fifth edge or the access after a
+  repeated request that the master lowered. The `latency` run's second
+  sweep holds its one-record primitive to the busy bound without the cycle
+  that the interface allows for each of its 20 record-less primitives, so
+  there it asks more than the interface (doc/verification.rst, Latency
+  behind a busy block).
 - Release 2.0's register clock skew at SS is 44.2 ps, 1.3 ps inside the
   limit of 45.5, and its hold at FF is +3.6 ps, 6.1 ps below release
   1.2's. Its leaf groups stand from 262.8 to 306.1 ps at SS: the latest
